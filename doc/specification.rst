@@ -1,0 +1,520 @@
+==========================
+Javari-TRB specification
+==========================
+
+Javari-TRB is the treelet-restructuring unit of the GPU's acceleration-structure engine. It takes
+treelets of seven leaves cut from a fast linear BVH build and returns, for each, the tree over those
+seven leaves with the lowest surface-area cost. Twelve copies sit in the GPU, one per graphics
+cluster. This document is the design: what each unit does, cycle by cycle where it matters, and the
+sizes and margins that follow. The ports, registers and formats are in *Javari-TRB interface*.
+
+The block is one flat level (``javari_trb``) in ASAP7. It is closed at 820 MHz for the A0 stepping
+and taken to 850 MHz for B0 by a timing ECO, so the RTL is pipelined for 850 MHz (1.1765 ns) from
+the start.
+
+How it works
+============
+
+For every non-empty subset S of the seven leaves we need its bounding box and its area A(S). The
+best tree over S either keeps S as one leaf, at a cost of ``COLLAPSE_SCALE[|S|] * A(S)``, or splits
+S into two parts P and S-P and pays A(S) for the new node plus the best costs of the two parts. We
+compute the cost of every subset in order of size, smallest first, so that the costs of the parts
+are always known. A single leaf always stays a leaf, at a cost of ``COLLAPSE_SCALE[1] * A({i})``.
+
+There are 127 subsets. A subset of k leaves has 2^(k-1) - 1 splits, counting each pair {P, S-P}
+once by letting P hold the lowest leaf of S. That gives 966 splits per treelet (21, 105, 245, 315,
+217 and 63 for sizes 2 to 7). Each split needs two cost reads and one FP32 add, and each subset
+needs one min over its splits, one add, one multiply, one compare and one cost write.
+
+The data flow is:
+
+1. The leaf queue (``trb_leaf_queue``) stores the seven beats of each treelet in a 64x256 SRAM
+   (nine treelet slots of seven words) and keeps them until the emitter has read them.
+2. The subset-bounds unit (``trb_subset_bounds``) reads the seven leaf boxes into registers and
+   forms the box and area of one subset per cycle, masks 1 to 127 in order. It writes the areas into
+   the area table (256x32 SRAM, address = treelet parity and mask) one treelet ahead of the search.
+3. The partition enumerator (``trb_partition_enum``) issues up to ``LANES`` splits a cycle and keeps
+   the write schedule of the cost tables.
+4. Each cost lane (``trb_cost_lane``) reads c(P) and c(S-P) from its own two cost-table replicas
+   (256x32 SRAMs, address = parity and mask) and adds them.
+5. The min-cost tree (``trb_min_tree``) keeps the cheapest split of each subset.
+6. Finalize (``trb_finalize``) computes the collapse cost, picks the cheaper of split and collapse,
+   and writes the cost to every replica in one cycle. The chosen split and a collapse flag go to the
+   split store (``trb_split_store``), which holds them in flops, one bank per treelet parity.
+7. The topology emitter (``trb_topology_emitter``) walks the chosen splits from the root, reads the
+   seven leaf boxes again from the leaf queue to form each node's box, and writes one beat per
+   internal node into the node queue (``trb_node_queue``, 64x256 SRAM), which feeds the node port.
+
+The register block (``trb_axil_regs``) holds the seven collapse scales on ``axil_clk``; the
+counters (``trb_counters``) run on ``clk``. The clock divider, reset synchronisers and clock gates
+are ``trb_clock_divider``, ``trb_reset_sync`` and ``trb_clock_gate``. The SRAMs are instantiated
+through ``trb_sram_256x32`` and ``trb_sram_64x256``.
+
+Arithmetic
+==========
+
+The model and the RTL agree bit for bit, so every operation and its order is fixed here.
+
+FP32 add and multiply
+---------------------
+
+Both give the IEEE binary32 result rounded to nearest, ties to even, with these exceptions:
+
+* A subnormal input is read as a zero of the same sign.
+* The exact result is rounded to 24 significant bits as if the exponent range were unbounded
+  below. If the rounded magnitude is below 2^-126, the result is a zero of the result's sign. If it
+  is 2^128 or more, the result is an infinity of that sign.
+* Any NaN result, including one from a NaN input, is the quiet NaN 0x7FC0_0000.
+* The usual signed-zero rules hold: x + (-x) = +0, (-0) + (-0) = -0, and a product's sign is the
+  exclusive or of the input signs. Infinity minus infinity and zero times infinity are NaN.
+
+Subtraction is an add with the sign of the second input inverted. ``trb_fp32_add`` has a latency
+of two cycles and ``trb_fp32_mul`` of three; both take new inputs every cycle.
+
+Order
+-----
+
+Minimum, maximum and every cost comparison use the total order of the bit patterns, with no
+arithmetic: -NaN (largest payload first) < -inf < negative numbers < -0 < +0 < positive numbers
+< +inf < +NaN. In hardware this is an unsigned compare of a key, where the key of a negative value
+is its bitwise inverse and the key of a positive value has its top bit set. Box bounds are taken
+as they arrive, subnormals and NaNs included.
+
+Subset area
+-----------
+
+For a subset S the box is the least of the members' minimums and the greatest of their maximums,
+per axis. The extents are ``dx = max_x - min_x`` and so on. An extent that is negative, -0 or NaN
+is taken as +0, so an inverted box has zero extent on that axis. The area is
+
+``A(S) = (dx*dy + dy*dz) + dz*dx``
+
+with the three products formed first, then the two sums in that order. This is half the surface
+area, which only scales every cost. An infinite extent gives an infinite area, or NaN where it
+meets a zero extent. NaN costs sort above every number, so a NaN subset is chosen only where every
+choice is NaN.
+
+Cost
+----
+
+* Single leaf: ``c({i}) = COLLAPSE_SCALE[1] * A({i})``.
+* Split sum of P and S-P: ``c(P) + c(S-P)``.
+* Best split: the split with the least sum. On equal sums (equal bit patterns) the split enumerated
+  first wins. Splits of S are enumerated with P over the subsets of S that hold its lowest leaf, P
+  not equal to S, in increasing order of P as a 7-bit number.
+* Split cost: ``A(S) + best``. Collapse cost: ``COLLAPSE_SCALE[|S|] * A(S)``.
+* ``c(S)`` is the collapse cost if it is less than the split cost, and the split cost otherwise,
+  so a tie keeps the split. The collapse flag of S records which.
+
+Every treelet uses one set of scales, sampled when its first leaf cost is issued (see *Cost
+constants*).
+
+Output
+------
+
+The emitter starts from the root (mask 0x7F). If the root's collapse flag is set, it sends one
+beat marked as a collapsed root. Otherwise it sends the root's node and walks its children in
+preorder, left (the part P that holds the lowest leaf) before right. A child is a leaf when it has
+one leaf or its collapse flag is set; otherwise it is an internal node and gets the next index.
+The beat formats and a worked example are in *Javari-TRB interface*.
+
+The cost loop
+=============
+
+Timing of one split
+-------------------
+
+A subset's cost must be readable by every lane at most 12 cycles after its last split is issued,
+because subsets of the next size read it. Cycles are counted from the one in which the split's
+addresses sit in the address registers beside the replicas (cycle 0). A register named "at the end
+of cycle n" is loaded by the clock edge that ends cycle n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - what happens
+   * - 0
+     - address registers beside each lane's replicas hold P and S-P; the replicas sample them at the end of the cycle
+   * - 1
+     - replica read (218 ps, 240 ps with the typical-view derate); lane read registers at the end
+   * - 2, 3
+     - FP32 add of the two costs, sum registered at the end of 3
+   * - 4
+     - min-cost tree over the lanes and the running minimum, registered at the end
+   * - 5, 6
+     - finalize add, ``A(S) + best``
+   * - 7
+     - compare with the collapse cost, which was formed while the splits were searched
+   * - 8
+     - transport to the write registers in every lane tile
+   * - 9 to 11
+     - replica write: the write registers hold the cost, and the replicas write at the end of the cycle (the booked slot)
+   * - 10 to 12
+     - readable: a split issued in this cycle reads the new cost
+
+The plan uses ten cycles and keeps two for the wait on a booked slot. Finalize adds a fixed delay
+of 0 to 2 cycles between the min tree and its add, so that its result reaches the write registers
+exactly at the end of the cycle before the booked slot (call the slot cycle w: finalize adds in
+w-4 and w-3, compares in w-2 and the write registers load at the end of w-1).
+
+Write slots
+-----------
+
+The replicas are single-port, so a write takes the cycle from every lane: no split is issued in a
+write cycle. Only one subset can be written per cycle, and an issue cycle can complete several
+subsets (at size 2 every split completes one). The enumerator therefore books a write slot for every
+subset that a cycle completes:
+
+* Bookings are made in the cycle before the issue cycle c, and lie in {c+9, c+10, c+11}.
+* Bookings are strictly increasing: each new slot lies after the last one booked. The free slots are
+  therefore all cycles after max(last booked, c+8) up to c+11.
+* In an issue cycle the enumerator issues the longest run of the next splits, at most ``LANES`` and
+  all of one size, in which the number of subsets completed does not exceed the free slots. A split
+  that does not complete its subset needs no slot.
+* No split is issued in a booked cycle.
+
+The schedule is a shift register of twelve entries, one per coming cycle, each with the subset
+(mask, parity, size) and whether it is a leaf cost. The entry's distance is the number of cycles
+until its slot. At distance 8 the area of S is read (the area-table port registers load at the end
+of that cycle, so the macro reads at distance 7 and the area is registered at distance 6). The
+collapse multiply takes the three cycles after that, and finalize takes the min tree's result for
+S at distance 4.
+
+An assertion in the RTL (``trb_loop_check``) watches the issue registers and the replica write port
+and fails the simulation if any subset is written later than 11 cycles after its last split was
+issued, or out of order. It holds no logic that synthesis keeps.
+
+Leaf costs
+----------
+
+The seven leaf costs of a treelet are issued as leaf operations, one per cycle, leaves 0 to 6. A
+leaf operation reads no replica, issues no split, and books one slot like a completing subset.
+Finalize writes ``COLLAPSE_SCALE[1] * A({i})`` for it. Nothing goes to the split store.
+
+Order of sizes and treelets
+---------------------------
+
+Within a treelet, sizes run 1 to 7. The first split of size k+1 is issued no earlier than the cycle
+after the last slot of size k, so every cost of size k is readable. A treelet's leaf operations
+may begin in the cycle after the last split of the previous treelet, since the tables are two
+treelets deep (address bit 7 is the treelet parity). They also need:
+
+* the treelet's areas to be in the area table (the bounds unit has finished it), and
+* for its first split (size 2), the split-store bank of its parity to have been released by the
+  emitter, so that a long output stall can never let a search overwrite splits that the emitter
+  still has to read.
+
+Schedule count
+--------------
+
+Counting slot by slot with these rules at four lanes gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - subset size
+     - read cycles
+     - cycles from first issue to last cost readable
+   * - 1 (leaf costs)
+     - 0
+     - 7
+   * - 2
+     - 17
+     - 39
+   * - 3
+     - 28
+     - 71
+   * - 4
+     - 62
+     - 103
+   * - 5
+     - 79
+     - 106
+   * - 6
+     - 55
+     - 70
+   * - 7
+     - 16
+     - 25
+   * - per treelet in steady state
+     -
+     - 412
+
+That leaves 68 of the required 480 cycles for changeover and stalls on the area table; with every
+loop cycle used it is 430. At three lanes the same count gives 482, at five 366. The testbench's
+workload run measures the real figure (``FIGURE treelet_cycles``).
+
+Units
+=====
+
+Leaf queue
+----------
+
+The SRAM holds nine slots of seven words (address = 7 x slot + leaf), 63 of the 64 words. The input
+beat is registered at the north edge and goes through a two-entry skid buffer, so ``trl_ready``
+comes from a register. A slot is committed when its seventh beat arrives with ``trl_last``; a
+framing error rewinds the write to the start of the slot and counts an error. A slot is freed when
+the emitter has read its seven leaves. The single port serves, by priority, emitter reads, bounds
+reads and input writes. Each read returns the 192 box bits of one leaf two cycles after it is
+granted.
+
+Subset bounds
+-------------
+
+It takes the oldest treelet that it has not yet processed, once one of the two area-table halves is
+free, reads its seven leaves into leaf registers, and then feeds one mask per cycle, 1 to 127,
+into a pipeline of: masked minimum and maximum trees (six per axis pair, three levels of two
+compares each), the three extents (FP32 add with the clamp), the three products, and the two sums.
+The areas go through a short FIFO to the area table and are written in cycles in which finalize does
+not read it. The unit issues a mask only if the FIFO has room for it, so the pipeline never stalls.
+When the last area of a treelet has been written it tells the enumerator; a half of the area table
+is free again once finalize has read the root's area from it.
+
+Partition enumerator
+--------------------
+
+It walks sizes 1 to 7 of one treelet at a time, subsets in increasing mask order, splits in the
+order above. It holds the next split as a (subset, split) pair and a small table of the next
+``LANES`` splits with, for each, whether it is the subset's last. Its outputs per lane are the
+address registers of the replicas (P and S-P, with the parity), placed in the lane tiles, and a
+tag (subset, split, first and last of subset) that travels with the read. It samples the collapse
+scales into finalize's shadow set of the treelet's parity in the cycle before the first leaf
+operation.
+
+Cost lane
+---------
+
+Each lane owns replicas 2i (read at P) and 2i+1 (read at S-P), the address and write registers
+beside them, the lane read registers and a two-stage FP32 adder. In a write cycle both replicas
+write the same cost at the subset's address.
+
+Min-cost tree
+-------------
+
+Splits of one subset occupy neighbouring lanes, and a subset may continue into the next issue
+cycle. For each lane the tree takes the least sum of the lanes of the same subset to its left, and
+merges it with the running minimum held for a subset that continued from an earlier cycle. A sum
+replaces the current best only if it is strictly less, so the first split wins a tie. When a
+subset's last split passes, its best sum and split go into a four-entry FIFO for finalize. Results
+leave in the order in which subsets complete, which is the order of their slots.
+
+Finalize
+--------
+
+Finalize runs one subset per cycle from the schedule: area read at distance 8, collapse multiply,
+split add at distances 4 and 3, compare at 2, write registers at 1, write at 0. It keeps two shadow
+sets of the seven scales, selected by the parity that travels with each operation, so two
+treelets in flight never mix scales. It writes the split store in the slot cycle.
+
+Split store
+-----------
+
+Two banks of 120 entries (the subsets of two or more leaves), each a 7-bit split P and a collapse
+flag, in flops. Bank = treelet parity. Writing the root (mask 0x7F) hands the bank to the emitter,
+which releases it after its last read. Each bank has its own clock gate, enabled only when it is
+written.
+
+Topology emitter
+----------------
+
+It handles treelets in order. When the root of its next treelet is written, it walks the tree with
+a small stack and builds a table of up to six nodes (mask, children, leaf flags, indices), one node
+a cycle, then releases the split bank. It then reads the treelet's seven leaves from the leaf
+queue, updates the box of every node that contains each leaf, frees the leaf-queue slot, and
+writes the nodes to the node queue, one per cycle, waiting while the queue is full.
+
+Node queue
+----------
+
+The 64x256 SRAM is a ring buffer. Its output goes through a two-entry read-ahead register, so
+``node_valid``, ``node_data`` and ``node_last`` come from flops. ``node_last`` is bit 225 of the
+stored word. Reads to refill the read-ahead have priority over the emitter's writes.
+
+Register block and counters
+---------------------------
+
+The register block is an AXI4-Lite slave on ``axil_clk`` with the seven collapse scales. Counter
+reads take the counter's value at the ``axil_clk`` edge that takes the read address; the counters
+are on ``clk``, which is the same clock at twice the rate, so the read is an ordinary single-cycle
+path. The scales cross to ``clk`` the same way.
+
+Cost constants
+--------------
+
+A treelet's scales are copied into the shadow set of its parity in the cycle before its first leaf
+operation. A write that has completed on ``axil_clk`` by then is seen. Treelets start in order, so
+once one treelet has used a new value, every later one does.
+
+Clocks and resets
+=================
+
+``clk`` enters at the south-west corner. ``axil_clk`` is the output of a clock-gate cell on
+``clk`` whose enable is a divider flop that toggles every cycle, so its rising edges fall on every
+second ``clk`` edge (a generated clock with edges 1, 2 and 5). ``s_axil_phase`` is that flop. In
+shift mode the gate's test enable (``scan_en``) keeps it open, so every register shifts on ``clk``.
+
+The divider is never reset by one reset alone. It keeps toggling, because the AXI registers take
+their reset on ``axil_clk`` edges. It is cleared only in the first cycle in which both synchronised
+resets are active, which sets its phase after power-on. Clearing it can only lengthen one
+``axil_clk`` period, never shorten one.
+
+Each reset port goes through its own two-flop synchroniser on ``clk`` (``trb_reset_sync``), on both
+edges, so registers enter and leave reset on a clean ``clk`` edge and no asynchronous assertion
+reaches the synchronous reset inputs of the data path. The AXI reset is then retimed by one
+``axil_clk`` register. These four flops are the only ones that are not in the scan chains
+(the retiming register is scanned), and ``test_mode`` bypasses the synchronisers, driving the
+resets straight from the ports. Every other register resets synchronously, since no ASAP7 scan flop
+has an asynchronous reset.
+
+Reset timing
+------------
+
+Counting ``clk`` edges from the first edge at which a reset port is seen low:
+
+* The core reset is active from the second edge; registers on ``clk`` are cleared on the third.
+* The AXI reset reaches the ``axil_clk`` retiming register on the first ``axil_clk`` edge after the
+  second ``clk`` edge, and the register block is cleared on the ``axil_clk`` edge after that.
+* Release follows the same counts, from the first edge at which the port is seen high.
+
+A reset must be held low for at least 8 ``clk`` cycles. Allowing one edge for a metastable first
+stage, that leaves the synchronised reset active for at least six edges. Six ``clk`` edges hold at
+least two ``axil_clk`` edges even when the divider clear stretches one period, so the register block
+sees its reset on at least one edge after the retiming register has taken it, and every pipeline
+stage on ``clk`` (which clears in one edge) is cleared.
+
+While its domain is in reset, a port takes no transfer: ``trl_ready`` is low during the core reset,
+and the AXI ready signals are low during the AXI reset. ``node_valid`` and the AXI valid signals
+are low. Counters read 0 once the core reset has acted.
+
+Scan and clock gating
+=====================
+
+Every flop except the reset synchronisers becomes a scan flop (SDFH, with an inverting output) in
+the layout, in eight chains of about equal length stitched by placement, ordered by clock branch
+with a lockup latch where a chain changes branch, and never ending on a synchroniser's first stage.
+The scan ports are declared in the RTL, with ``scan_out`` driven low until the chains are stitched.
+
+Clock gates are instantiated through ``trb_clock_gate`` (the kit's ICG cell, test enable on
+``scan_en``): the bounds unit, each lane tile (cost lane; the tree and finalize share the gate of
+the loop band), each split bank, the emitter and the register block, plus the divider's gate. A
+gate's enable includes the reset, so synchronous resets always see a clock.
+
+Floorplan
+=========
+
+The die is a 3:2 rectangle, wider than tall, with the core at 52% utilization (standard cells with
+taps, plus macros, over the core), from the first synthesis. Data flows from the north-west to the
+east in three columns:
+
+* West: the leaf queue at the top near the treelet pins, the bounds unit, and the area table below.
+* Centre, the loop box: four lane tiles, each a pair of replicas standing upright with their pin
+  edges facing the lane logic between them (one mirrored), two tiles above and two below a band
+  that holds the enumerator, the min tree and finalize.
+* East: the split store, the emitter and the node queue against the node pins.
+
+The register block, divider and reset synchronisers sit at the south-west, near the clock pin.
+Pins: ``trl_*`` on the west half of the north edge (M5), ``node_*`` on the east edge (M4), AXI,
+resets and test on the south edge (M5), ``clk`` at the south-west corner. Signals route on M1 to M7.
+The grid uses the M1 and M2 rails, M5 and M6 stripes, M7 straps as the block's supply pins, and M5
+straps over the SRAMs' M4 supply pins. The clock enters at the south-west corner, and a trunk takes
+it to the loop band, from which a balanced tree spreads, with the macros' clock pins balanced with
+the registers (at most 350 ps of insertion on ``clk``, 420 ps on ``axil_clk``, 80 ps of skew).
+
+Sizes and margins
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - estimate
+   * - subset bounds (36 comparators, 3 subtractors, 3 multipliers, 2 adders, leaf registers)
+     - 16,000 cells
+   * - enumerator, lanes, min-cost tree, finalize
+     - 15,000
+   * - split store, emitter, queues
+     - 13,000
+   * - register block, counters, clocking
+     - 4,000
+   * - total at four lanes
+     - 48,000
+   * - macros: 9 x 351 + 2 x 1,556 um2
+     - 6,272 um2
+
+Each lane brings two replicas, so the block has 2 x ``LANES`` + 3 macros: eleven at four lanes.
+``LANES`` is 4 or 5, whichever brings the first synthesis nearest to 50,000 instances; three
+lanes miss the throughput.
+
+At SS the 1,219.5 ps period leaves 1,184 ps after the 35 ps setup uncertainty, less 5% OCV; every
+register-to-register path is pipelined to about 1,000 ps of placed delay, which also serves B0.
+SRAM inputs and outputs are registered beside the macros, treelet inputs at the north edge and node
+outputs at the east edge. Flops and clock buffers are LVT, logic RVT and LVT, and SLVT is used only
+by timing repair, at most 35% of cells (A0 aims under 25% to leave room for B0).
+
+Connections between units
+=========================
+
+Every unit takes the free-running ``clk`` and ``scan_en`` and makes its own gated clock through
+``trb_clock_gate`` where it has one. ``rst`` is the synchronised core reset, active high. Pulses are
+one ``clk`` cycle long. The loop (enumerator, lanes, min tree, finalize, split store) is one group
+whose inside connections are its own; the signals below cross between groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - signal
+     - from → to
+     - meaning
+   * - ``bounds_avail``, ``bounds_take``
+     - leaf queue ↔ bounds
+     - a committed treelet waits for the bounds unit; ``bounds_take`` (pulse) moves the bounds pointer to the next one after its seven leaves have been read
+   * - ``bounds_rd_req``, ``bounds_rd_leaf[2:0]``, ``bounds_rd_grant``, ``bounds_rd_valid``
+     - bounds ↔ leaf queue
+     - read of one leaf of the bounds pointer's treelet; the request holds until granted, and ``bounds_rd_valid`` comes two cycles after the grant with ``leaf_rd_data``
+   * - ``emit_rd_req``, ``emit_rd_leaf[2:0]``, ``emit_rd_grant``, ``emit_rd_valid``
+     - emitter ↔ leaf queue
+     - the same for the oldest treelet (the emitter's)
+   * - ``leaf_rd_data[191:0]``
+     - leaf queue → bounds, emitter
+     - the box of the leaf that was read
+   * - ``emit_release``
+     - emitter → leaf queue
+     - pulse: the oldest slot is free
+   * - ``area_wr_valid``, ``area_wr_addr[7:0]``, ``area_wr_data[31:0]``, ``area_wr_pop``
+     - bounds ↔ top
+     - head of the bounds unit's area FIFO; the top pops it into the area-table port registers in a cycle in which finalize makes no read request
+   * - ``area_rd_req``, ``area_rd_addr[7:0]``
+     - finalize → top
+     - read request at distance 8; the port registers load at the end of that cycle
+   * - ``area_rd_data[31:0]``
+     - area table → finalize
+     - the macro's output, valid in the cycle after the macro reads
+   * - ``areas_done``
+     - bounds → enumerator
+     - pulse: every area of the next treelet is in the area table
+   * - ``area_release``
+     - finalize → bounds
+     - pulse: the root's area has been read, so that half of the area table is free
+   * - ``collapse_scale[1..7][31:0]``
+     - register block → finalize
+     - live values of the scales, on ``axil_clk``
+   * - ``root_written[1:0]``
+     - split store → emitter
+     - pulse per bank: the root entry was written
+   * - ``split_rd_bank``, ``split_rd_mask[6:0]``, ``split_rd_split[6:0]``, ``split_rd_collapse``
+     - emitter ↔ split store
+     - combinational read of one entry
+   * - ``bank_release[1:0]``
+     - emitter → enumerator
+     - pulse per bank: the emitter has read its last split from it
+   * - ``node_wr_valid``, ``node_wr_data[255:0]``, ``node_wr_ready``
+     - emitter ↔ node queue
+     - one node beat per cycle, taken when both are high
+   * - ``treelet_in``, ``framing_error``
+     - leaf queue → counters
+     - pulses
+   * - ``counter_*[31:0]``
+     - counters → register block
+     - counter values
