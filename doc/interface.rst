@@ -198,8 +198,8 @@ it is taken.
      - not used
 
 Leaves are numbered 0 to 6 in their order of arrival, and leaf i is bit i of every leaf mask.
-The reference is kept in the leaf queue with the box but is not returned: the node writer has
-the treelet's references in the same order, and the masks name leaves by position.
+The reference and bits 255:224 are not used. The node writer keeps the treelet's references in the
+same order, and the masks name leaves by position, so the block neither stores nor returns them.
 
 Framing errors
 --------------

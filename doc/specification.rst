@@ -239,10 +239,12 @@ Counting slot by slot with these rules at four lanes gives:
      - 25
    * - per treelet in steady state
      -
-     - 412
+     - 421
 
-That leaves 68 of the required 480 cycles for changeover and stalls on the area table; with every
-loop cycle used it is 430. At three lanes the same count gives 482, at five 366. The testbench's
+The sizes follow one another, and the next treelet's leaf costs overlap the root, so the treelet
+takes the sum of the column, 421 cycles. That leaves 59 of the required 480 cycles for stalls on the
+area table and the changeover. At three lanes the same count gives 491, which misses 480; at five it
+gives 375. The testbench's
 workload run measures the real figure (``FIGURE treelet_cycles``).
 
 Units

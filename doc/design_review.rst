@@ -1,0 +1,82 @@
+==========================
+Javari-TRB design review
+==========================
+
+The plan was reviewed against the requirements before any RTL was written, by working concrete
+cases through it. Each row below is a fault that a case showed, the fix now in the specification,
+and the test or run that shows the fix holds. A second reading of the plan added rows R11 to R13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - Four lanes issue the four size-2 splits of {0,1}, {0,2}, {0,3} and {0,4} in one cycle. With one replica write per cycle the writes land in cycles 9, 10, 11 and 12, so {0,4} is readable only in cycle 13, past the 12-cycle bound. Issuing all 21 size-2 splits back to back pushes the last cost 25 cycles out.
+     - The enumerator books a write slot in cycles 9 to 11 for each subset that an issue cycle completes, bookings strictly increasing, and issues only as many splits as the free slots allow. Finalize takes one subset a cycle. Recounted: 421 cycles a treelet at four lanes, 491 at three.
+     - ``trb_loop_check`` assertion on every subset of every treelet in every testbench run; ``FIGURE treelet_cycles`` of the workload run against 480
+   * - R2
+     - serious
+     - If the divider were held clear through a reset of both domains, ``axil_clk`` would stop, and the AXI registers, which reset on its edges, would never clear. The first access after the reset could then meet a stale ``bvalid`` or ``rvalid``.
+     - The divider keeps toggling through every reset and is cleared only in the first cycle in which both resets are active. The minimum reset length (8 ``clk`` cycles) gives the retimed AXI reset at least two ``axil_clk`` edges.
+     - testbench runs ``reset_axil`` and ``reset_both`` (minimum length, random start, an access in the first cycle after the reset, each phase of a transfer); four-state reset simulation with no unknown control output
+   * - R3
+     - moderate
+     - A treelet whose root collapses (seven equal boxes with the default scales, or ``COLLAPSE_SCALE7`` = 0) has no internal node, so without a rule no beat carries ``node_last`` and the node writer and counters lose the treelet.
+     - Every treelet ends in exactly one beat with ``node_last``; a collapsed root is one beat flagged as such, with the root box and mask 0x7F.
+     - ``directed`` run (collapsed-root treelets) with the treelet and node counters checked
+   * - R4
+     - moderate
+     - The area table has one port. While treelet n reads areas for its subsets, the bounds unit writes 127 areas of treelet n+1, about 190 accesses in 127 cycles if both take every cycle they want.
+     - Finalize's reads have priority and take exactly one cycle per write slot; the bounds unit writes through a FIFO in the free cycles and issues only when the FIFO has room.
+     - ``FIGURE treelet_cycles`` of the workload run against 480
+   * - R5
+     - moderate
+     - At a changeover the search of treelet n+1 starts while the root of n is still in finalize. A split store whose banks swapped on the start of a search would write n's root into n+1's bank.
+     - The bank is chosen by the parity that travels with every finalize operation, and the emitter takes a bank when its root is written.
+     - ``random`` runs (back-to-back treelets with and without back-pressure) compared with the model
+   * - R6
+     - moderate
+     - Two rows of upright replica tiles and the centre band take about 118 um of the 130 um height, leaving no room for the leaf queue, the area table and the bounds unit above or below them.
+     - Three columns: west (leaf queue, bounds unit, area table), centre loop box, east (split store, emitter, node queue), with the register block at the south-west.
+     - placement run with its layout picture; the floorplan check in CI
+   * - R7
+     - moderate
+     - The sizing rule would choose five lanes by the plan's own estimate (48,000 cells at four lanes, 2,000 a lane), bringing ten replicas and a fifth tile that the floorplan had no room for.
+     - The rule stands, since three lanes miss the throughput. The macro count is 2 x ``LANES`` + 3, and choosing five redoes the floorplan, clock and grid.
+     - first synthesis count by unit, recorded in the run records with the choice of ``LANES``
+   * - R8
+     - moderate
+     - The cell ceiling of 100,000 lets a netlist of 150,000 cells pass the size check, and sign-off ran out of memory at that size on this machine.
+     - None in the limits, which are the specification's. Every synthesis reports its count against the 50,000 estimate, and each run record notes the memory that sign-off took.
+     - synthesis counts in the run records
+   * - R9
+     - moderate
+     - The B0 configuration includes the A0 limits, whose period allows 1.2195 ns, so a B0 constraint file left at 820 MHz would pass.
+     - B0's design description sets ``target_ns`` to 1.1765 and its configuration adds a goal on ``period_ns`` of at most 1.1765.
+     - B0 sign-off run
+   * - R10
+     - minor
+     - The platform's model of ``fakeram7_256x32`` ORs each write into the old word, and ``fakeram7_64x256`` has only an empty stub, so neither can stand in the testbench.
+     - The project has its own behavioural models of both macros; their timing views come from the platform.
+     - every testbench run on the RTL; gate-level runs in sign-off
+   * - R11
+     - serious
+     - The node writer holds ``node_ready`` low until the node queue is full, and the emitter stops halfway through treelet k in split bank 0. The search finishes k+1 in bank 1, and k+2 is waiting in the leaf queue. Nothing stops k+2's size-2 results from overwriting bank 0, so k comes out with k+2's splits. Short stalls pass because the node queue absorbs them.
+     - The emitter releases a bank after its last split read, and the enumerator holds a treelet's first split until the bank of its parity is released.
+     - ``stall`` run: long stalls until the block stops taking treelets, every treelet compared with the model
+   * - R12
+     - moderate
+     - Software changes ``COLLAPSE_SCALE1`` and ``COLLAPSE_SCALE7`` while treelet N searches its large subsets. N+1's leaf costs are computed during N's root search, so with one shadow set either N's root uses the new scale 7 or N+1 mixes the old scale 1 with new larger ones. Tests that set the scales before traffic pass.
+     - Two shadow sets selected by treelet parity; a treelet's set is sampled before its first leaf cost and the parity travels with every finalize operation.
+     - ``scale`` run: every treelet matches one whole set, and once a treelet uses the new set every later one does
+   * - R13
+     - moderate
+     - With an asynchronously asserted reset synchroniser, ``rst_n`` falling just before a ``clk`` edge reaches the synchronous reset inputs of thousands of flops unsynchronised. Some counter bits clear on that edge and some do not, and an AXI read on the next ``axil_clk`` edge returns a count that never existed; ``node_valid`` can glitch toward the node writer.
+     - Both edges of each reset pass through two plain ``clk`` flops before any synchronous reset input, and the minimum reset length counts them.
+     - ``reset_async`` run: resets falling between clock edges while counters are read; the reset crossing check of sign-off
