@@ -78,9 +78,7 @@
  "flow": {
   "config": "flow/settings.tcl",
   "sdc": [
-   "constraints/javari_trb_func.sdc",
-   "constraints/javari_trb_shift.sdc",
-   "constraints/javari_trb_common.sdc"
+   "constraints/javari_trb_func.sdc"
   ]
  },
  "goal": {

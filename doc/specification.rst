@@ -389,6 +389,19 @@ While its domain is in reset, a port takes no transfer: ``trl_ready`` is low dur
 and the AXI ready signals are low during the AXI reset. ``node_valid`` and the AXI valid signals
 are low. Counters read 0 once the core reset has acted.
 
+Port budgets
+------------
+
+In functional mode the treelet ports take 40% of the ``clk`` period each way (470 ps at 850 MHz),
+because the formation unit is next door; the node ports take 50% (590 ps), because the node writer
+is across the cluster; the AXI ports take 45% of the ``axil_clk`` period, and ``s_axil_phase`` 45%
+of the ``clk`` period. The scan and test ports (``scan_in``, ``scan_out``, ``scan_en``,
+``test_mode``) take 40% of the ``clk`` period in functional mode, and every port takes 40% of the
+10 ns shift period in shift mode, since the tester drives them from the cluster's test bus. All
+budgets count from the mean clock arrival at the registers. Every input is driven by a
+``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF. The resets are asynchronous inputs bounded
+to half a ``clk`` period into their synchronisers.
+
 Scan and clock gating
 =====================
 

@@ -1,0 +1,13 @@
+# Layout picture of the placed design
+source [file join [file dirname [info script]] settings.tcl]
+set run_dir $::env(RUN_DIR)
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeram7_256x32.lef
+read_lef $platform_dir/lef/fakeram7_64x256.lef
+read_def $run_dir/8_detail_place.def
+
+save_image -resolution 0.1 $run_dir/javari_trb_placed.png

@@ -1,0 +1,66 @@
+# Layout settings, by stage
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set site_name asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set thread_count 8
+
+# Floorplan
+# Utilization counts standard cells with taps and macros over the core. The die is 3:2, wider
+# than tall, and the core sits a fixed margin inside it.
+set target_utilization 0.52
+set die_aspect 1.5
+set core_margin 2.16
+# The macros cut the average row into about 3.5 pieces, each with an endcap at both ends, and
+# about 2.4 taps stand in it (4,924 tap cells in 521 rows on the first placed floorplan).
+set tap_cells_per_row 9.5
+
+# Macros
+# The halo is kept free of rows and cells around every macro. The west and east columns take these
+# shares of the core width (53 and 43 um of a 196 um die in the plan), the loop box the rest.
+# A lane tile is a replica pair with its lane logic between their pin edges.
+set macro_halo 2.16
+set west_column_share 0.27
+set east_column_share 0.22
+set south_band_height 15.12
+set lane_logic_width 12.96
+
+# Taps
+# Row pieces narrower than the smallest useful channel are dropped, so that no cell is stranded
+# in a sliver between two macro halos.
+set tap_distance 25.0
+set min_row_width 4.32
+
+# Pins
+set north_pin_layer M5
+set south_pin_layer M5
+set east_pin_layer M4
+set pin_spacing_tracks 4
+
+# Power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 10.8
+set m6_strap_width 0.288
+set m6_strap_pitch 10.8
+set m7_strap_width 0.544
+set m7_strap_pitch 21.6
+set macro_m5_strap_pitch 2.16
+set m6_m7_cut_pitch 0.078
+
+# Scan
+set scan_chain_count 8
+set lockup_latch DLLx1_ASAP7_75t_L
+set scan_port_buffer BUFx2_ASAP7_75t_L
+
+# Placement
+set place_density 0.62
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Cells barred from the layout's own repairs
+# SLVT stays out unless timing repair needs it, which keeps it far below the specification's share.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
