@@ -65,7 +65,8 @@
    "+test=reset_core",
    "+test=reset_axil",
    "+test=reset_both",
-   "+test=reset_async"
+   "+test=reset_async",
+   "+test=random +seed=3"
   ]
  },
  "spec": "doc/specification.rst",
