@@ -79,8 +79,17 @@ module trb_counters (
     end
   end
 
+  // assertions wait for the first reset, since the start state is random
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !rst) begin
       assert (!(treelet_out && in_flight == 8'd0 && !treelet_in)) else $error("treelet sent that was never taken");
     end
   end

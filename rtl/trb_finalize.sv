@@ -187,9 +187,18 @@ module trb_finalize (
     end
   end
 
+  // assertions wait for the first reset, since the start state is random
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Schedule against the min tree
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_on && !rst) begin
       assert (!best_pop || best_valid)
         else $error("finalize: no best split for subset %h", sched_mask[4]);
     end

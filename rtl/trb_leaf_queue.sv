@@ -251,9 +251,18 @@ module trb_leaf_queue (
   assign emit_rd_valid = emit_pipe[1];
   assign leaf_rd_data = sram_rdata[191:0];
 
+  // assertions wait for the first reset, since the start state is random
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // input overrun and reads of empty slots
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_on && !rst) begin
       assert (!take || !input_valid || input_move) else $error("input beat overwritten");
       assert (!bounds_rd_req || bounds_count != 4'd0) else $error("bounds read with no committed treelet");
       assert (!emit_rd_req || used_count != 4'd0) else $error("emitter read with no committed treelet");

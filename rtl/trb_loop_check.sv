@@ -27,6 +27,9 @@ module trb_loop_check #(
   logic [6:0] write_mask;
   logic       single_leaf;
 
+  // checks wait for the first reset, since the start state is random
+  logic       checks_on = 1'b0;
+
   assign write = replica_ce[0] && replica_we[0];
   assign write_bank = replica_addr_p[0][7];
   assign write_mask = replica_addr_p[0][6:0];
@@ -34,11 +37,12 @@ module trb_loop_check #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      checks_on <= 1'b1;
       cycle <= '0;
       written <= '0;
       last_seen <= '0;
     end
-    else begin
+    else if (checks_on) begin
       cycle <= cycle + 32'd1;
 
       // Reads: both parts written for this treelet; note the last split of each subset

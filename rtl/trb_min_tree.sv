@@ -207,9 +207,18 @@ module trb_min_tree #(
   assign best_sum = fifo_sum[0];
   assign best_split = fifo_split[0];
 
+  // assertions wait for the first reset, since the start state is random
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // FIFO bounds, and first splits only where a subset starts
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_on && !rst) begin
       for (int i = 1; i < LANES; i++) begin
         assert (!lane_valid[i] || (lane_first[i] == lane_last[i-1]))
           else $error("min tree: lane %0d starts a subset out of place", i);

@@ -171,9 +171,18 @@ module trb_node_queue (
   assign node_data = {{(256 - BEAT_BITS){1'b0}}, ahead_last[0], ahead_beat[0]};
   assign node_last = ahead_last[0];
 
+  // assertions wait for the first reset, since the start state is random
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // the reservation keeps the read-ahead from overflowing
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_on && !rst) begin
       assert (!(land && ahead_valid[0] && ahead_valid[1])) else $error("node read-ahead overflow");
     end
   end

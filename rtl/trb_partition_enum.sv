@@ -515,9 +515,18 @@ module trb_partition_enum #(
 
   assign band_enable = rst || areas_done || (bank_release != '0) || leaf_op || (mode == MODE_SPLIT && !bank_wait) || dec_split || dec_leaf || (gen_lane != '0) || (gen_book != '0) || gen_start || (sched_valid_q != '0);
 
+  // assertions wait for the first reset, since the start state is random
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Booked cycles carry no reads, and a booking never lands on a booked slot
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_on && !rst) begin
       assert (!((gen_lane != '0) && sched_valid_q[1]))
         else $error("enumerator: split issued in a write slot");
       for (int q = 0; q < 3; q++) begin

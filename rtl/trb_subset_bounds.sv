@@ -335,8 +335,17 @@ module trb_subset_bounds (
   assign area_wr_addr  = {head_parity, head_mask};
   assign area_wr_data  = fifo_data[read_ptr];
 
+  // assertions wait for the first reset, since the start state is random
+  logic checks_on = 1'b0;
+
   always_ff @(posedge gclk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (checks_on && !rst) begin
       assert (!(write && (fill == 5'(FIFO_DEPTH)))) else $error("area FIFO overflow");
       assert (!(area_wr_pop && !area_wr_valid)) else $error("area FIFO popped while empty");
       assert (!(area_release && !start && (free_halves == 2'd2))) else $error("area half released twice");

@@ -407,9 +407,18 @@ module trb_topology_emitter (
     node_wr_data[225] = write_last;
   end
 
+  // assertions wait for the first reset, since the start state is random
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // split store answers and stack depth
   always_ff @(posedge gclk) begin
-    if (!rst && (state == WALK) && internal) begin
+    if (checks_on && !rst && (state == WALK) && internal) begin
       assert ((split_rd_split & ~lookup_mask) == 7'd0) else $error("split outside its subset");
       assert (split_rd_split != 7'd0 && split_rd_split != lookup_mask) else $error("empty split part");
       assert ((split_rd_split & lookup_mask & (~lookup_mask + 7'd1)) != 7'd0) else $error("left part misses the lowest leaf");
