@@ -376,7 +376,9 @@ write to it or to a read-only register has no effect.
      - 0
      - treelets discarded for a framing error
 
-The counters are 32 bits wide, count in the ``clk`` domain and wrap. They are cleared only by
+The counters are 32 bits wide, count in the ``clk`` domain and wrap. A counter follows its event
+at the ports by at most 8 ``clk`` cycles: a treelet is counted in when the leaf queue commits it,
+a few cycles after its seventh beat. They are cleared only by
 the core reset. The collapse scales are cleared to their reset values only by the AXI reset, and
 a write changes the bytes whose ``s_axil_wstrb`` bit is high.
 
@@ -401,6 +403,8 @@ taken. Reads and writes proceed independently of each other.
      - the first is held until the second arrives; the write happens on the edge at which both are held
    * - read of a counter while it counts
      - the value that the counter held just before the ``axil_clk`` edge at which the read address was taken
+   * - writes of several collapse scales while treelets are in flight
+     - each write is one register; a treelet that samples between two writes uses the new value of the first and the old value of the second. Software that needs one consistent set changes the scales while no treelet is in flight
    * - write of a collapse scale while treelets are in flight
      - each treelet uses one whole set of the seven scales, sampled when its search starts (its first leaf cost); treelets sample in the order in which they arrived, so once a treelet has used the new value every later one does. A write that completes before the sample is seen by it
    * - framing error

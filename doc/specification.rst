@@ -65,6 +65,10 @@ Both give the IEEE binary32 result rounded to nearest, ties to even, with these 
   below. If the rounded magnitude is below 2^-126, the result is a zero of the result's sign. If it
   is 2^128 or more, the result is an infinity of that sign.
 * Any NaN result, including one from a NaN input, is the quiet NaN 0x7FC0_0000.
+* A flushed result keeps the sign of the exact result (1.5 x 2^-126 - 2^-126 gives +0, the reverse
+  -0); an exact zero from cancellation is +0. Flushing is decided after rounding, so a product just
+  below 2^-126 that rounds up to 2^-126 is kept. A subnormal times infinity is NaN, since the
+  subnormal is read as zero.
 * The usual signed-zero rules hold: x + (-x) = +0, (-0) + (-0) = -0, and a product's sign is the
   exclusive or of the input signs. Infinity minus infinity and zero times infinity are NaN.
 
@@ -92,7 +96,9 @@ is taken as +0, so an inverted box has zero extent on that axis. The area is
 with the three products formed first, then the two sums in that order. This is half the surface
 area, which only scales every cost. An infinite extent gives an infinite area, or NaN where it
 meets a zero extent. NaN costs sort above every number, so a NaN subset is chosen only where every
-choice is NaN.
+choice is NaN. A +NaN maximum or -NaN minimum wins the union and so zeroes that extent for every
+subset that holds the leaf, while a +NaN minimum or -NaN maximum affects only its own leaf. Every
+split of an infinite-area subset costs infinity, so the first split is chosen.
 
 Cost
 ----
