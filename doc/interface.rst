@@ -158,7 +158,7 @@ Ports
      - 8
      - out
      - ``clk``
-     - scan chain outputs (driven low in the RTL; the chains are stitched in the layout)
+     - scan chain outputs; the chains are stitched in the layout (the RTL drives them low), so in functional mode each shows the last flop of its chain and has no defined value
 
 ``axil_clk`` is not a port. It is ``clk`` divided by two inside the block, and the AXI4-Lite
 master runs on the same divided clock, which it makes from ``clk`` and ``s_axil_phase``. The AXI

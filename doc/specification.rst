@@ -364,7 +364,11 @@ shift mode the gate's test enable (``scan_en``) keeps it open, so every register
 
 The divider is never reset by one reset alone. It keeps toggling, because the AXI registers take
 their reset on ``axil_clk`` edges. It is cleared only in the first cycle in which both synchronised
-resets are active, which sets its phase after power-on. Clearing it can only lengthen one
+resets are active, which sets its phase after power-on. Note that a four-state simulation of the
+netlist cannot see that first cycle when both reset ports are low from time zero: the history flop
+is unknown then, so the divider stays unknown. In silicon the flops power up at 0 or 1, the phase
+is simply one of the two, and ``s_axil_phase`` reports it; a four-state netlist simulation sees the
+ports high for at least one ``clk`` edge before the reset. Clearing it can only lengthen one
 ``axil_clk`` period, never shorten one.
 
 Each reset port goes through its own two-flop synchroniser on ``clk`` (``trb_reset_sync``), on both
