@@ -5,3 +5,22 @@ SYNTHESIS = gatesyn $(TOOLS_DIR)/synth.tcl
 
 # Router: laypnr runs one layout stage script and exits
 ROUTER = laypnr -threads 8 -no_splash -exit
+
+# Equivalence checker: tools/eqcheck.sh proves a placed database equal to the RTL with eqcheck
+EQUIVALENCE = $(TOOLS_DIR)/eqcheck.sh
+EQUIVALENCE_FILES = $(TOOLS_DIR)/eqcheck.sh $(TOOLS_DIR)/eqcheck_job.yaml $(TOOLS_DIR)/eqcheck_netlist.tcl
+
+# Its make target under the tool's name
+# This file is read first, so clearing the default goal hands it to the next target that the
+# Makefile names.
+.PHONY: eqcheck
+eqcheck: equivalence
+.DEFAULT_GOAL :=
+
+# Simulator: Poppy in four states, compiling and running at once; it exits 1 on $error, $fatal or a
+# failed assertion
+SIMULATOR = poppy sim --threads 4 --timescale 1ns/1ps
+# simulate,FILE_LIST,TOP,OPTIONS: one run, seed 1
+simulate = $(SIMULATOR) -f $(1) --top $(2) --seed 1 $(3)
+# the kit's cell models with their timing paths and checks off
+SIM_NO_TIMING = -nospecify
