@@ -26,7 +26,7 @@ module javari_trb_tb;
   int counter_lag [COUNTERS] = '{40, 8, 8, 40, 8, 8, 40};
 
   // Vector files
-  localparam int CASES = 7;
+  localparam int CASES = 8;
   localparam int CASE_WORKLOAD = 0;
   localparam int CASE_RANDOM1 = 1;
   localparam int CASE_RANDOM2 = 2;
@@ -34,8 +34,9 @@ module javari_trb_tb;
   localparam int CASE_DIRECTED = 4;
   localparam int CASE_DIRECTED_SCALE7 = 5;
   localparam int CASE_SCALE = 6;
+  localparam int CASE_RANDOM3 = 7;
   string case_name [CASES] = '{"workload", "random1", "random2", "stall", "directed",
-                               "directed_scale7", "scale"};
+                               "directed_scale7", "scale", "random3"};
 
   localparam int FILE_WORDS = 4096;
   localparam int IN_WORDS = 16384;
@@ -201,6 +202,9 @@ module javari_trb_tb;
   bit both_reset_prev = 1'b0;
   bit phase_known = 1'b0;
   bit phase_prev = 1'b0;
+  bit phase_check_armed = 1'b0;
+  bit phase_anchor_seen = 1'b0;
+  int overlap_start_phase [2] = '{0, 0};
 
   // Mid-cycle samples for the next edge
   logic s_trl_valid = 1'b0;
@@ -337,8 +341,18 @@ module javari_trb_tb;
 
     // divider clear at a reset of both
     both_now = model_core_sync2 && model_axil_sync2;
-    if (both_now && !both_reset_prev) both_reset_cycle = cycle;
+    if (both_now && !both_reset_prev) begin
+      both_reset_cycle = cycle;
+      phase_anchor_seen = phase_check_armed;
+      if (phase_check_armed) overlap_start_phase[(s_phase === 1'b1) ? 1 : 0]++;
+    end
     both_reset_prev = both_now;
+
+    // The divider clears on the edge that ends the first cycle of the overlap, then toggles. The
+    // power-on overlap is not judged, since a random start may hide its first cycle.
+    if (phase_anchor_seen && cycle >= both_reset_cycle + 2 && s_phase !== 1'((cycle - both_reset_cycle) % 2))
+      fail($sformatf("s_axil_phase is %0d at clk edge %0d, but the divider clear after both resets became active (edge %0d) gives %0d",
+                     s_phase, cycle, both_reset_cycle, (cycle - both_reset_cycle) % 2));
     if (!phase_known && cycle > both_reset_cycle + 4 && both_reset_cycle > 0 && !both_now) phase_known = 1'b1;
     if (phase_known) begin
       if (s_phase && phase_prev) fail("s_axil_phase high in two successive clk cycles (axil_clk period of one cycle)");
@@ -1274,6 +1288,7 @@ module javari_trb_tb;
     wait_core_out_of_reset();
     wait_axil_out_of_reset();
     axil_step();
+    phase_check_armed = 1'b1;
   endtask
 
   task automatic wait_traffic_done(longint limit);
@@ -1385,7 +1400,7 @@ module javari_trb_tb;
   endtask
 
   task automatic test_random();
-    int case_id = (seed % 2 == 1) ? CASE_RANDOM1 : CASE_RANDOM2;
+    int case_id = (seed % 3 == 0) ? CASE_RANDOM3 : (seed % 3 == 1) ? CASE_RANDOM1 : CASE_RANDOM2;
     power_on();
     write_scales(case_id);
     check_scales();
@@ -1895,6 +1910,11 @@ module javari_trb_tb;
     end
     check_counters_quiet();
     check_counters_equal(case_treelets[CASE_WORKLOAD], case_out_count[CASE_WORKLOAD], 0);
+    if (overlap_start_phase[0] == 0 || overlap_start_phase[1] == 0)
+      fail($sformatf("reset overlaps began %0d times with s_axil_phase low and %0d times high; both are needed",
+                     overlap_start_phase[0], overlap_start_phase[1]));
+    $display("reset_both: overlaps began %0d times with s_axil_phase low, %0d times high", overlap_start_phase[0],
+             overlap_start_phase[1]);
   endtask
 
   // Both resets, AXI one offset cycles later

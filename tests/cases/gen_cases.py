@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the test vectors in tests/cases from the reference model; --list describes each treelet."""
 
+import itertools
 import math
 import os
 import random
@@ -93,6 +94,73 @@ def random_scales(rng):
     """Positive scales of mixed magnitude; the ratios between sizes vary around k."""
     first = 2 ** rng.uniform(-10, 10)
     return (f32(first),) + tuple(f32(k * first * 2 ** rng.uniform(-1.2, 0.8)) for k in range(2, 8))
+
+
+def signed_scale_boxes(rng):
+    """Integer, degenerate or widely spread boxes for the signed scale set."""
+    pick = rng.random()
+    if pick < 0.3:
+        return tricky_boxes(rng)
+    if pick < 0.6:
+        # small integer grid, many equal areas and zero extents
+        unit = 2.0 ** rng.randrange(-40, 41)
+        boxes = []
+        for _ in range(7):
+            low = [rng.randrange(-3, 4) for _ in range(3)]
+            size = [rng.choice((0, 0, 1, 1, 2, 3)) for _ in range(3)]
+            boxes.append(box([low[a] * unit for a in range(3)], [(low[a] + size[a]) * unit for a in range(3)]))
+        return boxes
+    if pick < 0.8:
+        # each leaf at its own magnitude
+        boxes = []
+        for _ in range(7):
+            scale = 2.0 ** rng.uniform(-60, 60)
+            low = [rng.uniform(-1, 1) * scale for _ in range(3)]
+            boxes.append(box(low, [low[a] + rng.random() * scale for a in range(3)]))
+        return boxes
+    # points, lines, flat boxes and all-zero boxes
+    boxes = []
+    for _ in range(7):
+        low = [rng.randrange(-4, 5) * 0.25 for _ in range(3)]
+        size = [rng.randrange(3) * 0.25 for _ in range(3)]
+        for axis in rng.sample(range(3), rng.randint(1, 3)):
+            size[axis] = 0.0
+        boxes.append(box(low, [low[a] + size[a] for a in range(3)]) if rng.random() < 0.85 else (0,) * 6)
+    return boxes
+
+
+def cancelling_boxes(rng, first, second, third):
+    """Costs that cancel to one unit in the last place, for COLLAPSE_SCALE1 = -1.
+
+    Leaf third is a flat box of area 2^e - 2^(e-24), so its cost is minus that. Leaves first and second
+    are points whose box has area 2^e, so their pair costs 2^e when COLLAPSE_SCALE2 is above 1, and the
+    split {first, second} | {third} sums to 2^(e-24). The split {first} | {second, third} ties with it
+    and is enumerated earlier, so it must win while COLLAPSE_SCALE3 keeps the three split. The other
+    four leaves sit far away on the x axis.
+    """
+    width = 2.0 ** 24
+    height = 2.0 ** rng.randrange(-8, 24)
+    boxes = [None] * 7
+    boxes[third] = box((0, 0, 0), (width - 1, height, 0))
+    boxes[second] = box((width, 0, 0), (width, 0, 0))
+    boxes[first] = box((2 * width, height, 0), (2 * width, height, 0))
+    step = 1000 * width * height
+    others = [leaf for leaf in range(7) if boxes[leaf] is None]
+    for place, leaf in enumerate(others):
+        low = (place + 1) * step * rng.uniform(1, 2)
+        boxes[leaf] = box((low, 0, 0), (low + width * height, height, height * rng.uniform(0.5, 2)))
+    return boxes
+
+
+def tiny_flat_boxes(rng):
+    """Flat boxes on a grid of 2^-63, so that dx*dy is at most a few times 2^-126 and dy*dz is zero."""
+    unit = 2.0 ** -63
+    boxes = []
+    for _ in range(7):
+        low = [rng.randrange(6), rng.randrange(3)]
+        size = [rng.randrange(1, 3), rng.randrange(1, 3)]
+        boxes.append(box((low[0] * unit, low[1] * unit, 0), ((low[0] + size[0]) * unit, (low[1] + size[1]) * unit, 0)))
+    return boxes
 
 
 # Directed treelets
@@ -334,6 +402,20 @@ def main():
     if listing:
         for name, boxes in named:
             print(f"  {name:34s} {describe(boxes, scale7)}")
+
+    # A negative leaf scale: one treelet per choice of the three cancelling leaves, so that every
+    # lane adder sees the cancellation, mixed with random and tiny flat treelets. Negative scales
+    # above size 1 would collapse nearly every subset, so the others stay positive.
+    rng = random.Random(6006)
+    signed = tuple(f32(v) for v in (-1.0, 1.25, 1.0, 1.5, 2.0, 2.5, 3.0))
+    treelets = [signed_scale_boxes(rng) for _ in range(40)]
+    treelets += [cancelling_boxes(rng, *leaves) for leaves in itertools.combinations(range(7), 3)]
+    treelets += [tiny_flat_boxes(rng) for _ in range(20)]
+    rng.shuffle(treelets)
+    stream = []
+    for boxes in treelets:
+        stream += treelet_beats(boxes, rng)
+    write_case("random3", stream, signed)
 
     rng = random.Random(5005)
     scales_b = tuple(f32(v) for v in (0.875, 1.25, 1.75, 2.5, 3.0, 3.5, 4.0))
