@@ -34,13 +34,34 @@ PLACE_KEY := $(call key,$(SCAN_SWAP_KEY),flow/6_place.tcl $(LAYOUT_COMMON))
 SCAN_STITCH_KEY := $(call key,$(PLACE_KEY),flow/7_scan_stitch.tcl $(LAYOUT_COMMON))
 DETAIL_PLACE_KEY := $(call key,$(SCAN_STITCH_KEY),flow/8_detail_place.tcl $(LAYOUT_COMMON))
 PICTURE_KEY := $(call key,$(DETAIL_PLACE_KEY),flow/picture.tcl)
+PLACE_CHECKS_KEY := $(call key,$(PLACE_KEY),flow/checks.tcl)
+DETAIL_PLACE_CHECKS_KEY := $(call key,$(DETAIL_PLACE_KEY),flow/checks.tcl)
+EQUIVALENCE_KEY := $(call key,$(DETAIL_PLACE_KEY),$(EQUIVALENCE_FILES))
+CLOCK_TREE_KEY := $(call key,$(DETAIL_PLACE_KEY),flow/9_clock_tree.tcl $(LAYOUT_COMMON))
+REPAIR_KEY := $(call key,$(CLOCK_TREE_KEY),flow/10_repair.tcl $(LAYOUT_COMMON))
+GLOBAL_ROUTE_KEY := $(call key,$(REPAIR_KEY),flow/11_global_route.tcl $(LAYOUT_COMMON))
+CONGESTION_KEY := $(call key,$(GLOBAL_ROUTE_KEY),flow/congestion.tcl)
+DETAIL_ROUTE_KEY := $(call key,$(GLOBAL_ROUTE_KEY),flow/12_detail_route.tcl $(LAYOUT_COMMON))
+FINAL_KEY := $(call key,$(DETAIL_ROUTE_KEY),flow/13_final.tcl $(LAYOUT_COMMON))
+GDS_KEY := $(call key,$(FINAL_KEY),flow/gds.py)
+ROUTED_PICTURE_KEY := $(call key,$(FINAL_KEY),flow/picture.tcl)
 
-.PHONY: synth floorplan place picture check-floorplan
+.PHONY: synth floorplan place picture check-floorplan cts repair global-route congestion route final gds \
+  routed-picture check-clock-tree check-slvt
 
 synth: $(SYNTH_DIR)/synth.$(SYNTH_KEY).done
 floorplan: $(RUN_DIR)/4_power.$(POWER_KEY).done
-place: $(RUN_DIR)/8_detail_place.$(DETAIL_PLACE_KEY).done
+place: $(RUN_DIR)/8_detail_place.$(DETAIL_PLACE_KEY).done $(RUN_DIR)/6_place.checks.$(PLACE_CHECKS_KEY).done \
+  $(RUN_DIR)/8_detail_place.checks.$(DETAIL_PLACE_CHECKS_KEY).done
 picture: $(RUN_DIR)/picture.$(PICTURE_KEY).done
+cts: $(RUN_DIR)/9_clock_tree.$(CLOCK_TREE_KEY).done
+repair: $(RUN_DIR)/10_repair.$(REPAIR_KEY).done
+global-route: $(RUN_DIR)/11_global_route.$(GLOBAL_ROUTE_KEY).done
+congestion: $(RUN_DIR)/congestion.$(CONGESTION_KEY).done
+route: $(RUN_DIR)/12_detail_route.$(DETAIL_ROUTE_KEY).done
+final: $(RUN_DIR)/13_final.$(FINAL_KEY).done
+gds: $(RUN_DIR)/gds.$(GDS_KEY).done
+routed-picture: $(RUN_DIR)/routed_picture.$(ROUTED_PICTURE_KEY).done
 
 # Synthesis
 $(SYNTH_DIR)/synth.$(SYNTH_KEY).done:
@@ -66,7 +87,8 @@ stage = \
 	  || { tail -20 $(RUN_DIR)/$(1).log; exit 1; } && \
 	touch $@
 
-LATER_1 := 1_floorplan 2_macros 3_pins 4_power 5_scan_swap 6_place 7_scan_stitch 8_detail_place picture
+LATER_1 := 1_floorplan 2_macros 3_pins 4_power 5_scan_swap 6_place 7_scan_stitch 8_detail_place picture \
+  9_clock_tree 10_repair 11_global_route congestion 12_detail_route 13_final gds routed_picture
 
 $(RUN_DIR)/1_floorplan.$(FLOORPLAN_KEY).done: | $(SYNTH_DIR)/synth.$(SYNTH_KEY).done
 	@$(call stage,1_floorplan,$(LATER_1))
@@ -87,12 +109,33 @@ $(RUN_DIR)/5_scan_swap.$(SCAN_SWAP_KEY).done: | $(RUN_DIR)/4_power.$(POWER_KEY).
 $(RUN_DIR)/6_place.$(PLACE_KEY).done: | $(RUN_DIR)/5_scan_swap.$(SCAN_SWAP_KEY).done
 	@$(call stage,6_place,$(wordlist 6,99,$(LATER_1)))
 
-$(RUN_DIR)/7_scan_stitch.$(SCAN_STITCH_KEY).done: | $(RUN_DIR)/6_place.$(PLACE_KEY).done
+$(RUN_DIR)/7_scan_stitch.$(SCAN_STITCH_KEY).done: | $(RUN_DIR)/6_place.checks.$(PLACE_CHECKS_KEY).done
 	@$(call stage,7_scan_stitch,$(wordlist 7,99,$(LATER_1)))
 
 $(RUN_DIR)/8_detail_place.$(DETAIL_PLACE_KEY).done: | $(RUN_DIR)/7_scan_stitch.$(SCAN_STITCH_KEY).done
 	@$(call stage,8_detail_place,$(wordlist 8,99,$(LATER_1)))
 	grep -E '^(worst slack|tns|Design area)' $(RUN_DIR)/8_detail_place.log
+
+$(RUN_DIR)/9_clock_tree.$(CLOCK_TREE_KEY).done: | $(RUN_DIR)/8_detail_place.$(DETAIL_PLACE_KEY).done
+	@$(call stage,9_clock_tree,$(wordlist 10,99,$(LATER_1)))
+	grep -E 'CTS-0901|^macro clock|^Design area' $(RUN_DIR)/9_clock_tree.log
+
+$(RUN_DIR)/10_repair.$(REPAIR_KEY).done: | $(RUN_DIR)/9_clock_tree.$(CLOCK_TREE_KEY).done
+	@$(call stage,10_repair,$(wordlist 11,99,$(LATER_1)))
+	grep -E '^(before|placed) |^Design area' $(RUN_DIR)/10_repair.log
+
+$(RUN_DIR)/11_global_route.$(GLOBAL_ROUTE_KEY).done: | $(RUN_DIR)/10_repair.$(REPAIR_KEY).done
+	@$(call stage,11_global_route,$(wordlist 12,99,$(LATER_1)))
+	grep -E '^(routed|repaired) |^Design area|^Total |GRT-9011' $(RUN_DIR)/11_global_route.log
+
+$(RUN_DIR)/12_detail_route.$(DETAIL_ROUTE_KEY).done: | $(RUN_DIR)/11_global_route.$(GLOBAL_ROUTE_KEY).done
+	@$(call stage,12_detail_route,$(wordlist 14,99,$(LATER_1)))
+	grep -E '^(extracted|repaired) |^Design area' $(RUN_DIR)/12_detail_route.log
+	test ! -s $(RUN_DIR)/12_detail_route_drc.rpt || { echo "router violations left"; exit 1; }
+
+$(RUN_DIR)/13_final.$(FINAL_KEY).done: | $(RUN_DIR)/12_detail_route.$(DETAIL_ROUTE_KEY).done
+	@$(call stage,13_final,$(wordlist 15,99,$(LATER_1)))
+	grep -E '^final |^Design area' $(RUN_DIR)/13_final.log
 
 # Layout picture, drawn by OpenROAD's own viewer from the placed DEF
 $(RUN_DIR)/picture.$(PICTURE_KEY).done: | $(RUN_DIR)/8_detail_place.$(DETAIL_PLACE_KEY).done
@@ -102,6 +145,210 @@ $(RUN_DIR)/picture.$(PICTURE_KEY).done: | $(RUN_DIR)/8_detail_place.$(DETAIL_PLA
 	  || { tail -20 $(RUN_DIR)/picture.log; exit 1; }
 	touch $@
 
+# Congestion map at global route, drawn by OpenROAD's viewer, which needs its GUI for the map
+# and waits for input if the script stops, hence the time limit
+$(RUN_DIR)/congestion.$(CONGESTION_KEY).done: | $(RUN_DIR)/11_global_route.$(GLOBAL_ROUTE_KEY).done
+	rm -f $(RUN_DIR)/congestion.*.done
+	QT_QPA_PLATFORM=offscreen RUN_DIR=$(RUN_DIR) FLOW_HOME=$(FLOW_HOME) PICTURE_FILE=build/javari_trb_congestion.png \
+	  timeout 600 openroad -no_splash -gui flow/congestion.tcl > $(RUN_DIR)/congestion.log 2>&1 \
+	  || { tail -20 $(RUN_DIR)/congestion.log; exit 1; }
+	test -s build/javari_trb_congestion.png
+	touch $@
+
+# Routed layout picture
+$(RUN_DIR)/routed_picture.$(ROUTED_PICTURE_KEY).done: | $(RUN_DIR)/13_final.$(FINAL_KEY).done
+	rm -f $(RUN_DIR)/routed_picture.*.done
+	QT_QPA_PLATFORM=offscreen RUN_DIR=$(RUN_DIR) FLOW_HOME=$(FLOW_HOME) PICTURE_STAGE=13_final \
+	  PICTURE_FILE=build/javari_trb_routed.png \
+	  openroad -no_splash -exit flow/picture.tcl > $(RUN_DIR)/routed_picture.log 2>&1 \
+	  || { tail -20 $(RUN_DIR)/routed_picture.log; exit 1; }
+	touch $@
+
+# GDS, merged by KLayout from the final DEF and the kit's cell layouts
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+$(RUN_DIR)/gds.$(GDS_KEY).done: | $(RUN_DIR)/13_final.$(FINAL_KEY).done
+	rm -f $(RUN_DIR)/gds.*.done
+	$(KLAYOUT_PYTHON) flow/gds.py $(RUN_DIR)/13_final.def $(RUN_DIR)/javari_trb.gds $(PLATFORM_DIR) \
+	  > $(RUN_DIR)/gds.log 2>&1 || { tail -20 $(RUN_DIR)/gds.log; exit 1; }
+	grep '^gds:' $(RUN_DIR)/gds.log
+	touch $@
+
+# Clock tree and SLVT targets, on the final database unless CHECK_STAGE names another
+CHECK_STAGE ?= 13_final
+
+check-clock-tree:
+	RUN_DIR=$(RUN_DIR) CHECK_STAGE=$(CHECK_STAGE) SDC_FILE=$(FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
+	  $(ROUTER) scripts/check_clock_tree > $(RUN_DIR)/check_clock_tree_$(CHECK_STAGE).log 2>&1; \
+	  status=$$?; grep '^check_clock_tree:' $(RUN_DIR)/check_clock_tree_$(CHECK_STAGE).log \
+	  || tail -5 $(RUN_DIR)/check_clock_tree_$(CHECK_STAGE).log; exit $$status
+
+check-slvt:
+	$(PYTHON) scripts/check_slvt $(RUN_DIR)/$(CHECK_STAGE).def
+
 # Floorplan and scan targets held against the placed design
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan $(RUN_DIR)/8_detail_place.def --settings flow/settings.tcl
+
+# Placement checks
+# Each mode's SDC is read with every query bound to match, then endpoints, macros and supply pins
+# are checked. Stitching waits for the checks after global placement, and the checks are run again
+# once detailed placement has legalized the cells. A stamp is named after its stage, so that a new
+# run of that stage drops it.
+MODE_SDC := $(FUNC_SDC) constraints/javari_trb_shift.sdc
+checks = \
+	echo "placement checks on $(1) in $(RUN_DIR)" && \
+	rm -f $(RUN_DIR)/$(1).checks.*.done && \
+	for sdc in $(MODE_SDC); do \
+	  log=$(RUN_DIR)/checks_$(1)_$$(basename $$sdc .sdc).log; \
+	  RUN_DIR=$(RUN_DIR) CHECK_STAGE=$(1) CHECK_LEGALIZED=$(2) SDC_FILE=$$sdc FLOW_HOME=$(FLOW_HOME) \
+	    $(ROUTER) flow/checks.tcl > $$log 2>&1 || { grep -E '^checks: FAIL|^Error' $$log; exit 1; }; \
+	done && \
+	touch $@
+
+$(RUN_DIR)/6_place.checks.$(PLACE_CHECKS_KEY).done: | $(RUN_DIR)/6_place.$(PLACE_KEY).done
+	@$(call checks,6_place,0)
+
+$(RUN_DIR)/8_detail_place.checks.$(DETAIL_PLACE_CHECKS_KEY).done: | $(RUN_DIR)/8_detail_place.$(DETAIL_PLACE_KEY).done
+	@$(call checks,8_detail_place,1)
+
+# Each placement check seen to fail once, on faulty copies of the placed design in build/ci_faults
+check-faults: $(RUN_DIR)/6_place.checks.$(PLACE_CHECKS_KEY).done
+	ROUTER="$(ROUTER)" FLOW_HOME=$(FLOW_HOME) tests/flow/check_faults.sh $(RUN_DIR) build/ci_faults
+
+# Equivalence of the last placed netlist with the RTL
+# The netlist after detailed placement is the last of the flow that CI runs, with the scan chains
+# stitched. The equivalence checker refuses the one after global placement, whose SI pins are open.
+EQUIVALENCE_DIR := $(RUN_DIR)/equivalence
+
+equivalence: $(EQUIVALENCE_DIR)/equivalence.$(EQUIVALENCE_KEY).done
+
+$(EQUIVALENCE_DIR)/equivalence.$(EQUIVALENCE_KEY).done: | $(RUN_DIR)/8_detail_place.checks.$(DETAIL_PLACE_CHECKS_KEY).done
+	rm -f $(EQUIVALENCE_DIR)/*.done
+	$(EQUIVALENCE) $(EQUIVALENCE_DIR) $(RUN_DIR)/8_detail_place.odb $(SYNTH_DIR) $(PLATFORM_DIR) $(DESIGN_JSON)
+	touch $@
+
+# CI
+# Every step is counted. The steps after the flow need its database, so they count as failed
+# without running when the flow fails.
+SIGNOFF_CONFIG := signoff/javari_trb.toml
+SIGNOFF_JOBS ?= 4
+
+ci:
+	@passed=0; failed=0; ci_start=$$(date +%s); \
+	step() { \
+	  name=$$1; shift; echo "ci: $$name"; start=$$(date +%s); \
+	  if "$$@"; then result=pass; passed=$$((passed + 1)); else result=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "ci: $$result $$name ($$(($$(date +%s) - start)) s)"; \
+	  [ $$result = pass ]; \
+	}; \
+	step "model self-test" $(PYTHON) tests/model_selftest.py; \
+	step "sign-off of lock, design, bench and mutants" \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff-ci; \
+	if step "flow through placement, with the placement checks" $(MAKE) --no-print-directory synth place; then \
+	  step "equivalence of the placed netlist" $(MAKE) --no-print-directory equivalence; \
+	  step "early sign-off on the placed DEF" \
+	    signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(RUN_DIR)/8_detail_place.def --out build/signoff-early; \
+	  step "floorplan and scan targets" $(MAKE) --no-print-directory check-floorplan; \
+	else \
+	  for name in "equivalence" "early sign-off" "floorplan and scan targets"; do \
+	    echo "ci: FAIL $$name (not run, no placed design)"; failed=$$((failed + 1)); \
+	  done; \
+	fi; \
+	echo "ci: $$(($$(date +%s) - ci_start)) s in all"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: check-faults equivalence ci
+
+# Own simulation checks
+# Both read what earlier steps left and never start them: a missing database or netlist fails.
+KIT_VERILOG := $(PLATFORM_DIR)/verilog/stdcell
+SRAM_MODELS := $(wildcard model/sram/*.sv)
+BUILD_REAL = $(realpath build)
+
+# Kit cell models, one run-time copy for each threshold voltage
+# The kit gives its cell Verilog for RVT only, and the cells of every threshold voltage behave alike.
+cell_models = \
+	rm -rf $(1) && mkdir -p $(1) && \
+	for file in $(KIT_VERILOG)/asap7sc7p5t_*.v $(KIT_VERILOG)/empty.v; do \
+	  for vt in L R SL; do \
+	    sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $(1)/$$(basename $$file .v)_$$vt.v || exit 1; \
+	  done; \
+	done
+
+# Scan shift
+# SCAN_BREAK=CHAIN:POSITION bypasses one flop in the netlist copy (CHAIN:POSITION:open leaves its
+# scan input open), which the check must fail; such a run goes to its own folder.
+SCAN_BREAK ?=
+SCAN_RUN ?= $(if $(SCAN_BREAK),scan_sim_break,scan_sim)
+SCAN_DIR = $(BUILD_REAL)/$(SCAN_RUN)
+PLACE_DB := $(RUN_DIR)/8_detail_place.odb
+SCAN_CHAINS := $(RUN_DIR)/scan_chains.txt
+
+scan-sim:
+	@for file in $(PLACE_DB) $(SCAN_CHAINS); do \
+	  test -f $$file || { echo "scan-sim: FAIL, no $$file (make place writes it)"; exit 1; }; \
+	done
+	@test -n "$(BUILD_REAL)" || { echo "scan-sim: FAIL, no build folder"; exit 1; }
+	@start=$$(date +%s); \
+	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR) && cp $(SCAN_CHAINS) $(SCAN_DIR)/scan_chains.txt && \
+	echo "scan-sim: netlist from $(PLACE_DB)$(if $(SCAN_BREAK), with SCAN_BREAK=$(SCAN_BREAK))" && \
+	PLACE_DB=$(PLACE_DB) SCAN_CHAINS=$(SCAN_DIR)/scan_chains.txt SCAN_BREAK=$(SCAN_BREAK) \
+	  NETLIST_OUT=$(SCAN_DIR)/javari_trb.v $(ROUTER) tests/scan/write_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
+	  || { tail -20 $(SCAN_DIR)/netlist.log; echo "scan-sim: FAIL, the netlist was not written"; exit 1; }; \
+	test -s $(SCAN_DIR)/javari_trb.v || { echo "scan-sim: FAIL, empty netlist"; exit 1; }; \
+	grep '^scan break' $(SCAN_DIR)/netlist.log; \
+	$(call cell_models,$(SCAN_DIR)/cells) || { echo "scan-sim: FAIL, no cell models"; exit 1; }; \
+	{ ls $(SCAN_DIR)/cells/*.v; realpath $(SRAM_MODELS) tests/scan/scan_tb.sv; echo $(SCAN_DIR)/javari_trb.v; } \
+	  > $(SCAN_DIR)/files.f; \
+	netlist_time=$$(($$(date +%s) - start)); \
+	$(call simulate,$(SCAN_DIR)/files.f,scan_tb,$(SIM_NO_TIMING) +chains=$(SCAN_DIR)/scan_chains.txt) \
+	  > $(SCAN_DIR)/sim.log 2>&1; status=$$?; \
+	grep -E '^(scan:|ERROR|FATAL)' $(SCAN_DIR)/sim.log; \
+	echo "scan-sim: $$netlist_time s for the netlist, $$(($$(date +%s) - start)) s in all"; \
+	if [ $$status -ne 0 ] || ! grep -q '^scan: PASS' $(SCAN_DIR)/sim.log; then \
+	  tail -5 $(SCAN_DIR)/sim.log; echo "scan-sim: FAIL (exit $$status), log in $(SCAN_DIR)/sim.log"; exit 1; \
+	fi
+
+# Reset from X
+# reset-x runs the RTL, reset-x-netlist the synthesized netlist. RESET_CYCLES sets the reset
+# length (8, the specification's minimum; 4 must fail) and RESET_LEAD the cycles with both resets
+# high before they are asserted (0 is a reset from power-on).
+RESET_CYCLES ?= 8
+RESET_LEAD ?= 0
+RESET_RUN ?= reset_x
+RESET_DIR = $(BUILD_REAL)/$(RESET_RUN)
+RESET_PLUSARGS = +reset_cycles=$(RESET_CYCLES) +lead_cycles=$(RESET_LEAD)
+
+# reset_run,NAME: runs the file list in RESET_DIR/NAME and checks its verdict
+reset_run = \
+	$(call simulate,$(RESET_DIR)/$(1)/files.f,reset_x_tb,$(SIM_NO_TIMING) $(RESET_PLUSARGS)) \
+	  > $(RESET_DIR)/$(1)/sim.log 2>&1; status=$$?; \
+	grep -E '^(reset_x:|ERROR|FATAL)' $(RESET_DIR)/$(1)/sim.log; \
+	echo "reset-x: $(1) run $$(($$(date +%s) - start)) s"; \
+	if [ $$status -ne 0 ] || ! grep -q '^reset_x: PASS' $(RESET_DIR)/$(1)/sim.log; then \
+	  tail -5 $(RESET_DIR)/$(1)/sim.log; echo "reset-x: FAIL on the $(1) (exit $$status), log in $(RESET_DIR)/$(1)/sim.log"; \
+	  exit 1; \
+	fi
+
+reset-x:
+	@test -n "$(BUILD_REAL)" || { echo "reset-x: FAIL, no build folder"; exit 1; }
+	@start=$$(date +%s); \
+	rm -rf $(RESET_DIR)/rtl && mkdir -p $(RESET_DIR)/rtl && \
+	realpath $(RTL_FILES) $(SRAM_MODELS) $(wildcard $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_*.v) tests/reset_x/reset_x_tb.sv \
+	  > $(RESET_DIR)/rtl/files.f || { echo "reset-x: FAIL, missing sources"; exit 1; }; \
+	grep -q SEQ_RVT $(RESET_DIR)/rtl/files.f || { echo "reset-x: FAIL, no kit clock-gate model"; exit 1; }; \
+	$(call reset_run,rtl)
+
+reset-x-netlist:
+	@test -f $(NETLIST) || { echo "reset-x: FAIL, no $(NETLIST) (make synth writes it)"; exit 1; }
+	@test -n "$(BUILD_REAL)" || { echo "reset-x: FAIL, no build folder"; exit 1; }
+	@start=$$(date +%s); \
+	rm -rf $(RESET_DIR)/netlist && mkdir -p $(RESET_DIR)/netlist && \
+	$(call cell_models,$(RESET_DIR)/netlist/cells) || { echo "reset-x: FAIL, no cell models"; exit 1; }; \
+	{ ls $(RESET_DIR)/netlist/cells/*.v; realpath $(SRAM_MODELS) $(NETLIST) tests/reset_x/reset_x_tb.sv; } \
+	  > $(RESET_DIR)/netlist/files.f || { echo "reset-x: FAIL, missing sources"; exit 1; }; \
+	$(call reset_run,netlist)
+
+.PHONY: scan-sim reset-x reset-x-netlist

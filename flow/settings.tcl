@@ -61,6 +61,34 @@ set place_density 0.62
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# Clock tree
+# BUFx12 throughout, with clock wires estimated on M5, which has about a third of the resistance
+# that the platform's default clock estimate takes. Clock nets above the leaves, the trunk from
+# the south-west corner to the loop band included, route on M5 and M6.
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_trunk_layers M5-M6
+
+# Timing repair after the tree
+# Setup is repaired with some slack in hand for the routed wires. The hold margin covers the gap
+# between the session's corners and the sign-off's, which times each corner alone on extracted wires.
+set setup_margin 20
+set hold_margin 15
+set routed_setup_margin 10
+set routed_hold_margin 10
+set slvt_cells *_ASAP7_75t_SL
+
+# Routing
+# The platform takes a quarter off every routing layer's capacity for global routing.
+set routing_layer_adjustment 0.25
+set detail_route_top_layer M7
+set detail_route_bottom_layer M2
+
+# Fill
+# Each threshold flavour has its own implant, so the fillers come in all three.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # Cells barred from the layout's own repairs
 # SLVT stays out unless timing repair needs it, which keeps it far below the specification's share.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
