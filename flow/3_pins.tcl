@@ -9,6 +9,7 @@ set die_height [expr {[$die yMax] / double($dbu)}]
 set north {}
 set east {}
 set south {}
+set south_west {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND} || $name eq "clk"} {
@@ -18,6 +19,8 @@ foreach bterm [$block getBTerms] {
     lappend north $name
   } elseif {[string match node_* $name]} {
     lappend east $name
+  } elseif {[string match s_axil_* $name] || $name in {rst_n axil_rst_n}} {
+    lappend south_west $name
   } else {
     lappend south $name
   }
@@ -38,8 +41,13 @@ foreach inst [$block getInsts] {
 }
 set_io_pin_constraint -pin_names $east -region right:$node_queue_top-$die_height
 
-# AXI4-Lite, resets, clock phase and test ports on the south edge
-set_io_pin_constraint -pin_names $south -region bottom:[expr {4 * $core_margin}]-$die_width
+# AXI4-Lite, resets and clock phase on the west part of the south edge, beside the clock pin, so
+# that the register block, the divider and the synchronisers sit at the south-west corner
+set axil_edge_end [expr {0.4 * $die_width}]
+set_io_pin_constraint -pin_names $south_west -region bottom:[expr {4 * $core_margin}]-$axil_edge_end
+
+# Test ports on the rest of the south edge
+set_io_pin_constraint -pin_names $south -region bottom:$axil_edge_end-$die_width
 
 place_pins -hor_layers $east_pin_layer -ver_layers [list $north_pin_layer $south_pin_layer] \
   -min_distance $pin_spacing_tracks -min_distance_in_tracks -corner_avoidance $core_margin
