@@ -174,6 +174,88 @@ $(RUN_DIR)/gds.$(GDS_KEY).done: | $(RUN_DIR)/13_final.$(FINAL_KEY).done
 	grep '^gds:' $(RUN_DIR)/gds.log
 	touch $@
 
+# Hand-off views
+# GDS, abstract, timing models, netlists, SPEF and both modes' SDC of the routed block, from the
+# final database of the run. The sessions run one after another on HANDOFF_THREADS threads.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_THREADS ?= 4
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS_KEY := $(call key,$(FINAL_KEY) $(GDS_KEY),flow/handoff_abstract.tcl flow/settings.tcl $(TOOLS_DIR)/tools.mk)
+HANDOFF_TIMING_KEY := $(call key,$(HANDOFF_VIEWS_KEY),flow/handoff_timing.tcl flow/settings.tcl $(SDC_FILES) \
+  $(TOOLS_DIR)/tools.mk)
+HANDOFF_SDC_KEY := $(call key,$(HANDOFF_VIEWS_KEY),flow/handoff_sdc.tcl $(LAYOUT_COMMON))
+HANDOFF_CHECK_KEY := $(call key,$(HANDOFF_TIMING_KEY) $(HANDOFF_SDC_KEY),flow/handoff_check_views.tcl \
+  flow/handoff_check_sdc.tcl $(LAYOUT_COMMON))
+HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) RUN_DIR=$(RUN_DIR) FLOW_HOME=$(FLOW_HOME)
+
+handoff: $(HANDOFF_DIR)/check.$(HANDOFF_CHECK_KEY).done
+
+# GDS and SPEF copied, abstract and netlists written
+# ASAP7 has one extraction rule set, so the one SPEF serves every corner.
+$(HANDOFF_DIR)/views.$(HANDOFF_VIEWS_KEY).done: | $(RUN_DIR)/13_final.$(FINAL_KEY).done $(RUN_DIR)/gds.$(GDS_KEY).done
+	rm -f $(HANDOFF_DIR)/*.done
+	mkdir -p $(HANDOFF_DIR)
+	cp $(RUN_DIR)/javari_trb.gds $(HANDOFF_DIR)/javari_trb.gds
+	cp $(RUN_DIR)/13_final.spef $(HANDOFF_DIR)/javari_trb.spef
+	cmp $(RUN_DIR)/javari_trb.gds $(HANDOFF_DIR)/javari_trb.gds
+	cmp $(RUN_DIR)/13_final.spef $(HANDOFF_DIR)/javari_trb.spef
+	$(HANDOFF_ENV) $(ROUTER) flow/handoff_abstract.tcl > $(HANDOFF_DIR)/abstract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/abstract.log; exit 1; }
+	grep '^handoff:' $(HANDOFF_DIR)/abstract.log
+	touch $@
+
+# Timing models, one session a corner
+# The models are timed with a copy of the functional SDC made here without set_driving_cell, since
+# the model writer can add the clock port's driver to every arc.
+$(HANDOFF_DIR)/timing.$(HANDOFF_TIMING_KEY).done: | $(HANDOFF_DIR)/views.$(HANDOFF_VIEWS_KEY).done
+	rm -f $(HANDOFF_DIR)/timing.*.done $(HANDOFF_DIR)/check.*.done
+	rm -rf $(HANDOFF_DIR)/model_sdc && mkdir -p $(HANDOFF_DIR)/model_sdc
+	for sdc in $(FUNC_SDC) constraints/javari_trb_common.sdc; do \
+	  sed '/^[[:space:]]*set_driving_cell/d' $$sdc > $(HANDOFF_DIR)/model_sdc/$$(basename $$sdc) || exit 1; \
+	done
+	! grep -n set_driving_cell $(HANDOFF_DIR)/model_sdc/*.sdc
+	@for corner in $(HANDOFF_CORNERS); do \
+	  log=$(HANDOFF_DIR)/timing_$$corner.log; \
+	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner SDC_FILE=$(HANDOFF_DIR)/model_sdc/$(notdir $(FUNC_SDC)) \
+	    $(ROUTER) flow/handoff_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep '^handoff:' $$log; \
+	done
+	touch $@
+
+# SDC of each mode, written back by the timer from the hand-off netlist
+$(HANDOFF_DIR)/sdc.$(HANDOFF_SDC_KEY).done: | $(HANDOFF_DIR)/views.$(HANDOFF_VIEWS_KEY).done
+	rm -f $(HANDOFF_DIR)/sdc.*.done $(HANDOFF_DIR)/check.*.done
+	@for mode in $(HANDOFF_MODES); do \
+	  log=$(HANDOFF_DIR)/sdc_$$mode.log; \
+	  $(HANDOFF_ENV) HANDOFF_MODE=$$mode NETLIST=$(HANDOFF_DIR)/javari_trb.v SDC_FILE=constraints/javari_trb_$$mode.sdc \
+	    $(ROUTER) flow/handoff_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep '^handoff:' $$log; \
+	done
+	touch $@
+
+# Read-back
+# The abstract and models in a session of their own, then each SDC with the netlist and SPEF.
+$(HANDOFF_DIR)/check.$(HANDOFF_CHECK_KEY).done: | $(HANDOFF_DIR)/timing.$(HANDOFF_TIMING_KEY).done \
+  $(HANDOFF_DIR)/sdc.$(HANDOFF_SDC_KEY).done
+	rm -f $(HANDOFF_DIR)/check.*.done
+	@$(HANDOFF_ENV) $(ROUTER) flow/handoff_check_views.tcl > $(HANDOFF_DIR)/check_views.log 2>&1; \
+	  status=$$?; grep '^handoff check:' $(HANDOFF_DIR)/check_views.log || tail -20 $(HANDOFF_DIR)/check_views.log; \
+	  exit $$status
+	@for mode in $(HANDOFF_MODES); do \
+	  log=$(HANDOFF_DIR)/check_sdc_$$mode.log; \
+	  $(HANDOFF_ENV) HANDOFF_MODE=$$mode NETLIST=$(HANDOFF_DIR)/javari_trb.v SDC_FILE=$(HANDOFF_DIR)/javari_trb_$$mode.sdc \
+	    $(ROUTER) flow/handoff_check_sdc.tcl > $$log 2>&1; \
+	  status=$$?; grep '^handoff check:' $$log || tail -20 $$log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+	cd $(HANDOFF_DIR) && sha256sum javari_trb.gds javari_trb.lef javari_trb_ss.lib javari_trb_tt.lib javari_trb_ff.lib \
+	  javari_trb.v javari_trb_physical.v javari_trb.spef javari_trb_func.sdc javari_trb_shift.sdc > javari_trb.sha256
+	cd $(HANDOFF_DIR) && ls -l $$(cut -c67- javari_trb.sha256)
+	touch $@
+
+.PHONY: handoff
+
 # Clock tree and SLVT targets, on the final database unless CHECK_STAGE names another
 CHECK_STAGE ?= 13_final
 
@@ -243,8 +325,8 @@ ci:
 	  [ $$result = pass ]; \
 	}; \
 	step "model self-test" $(PYTHON) tests/model_selftest.py; \
-	step "sign-off of lock, design, bench and mutants" \
-	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff-ci; \
+	step "sign-off of lock, design, bench, coverage and mutants" \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-ci; \
 	if step "flow through placement, with the placement checks" $(MAKE) --no-print-directory synth place; then \
 	  step "equivalence of the placed netlist" $(MAKE) --no-print-directory equivalence; \
 	  step "early sign-off on the placed DEF" \
@@ -260,6 +342,20 @@ ci:
 	[ $$failed -eq 0 ]
 
 .PHONY: check-faults equivalence ci
+
+# Whole sign-off
+# Rebuilds the layout to GDS, runs the sign-off command on it, then the project's own checks. Each
+# step is run even when one before it fails, and any failure fails the target.
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory final gds || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || failed=1; \
+	for check in check-floorplan check-clock-tree check-slvt scan-sim reset-x reset-x-netlist; do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: FAIL $$check"; failed=1; }; \
+	done; \
+	[ $$failed -eq 0 ]
+
+.PHONY: signoff
 
 # Own simulation checks
 # Both read what earlier steps left and never start them: a missing database or netlist fails.

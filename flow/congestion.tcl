@@ -23,5 +23,5 @@ gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::set_heatmap Routing ShowLegend 1
 gui::set_heatmap Routing rebuild
-save_image -area [ord::get_die_area] -resolution 0.1 $::env(PICTURE_FILE)
+save_image -area [ord::get_die_area] -resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.1}] $::env(PICTURE_FILE)
 exit

@@ -3,6 +3,10 @@ source [file join [file dirname [info script]] settings.tcl]
 set run_dir $::env(RUN_DIR)
 set stage 8_detail_place
 set image $run_dir/javari_trb_placed.png
+set resolution 0.1
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
 if {[info exists ::env(PICTURE_STAGE)]} {
   set stage $::env(PICTURE_STAGE)
   set image $::env(PICTURE_FILE)
@@ -16,4 +20,4 @@ read_lef $platform_dir/lef/fakeram7_256x32.lef
 read_lef $platform_dir/lef/fakeram7_64x256.lef
 read_def $run_dir/$stage.def
 
-save_image -resolution 0.1 $image
+save_image -resolution $resolution $image
