@@ -446,6 +446,15 @@ straps over the SRAMs' M4 supply pins. The clock enters at the south-west corner
 it to the loop band, from which a balanced tree spreads, with the macros' clock pins balanced with
 the registers (at most 350 ps of insertion on ``clk``, 420 ps on ``axil_clk``, 80 ps of skew).
 
+RTL freeze
+----------
+
+The RTL is frozen. From the freeze the logic, the floorplan, the pins, the macros and the
+clock-tree topology stay as they are, so that B0 changes only cell sizes, Vt and buffers, up to 5%
+of the instances. The frozen netlist places 9,378 um2 of standard cells with taps beside 6,272 um2
+of macros; at 52% that needs 30,096 um2 of core, which as a 3:2 rectangle of whole rows and sites is
+a core of 213.570 x 140.940 um in a die of 217.890 x 145.260 um (31,651 um2).
+
 Sizes and margins
 =================
 
