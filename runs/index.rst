@@ -39,3 +39,43 @@ uncertainty; before the clock tree the clocks are ideal. The run name is the fol
      - not routed
      - 15,927 with macros, 53.0% utilization
      - :doc:`place-1`
+   * - route-1
+     - 8182c36
+     - GDS
+     - +41.2
+     - 0
+     - +14.4 (FF)
+     - 0
+     - 0
+     - 16,410 (55%)
+     - :doc:`route-1`
+   * - signoff-1
+     - 8182c36
+     - whole sign-off (FAIL: structure lists, record)
+     - +55.2
+     - 0
+     - +12.5 (shift, FF)
+     - 0
+     - 0
+     - 9,994 cells, 54.5%
+     - :doc:`signoff-1`
+   * - route-2
+     - 6afb844
+     - GDS
+     - +46.1
+     - 0
+     - +14.3 (FF)
+     - 0
+     - 0
+     - 16,306 (54%)
+     - :doc:`route-2`
+   * - signoff-2
+     - 6afb844
+     - whole sign-off, SIGNOFF PASS
+     - +63.4
+     - 0
+     - +14.1 (FF)
+     - 0
+     - 0
+     - 9,993 cells, 54.5%
+     - :doc:`signoff-2`
