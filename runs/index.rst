@@ -2,7 +2,7 @@
 Runs
 ====
 
-One row for each run that reached a stage, newest last. Slack is at SS in ``func`` with OCV and
+One row for each run that reached a stage, newest last. The CI script's own run is in :doc:`ci-1`. Slack is at SS in ``func`` with OCV and
 uncertainty; before the clock tree the clocks are ideal. The run name is the folder under
 ``build/`` and the commit is the one whose files made it.
 
