@@ -11,11 +11,8 @@ EQUIVALENCE = $(TOOLS_DIR)/eqcheck.sh
 EQUIVALENCE_FILES = $(TOOLS_DIR)/eqcheck.sh $(TOOLS_DIR)/eqcheck_job.yaml $(TOOLS_DIR)/eqcheck_netlist.tcl
 
 # Its make target under the tool's name
-# This file is read first, so clearing the default goal hands it to the next target that the
-# Makefile names.
 .PHONY: eqcheck
 eqcheck: equivalence
-.DEFAULT_GOAL :=
 
 # Simulator: Poppy in four states, compiling and running at once; it exits 1 on $error, $fatal or a
 # failed assertion
@@ -24,3 +21,14 @@ SIMULATOR = poppy sim --threads 4 --timescale 1ns/1ps
 simulate = $(SIMULATOR) -f $(1) --top $(2) --seed 1 $(3)
 # the kit's cell models with their timing paths and checks off
 SIM_NO_TIMING = -nospecify
+
+# Presence of the four tools, for CI before it starts
+.PHONY: tools-present
+tools-present:
+	@for command in gatesyn laypnr eqcheck poppy; do \
+	  command -v $$command > /dev/null || { echo "$$command is not on PATH; the machine must provide it"; exit 1; }; \
+	done
+
+# This file is read first, so clearing the default goal hands it to the next target that the
+# Makefile names.
+.DEFAULT_GOAL :=
