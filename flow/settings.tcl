@@ -9,11 +9,17 @@ set site_width 0.054
 set thread_count 8
 
 # Floorplan
-# Utilization counts standard cells with taps and macros over the core. The die is 3:2, wider
-# than tall, and the core sits a fixed margin inside it.
+# The outline was fixed at RTL freeze from the frozen netlist: 9,378 um2 of standard cells with
+# taps (scan size) and 6,272 um2 of macros at 52% give 30,096 um2 of core, so a 3:2 die of
+# 217.890 x 145.260 um with the core a fixed margin inside it (522 rows of 3,955 sites). The
+# floorplan stage takes these numbers and reports the utilization that results.
 set target_utilization 0.52
 set die_aspect 1.5
 set core_margin 2.16
+set die_width 217.890
+set die_height 145.260
+set core_width 213.570
+set core_height 140.940
 # The macros cut the average row into about 3.5 pieces, each with an endcap at both ends, and
 # about 2.4 taps stand in it (4,924 tap cells in 521 rows on the first placed floorplan).
 set tap_cells_per_row 9.5

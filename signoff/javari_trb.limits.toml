@@ -66,3 +66,9 @@ macro_mw = { fakeram7_256x32 = 1.5, fakeram7_64x256 = 3.0 }
 [[goal]]
 figure = "bench_treelet_cycles"
 max = 480
+
+# outline fixed at RTL freeze: a 3:2 die of 217.890 x 145.260 um, sized for 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 31650.0
+max = 31652.0
