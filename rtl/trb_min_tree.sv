@@ -1,7 +1,8 @@
 // Segmented minimum over the lane sums, with a running minimum for a subset that continues into
 // the next issue cycle. Every pair of lanes is compared at once, so the stage holds a single
 // compare in series whatever LANES is. A later sum wins only when it is strictly less, so the
-// split enumerated first keeps a tie. Completed subsets wait in a four-entry FIFO for finalize.
+// split enumerated first keeps a tie. Completed subsets wait for finalize in a three-entry FIFO,
+// which is as deep as the fixed schedule fills it.
 module trb_min_tree #(
   parameter int LANES = 4
 ) (
@@ -23,7 +24,7 @@ module trb_min_tree #(
   output logic [6:0]             best_split
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 3;
   localparam int SEG_BITS = $clog2(LANES + 1);
 
   logic unused_scan_en;
