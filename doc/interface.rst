@@ -418,7 +418,17 @@ Resets
 ``rst_n`` resets the core (``clk`` domain), and ``axil_rst_n`` the register block (``axil_clk``
 domain). Each is taken into the block through a two-stage synchroniser on ``clk``, on both edges,
 so every register enters and leaves reset on one ``clk`` edge. Each must be held low for at least
-**8 cycles of** ``clk``, alone or together, in any order and with any overlap.
+**8 cycles of** ``clk``, alone or together, in any order and with any overlap. At power-on the
+two must also be low together for at least **4 cycles of** ``clk``, since the phase of
+``axil_clk`` is set only while both are active.
+
+While both resets are active, ``axil_clk`` runs at the ``clk`` rate and ``s_axil_phase`` is high in
+every cycle, from the fourth synchronised edge until the edge after either reset ends (see the
+table below). A master that makes its clock from ``clk`` and ``s_axil_phase`` must be in reset for
+that time, or ignore the AXI ports until ``s_axil_phase`` next falls, because its own paths see
+periods of one ``clk`` cycle then. The block's handshake outputs are low throughout, and
+``s_axil_rdata`` may change one ``clk`` cycle before an ``axil_clk`` edge while ``s_axil_rvalid``
+is low.
 
 .. list-table:: Reset effects
    :header-rows: 1
@@ -434,4 +444,4 @@ so every register enters and leaves reset on one ``clk`` edge. Each must be held
      - treelets in flight keep the scales that they sampled; a treelet that starts its search later samples the reset values
    * - both
      - as above for each domain
-     - as above; ``axil_clk`` keeps running through both resets, and its phase is set again at the start of the overlap, so ``s_axil_phase`` is known after power-on
+     - as above; from the fourth ``clk`` edge of the synchronised overlap until the edge after either reset ends, ``axil_clk`` rises on every ``clk`` edge and ``s_axil_phase`` stays high, so the register block sees its reset and the phase is known after power-on. The next ``axil_clk`` period is a full one

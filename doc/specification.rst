@@ -304,7 +304,7 @@ Splits of one subset occupy neighbouring lanes, and a subset may continue into t
 cycle. For each lane the tree takes the least sum of the lanes of the same subset to its left, and
 merges it with the running minimum held for a subset that continued from an earlier cycle. A sum
 replaces the current best only if it is strictly less, so the first split wins a tie. When a
-subset's last split passes, its best sum and split go into a four-entry FIFO for finalize. Results
+subset's last split passes, its best sum and split go into a three-entry FIFO for finalize, as deep as the schedule fills it. Results
 leave in the order in which subsets complete, which is the order of their slots.
 
 Finalize
@@ -362,14 +362,25 @@ Clocks and resets
 second ``clk`` edge (a generated clock with edges 1, 2 and 5). ``s_axil_phase`` is that flop. In
 shift mode the gate's test enable (``scan_en``) keeps it open, so every register shifts on ``clk``.
 
-The divider is never reset by one reset alone. It keeps toggling, because the AXI registers take
-their reset on ``axil_clk`` edges. It is cleared only in the first cycle in which both synchronised
-resets are active, which sets its phase after power-on. Note that a four-state simulation of the
-netlist cannot see that first cycle when both reset ports are low from time zero: the history flop
-is unknown then, so the divider stays unknown. In silicon the flops power up at 0 or 1, the phase
-is simply one of the two, and ``s_axil_phase`` reports it; a four-state netlist simulation sees the
-ports high for at least one ``clk`` edge before the reset. Clearing it can only lengthen one
-``axil_clk`` period, never shorten one.
+The divider is never reset, and one reset alone never changes it. It keeps toggling, because the
+AXI registers take their reset on ``axil_clk`` edges. Once both synchronised resets have been active
+for two ``clk`` edges, the divider flop is set to 1 on the third and held there, so the gate stays
+open and ``axil_clk`` rises on every ``clk`` edge from the fourth. ``s_axil_phase`` is high in every
+cycle of the hold, which keeps its meaning (the cycle ends on an ``axil_clk`` edge). The hold ends
+with the synchronised reset that falls first: ``axil_clk`` still rises on the next edge, at which
+the retiming register takes the release of the AXI reset, and from there the divider toggles again,
+so the next period is a full one. The phase after power-on is thus known without an initial value,
+provided both resets overlap long enough for the hold to start (see Reset timing).
+
+The hold only shortens ``axil_clk`` periods inside the register block's reset. The AXI reset is
+retimed by the first ``axil_clk`` edge after the synchronised reset becomes active, and the register
+block takes it on the next one, a full period later. That edge comes no later than the first edge
+of a shortened period, whichever reset became active last. For example, with the divider at 0 when
+the later synchronised reset becomes active (``clk`` edge 0), ``axil_clk`` rises at edges 2 and 4,
+the register block is cleared at edge 4, and the hold gives edges 5, 6 and so on. With the divider
+at 1, the edges are 1, 3, 4, 5 and so on, and the register block is cleared at edge 3. The read
+data output can change at such a clearing edge one ``clk`` period before the next ``axil_clk``
+edge; ``s_axil_rvalid`` is already low then.
 
 Each reset port goes through its own two-flop synchroniser on ``clk`` (``trb_reset_sync``), on both
 edges, so registers enter and leave reset on a clean ``clk`` edge and no asynchronous assertion
@@ -391,9 +402,16 @@ Counting ``clk`` edges from the first edge at which a reset port is seen low:
 
 A reset must be held low for at least 8 ``clk`` cycles. Allowing one edge for a metastable first
 stage, that leaves the synchronised reset active for at least six edges. Six ``clk`` edges hold at
-least two ``axil_clk`` edges even when the divider clear stretches one period, so the register block
-sees its reset on at least one edge after the retiming register has taken it, and every pipeline
-stage on ``clk`` (which clears in one edge) is cleared.
+least three ``axil_clk`` edges, so the register block sees its reset on at least one edge after the
+retiming register has taken it, and every pipeline stage on ``clk`` (which clears in one edge) is
+cleared.
+
+At power-on every flop is unknown, and the phase becomes known only through the hold, so both ports
+must be low together for at least 4 ``clk`` cycles (three synchronised edges for the hold to start
+and one for a metastable first stage). With both ports low from the start, the synchronised resets
+are known from the second edge, the divider from the fifth and ``axil_clk`` from the sixth, so the
+register block is cleared by the seventh edge, within the minimum length. If the first port is seen
+high at edge p, ``axil_clk`` rises on every edge up to p + 2 and then on p + 4, p + 6 and so on.
 
 While its domain is in reset, a port takes no transfer: ``trl_ready`` is low during the core reset,
 and the AXI ready signals are low during the AXI reset. ``node_valid`` and the AXI valid signals
@@ -458,23 +476,47 @@ a core of 213.570 x 140.940 um in a die of 217.890 x 145.260 um (31,651 um2).
 Sizes and margins
 =================
 
-.. list-table::
+.. list-table:: Cells by unit, planned and synthesized
    :header-rows: 1
 
-   * - item
-     - estimate
+   * - unit
+     - planned
+     - first synthesis (synth-1)
+     - frozen netlist (synth-2)
    * - subset bounds (36 comparators, 3 subtractors, 3 multipliers, 2 adders, leaf registers)
-     - 16,000 cells
+     - 16,000
+     - 21,800
+     - 21,672
    * - enumerator, lanes, min-cost tree, finalize
      - 15,000
-   * - split store, emitter, queues
-     - 13,000
-   * - register block, counters, clocking
+     - 15,681
+     - 15,491
+   * - split store
+     - (with the emitter)
+     - 6,279
+     - 6,286
+   * - emitter and queues
+     - 13,000 with the split store
+     - 14,856
+     - 14,814
+   * - register block, counters, clocking, top-level glue
      - 4,000
+     - 3,544
+     - 3,509
    * - total at four lanes
      - 48,000
+     - 62,160
+     - 61,772
    * - macros: 9 x 351 + 2 x 1,556 um2
      - 6,272 um2
+     - 6,272 um2
+     - 6,272 um2
+
+Synthesis counts flops at their plain size and includes the macros' wrapper cells; the layout adds
+scan, taps, the clock tree and repair buffers (see the README for the final instance count). The
+first synthesis is 24% over the planning estimate, in the bounds unit, the split store's 1,920 flops
+and the emitter's box comparators; nothing was padded or cut to approach it. The frozen netlist
+differs from the first by the min tree's smaller result FIFO and the divider's reset hold.
 
 Each lane brings two replicas, so the block has 2 x ``LANES`` + 3 macros: eleven at four lanes.
 ``LANES`` is 4 or 5, whichever brings the first synthesis nearest to 50,000 instances; three

@@ -1,7 +1,8 @@
 // Divide-by-two clock for the register block. The divider flop toggles on every clk edge and
-// opens a clock gate on clk, so axil_clk rises on every second clk edge. It is cleared only in
-// the first cycle of an overlap of the two synchronised resets, which sets the phase after
-// power-on and can only lengthen one axil_clk period.
+// opens a clock gate on clk, so axil_clk rises on every second clk edge. From the third clk edge of
+// a reset of both domains the flop is held at 1, which keeps the gate open, so the register block
+// sees an axil_clk edge on every clk edge while both are in reset, and the phase is known when the
+// reset ends.
 module trb_clock_divider (
   input  logic clk,
   input  logic scan_en,
@@ -11,27 +12,21 @@ module trb_clock_divider (
   output logic s_axil_phase
 );
 
-  logic divider;
-  logic both_reset;
-  logic both_reset_last;
-  logic phase_run;
+  logic       divider;
+  logic       both_reset;
+  logic [1:0] both_reset_history;
+  logic       hold_open;
 
-  // toggle except at an overlap start
+  // Hold only once both resets have been active for two edges. By then the register block has
+  // taken its retimed reset on a full-length axil_clk period, so the shorter periods of the hold
+  // only ever reach registers that are in reset. The history flops need no reset of their own:
+  // after power-on they are known two edges after the synchronised resets are.
   assign both_reset = core_rst && axil_rst;
-  assign phase_run = !both_reset || both_reset_last;
+  assign hold_open = both_reset && both_reset_history[1] && both_reset_history[0];
 
-  // Neither flop takes a reset: the divider must keep toggling through every reset so that the
-  // register block sees axil_clk edges while its own reset is active. The clear is the else
-  // branch on purpose, so that an overlap whose start a four-state simulation cannot see (both
-  // resets held from power-on) still sets the phase.
   always_ff @(posedge clk) begin
-    both_reset_last <= both_reset;
-    if (phase_run) begin
-      divider <= !divider;
-    end
-    else begin
-      divider <= 1'b0;
-    end
+    both_reset_history <= {both_reset_history[0], both_reset};
+    divider <= hold_open || !divider;
   end
 
   trb_clock_gate u_clock_gate (

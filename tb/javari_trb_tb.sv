@@ -198,13 +198,21 @@ module javari_trb_tb;
   bit core_monitor_on = 1'b0;
   bit axil_monitor_on = 1'b0;
   int core_epoch = 0;
+
+  // Divider model
+  int both_reset_edges = 0;
   longint both_reset_cycle = -100;
-  bit both_reset_prev = 1'b0;
   bit phase_known = 1'b0;
+  bit phase_hold = 1'b0;
+  bit phase_hold_prev = 1'b0;
   bit phase_prev = 1'b0;
-  bit phase_check_armed = 1'b0;
-  bit phase_anchor_seen = 1'b0;
+  bit phase_prev_known = 1'b0;
+
+  // Overlap coverage
+  int overlap_phase = -1;
   int overlap_start_phase [2] = '{0, 0};
+  int overlap_length [4] = '{0, 0, 0, 0};
+  int overlap_release [3] = '{0, 0, 0};
 
   // Mid-cycle samples for the next edge
   logic s_trl_valid = 1'b0;
@@ -292,7 +300,7 @@ module javari_trb_tb;
                          {p_node_last, p_node_data}, {node_last, node_data}));
       end
     end
-    if (phase_known && $isunknown(s_axil_phase)) fail("s_axil_phase is unknown after reset");
+    if (phase_known && $isunknown(s_axil_phase)) fail("s_axil_phase is unknown after the divider hold");
     if (axil_monitor_on) begin
       if ($isunknown({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid}))
         fail("an AXI handshake output is unknown after reset");
@@ -318,9 +326,13 @@ module javari_trb_tb;
 
   // Rising-edge bookkeeping
   function automatic void edge_update();
-    bit both_now;
+    bit axil_active;
+    bit both_active;
+    string during;
     cycle++;
     edge_is_axil = s_phase;
+    axil_active = model_axil_sync2;
+    both_active = model_core_sync2 && model_axil_sync2;
     core_reset_prev = core_reset_edge;
     core_reset_edge = model_core_sync2;
     if (edge_is_axil) begin
@@ -339,27 +351,56 @@ module javari_trb_tb;
     model_axil_sync2 = model_axil_sync1;
     model_axil_sync1 = !axil_rst_n;
 
-    // divider clear at a reset of both
-    both_now = model_core_sync2 && model_axil_sync2;
-    if (both_now && !both_reset_prev) begin
-      both_reset_cycle = cycle;
-      phase_anchor_seen = phase_check_armed;
-      if (phase_check_armed) overlap_start_phase[(s_phase === 1'b1) ? 1 : 0]++;
-    end
-    both_reset_prev = both_now;
-
-    // The divider clears on the edge that ends the first cycle of the overlap, then toggles. The
-    // power-on overlap is not judged, since a random start may hide its first cycle.
-    if (phase_anchor_seen && cycle >= both_reset_cycle + 2 && s_phase !== 1'((cycle - both_reset_cycle) % 2))
-      fail($sformatf("s_axil_phase is %0d at clk edge %0d, but the divider clear after both resets became active (edge %0d) gives %0d",
-                     s_phase, cycle, both_reset_cycle, (cycle - both_reset_cycle) % 2));
-    if (!phase_known && cycle > both_reset_cycle + 4 && both_reset_cycle > 0 && !both_now) phase_known = 1'b1;
+    // divider phase
     if (phase_known) begin
-      if (s_phase && phase_prev) fail("s_axil_phase high in two successive clk cycles (axil_clk period of one cycle)");
-      if (!s_phase && !phase_prev && cycle > both_reset_cycle + 4)
-        fail("s_axil_phase low in two successive clk cycles outside the start of a reset of both domains");
+      if (phase_hold) begin
+        if (s_phase !== 1'b1)
+          fail($sformatf("s_axil_phase is %0d in a cycle of the divider hold (both synchronised resets active from clk edge %0d, hold from edge %0d)",
+                         s_phase, both_reset_cycle, both_reset_cycle + 2));
+      end
+      else if (phase_hold_prev && s_phase !== 1'b0) begin
+        fail("s_axil_phase high in the first cycle after the divider hold (axil_clk period of one cycle after it)");
+      end
+      else if (s_phase !== !phase_prev) begin
+        if (both_reset_edges > 0)
+          during = $sformatf(" with both synchronised resets active for %0d clk edges, before the hold starts on the third", both_reset_edges);
+        else if (core_reset_edge || axil_active) during = " during a reset of one domain";
+        else during = "";
+        fail($sformatf("s_axil_phase %s in two successive clk cycles%s", (s_phase === 1'b1) ? "high" : "low", during));
+      end
     end
+
+    // no axil_clk period of one cycle while the register block is out of reset
+    if (phase_known && phase_prev_known && s_phase && phase_prev && axil_monitor_on && !(axil_reset_prev && axil_reset_edge))
+      fail($sformatf("axil_clk rose at clk edges %0d and %0d while the register block was out of reset (its reset %0d, then %0d)",
+                     cycle - 1, cycle, axil_reset_prev, axil_reset_edge));
     phase_prev = s_phase;
+    phase_prev_known = phase_known;
+
+    // overlap of the synchronised resets
+    if (both_active) begin
+      both_reset_edges++;
+      if (both_reset_edges == 1) begin
+        both_reset_cycle = cycle;
+        overlap_phase = phase_known ? int'(s_phase) : -1;
+      end
+    end
+    else if (both_reset_edges > 0) begin
+      if (overlap_phase >= 0) begin
+        overlap_length[(both_reset_edges >= 16) ? 3 : (both_reset_edges >= 3) ? 2 : both_reset_edges - 1]++;
+        if (both_reset_edges >= 3) begin
+          overlap_start_phase[overlap_phase]++;
+          overlap_release[core_reset_edge ? 1 : axil_active ? 0 : 2]++;
+        end
+      end
+      both_reset_edges = 0;
+    end
+
+    // Hold from the third edge. The divider has no reset, so its phase is judged only from the first
+    // hold on, which after power-on is the cycle after the fifth edge.
+    phase_hold_prev = phase_hold;
+    phase_hold = both_reset_edges >= 3;
+    if (phase_hold) phase_known = 1'b1;
 
     core_edge();
     if (edge_is_axil) axil_edge_update();
@@ -1288,7 +1329,6 @@ module javari_trb_tb;
     wait_core_out_of_reset();
     wait_axil_out_of_reset();
     axil_step();
-    phase_check_armed = 1'b1;
   endtask
 
   task automatic wait_traffic_done(longint limit);
@@ -1894,8 +1934,8 @@ module javari_trb_tb;
       end
     end
 
-    // overlaps in mid-traffic
-    for (int i = 0; i < 6; i++) begin
+    // overlaps in mid-traffic, from one edge to long holds
+    for (int i = 0; i < 10; i++) begin
       wait_cycles(rnd_range(100, 1500));
       case (i)
         0: both_resets(8, 8, 3);
@@ -1903,6 +1943,10 @@ module javari_trb_tb;
         2: both_resets(20, 8, 6);
         3: both_resets(8, 20, -6);
         4: both_resets(12, 9, rnd_range(-12, 12));
+        5: both_resets(8, 8, 7);
+        6: both_resets(8, 8, -7);
+        7: both_resets(8, 8, 6);
+        8: both_resets(8, 8, -6);
         default: both_resets(50, 40, 2);
       endcase
       after_both_resets();
@@ -1910,11 +1954,18 @@ module javari_trb_tb;
     end
     check_counters_quiet();
     check_counters_equal(case_treelets[CASE_WORKLOAD], case_out_count[CASE_WORKLOAD], 0);
-    if (overlap_start_phase[0] == 0 || overlap_start_phase[1] == 0)
-      fail($sformatf("reset overlaps began %0d times with s_axil_phase low and %0d times high; both are needed",
-                     overlap_start_phase[0], overlap_start_phase[1]));
-    $display("reset_both: overlaps began %0d times with s_axil_phase low, %0d times high", overlap_start_phase[0],
+
+    // overlap coverage
+    $display("reset_both: held overlaps began %0d times with s_axil_phase low, %0d times high", overlap_start_phase[0],
              overlap_start_phase[1]);
+    $display("reset_both: overlaps of 1, 2, 3 to 15 and 16 or more clk edges: %0d, %0d, %0d, %0d", overlap_length[0],
+             overlap_length[1], overlap_length[2], overlap_length[3]);
+    $display("reset_both: held overlaps ended by the core reset %0d times, the AXI reset %0d, both at once %0d",
+             overlap_release[0], overlap_release[1], overlap_release[2]);
+    if (overlap_start_phase[0] == 0 || overlap_start_phase[1] == 0)
+      fail("held reset overlaps did not begin with s_axil_phase both low and high");
+    foreach (overlap_length[i]) if (overlap_length[i] == 0) fail("an overlap length (1, 2, 3 to 15, 16 or more clk edges) was not reached");
+    foreach (overlap_release[i]) if (overlap_release[i] == 0) fail("held reset overlaps did not end in every order");
   endtask
 
   // Both resets, AXI one offset cycles later
