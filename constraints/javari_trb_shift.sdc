@@ -8,13 +8,9 @@ set shift_period_ps 10000.0
 create_clock -name clk -period $shift_period_ps [get_ports clk]
 
 # Shift mode: test mode held high
+# scan_en is left free, so the path from the port through its buffer tree to every SE pin and to
+# the clock gates' test enables is timed against the shift clock like any other input.
 set_case_analysis 1 [get_ports test_mode]
-
-# Scan enable held high at the scan flops
-# The value is set on the flops' SE pins, not on the port, because OpenSTA passes no rising edge
-# through an ICG whose SE is held at 1, and every register behind a clock gate would be left
-# untimed. The gates' SE pins stay free, so the clock reaches those registers as it does in shift.
-set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
 
 source [file join [file dirname [info script]] javari_trb_common.sdc]
 
