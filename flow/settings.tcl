@@ -61,6 +61,7 @@ set m6_m7_cut_pitch 0.078
 set scan_chain_count 8
 set lockup_latch DLLx1_ASAP7_75t_L
 set scan_port_buffer BUFx2_ASAP7_75t_L
+set scan_out_gate AND2x2_ASAP7_75t_L
 
 # Placement
 set place_density 0.62

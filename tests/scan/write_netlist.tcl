@@ -52,7 +52,7 @@ if {$break_spec ne ""} {
       lassign [lindex $elements [expr {$element_index + 1}]] kind name
       set next [[$block findInst $name] findITerm [expr {$kind eq "flop" ? "SI" : "D"}]]
     } else {
-      set next [[$block findInst scan_out_buffer_$chain] findITerm A]
+      set next [[$block findInst scan_out_gate_$chain] findITerm A]
     }
     set feed [$scan_input getNet]
     $next disconnect
