@@ -45,9 +45,10 @@ DETAIL_ROUTE_KEY := $(call key,$(GLOBAL_ROUTE_KEY),flow/12_detail_route.tcl $(LA
 FINAL_KEY := $(call key,$(DETAIL_ROUTE_KEY),flow/13_final.tcl $(LAYOUT_COMMON))
 GDS_KEY := $(call key,$(FINAL_KEY),flow/gds.py)
 ROUTED_PICTURE_KEY := $(call key,$(FINAL_KEY),flow/picture.tcl)
+LAYOUT_PICTURE_KEY := $(call key,$(FINAL_KEY),flow/floorplan_picture.py)
 
 .PHONY: synth floorplan place picture check-floorplan cts repair global-route congestion route final gds \
-  routed-picture check-clock-tree check-slvt
+  routed-picture layout-picture check-clock-tree check-slvt
 
 synth: $(SYNTH_DIR)/synth.$(SYNTH_KEY).done
 floorplan: $(RUN_DIR)/4_power.$(POWER_KEY).done
@@ -62,6 +63,7 @@ route: $(RUN_DIR)/12_detail_route.$(DETAIL_ROUTE_KEY).done
 final: $(RUN_DIR)/13_final.$(FINAL_KEY).done
 gds: $(RUN_DIR)/gds.$(GDS_KEY).done
 routed-picture: $(RUN_DIR)/routed_picture.$(ROUTED_PICTURE_KEY).done
+layout-picture: $(RUN_DIR)/layout_picture.$(LAYOUT_PICTURE_KEY).done
 
 # Synthesis
 $(SYNTH_DIR)/synth.$(SYNTH_KEY).done:
@@ -88,7 +90,7 @@ stage = \
 	touch $@
 
 LATER_1 := 1_floorplan 2_macros 3_pins 4_power 5_scan_swap 6_place 7_scan_stitch 8_detail_place picture \
-  9_clock_tree 10_repair 11_global_route congestion 12_detail_route 13_final gds routed_picture
+  9_clock_tree 10_repair 11_global_route congestion 12_detail_route 13_final gds routed_picture layout_picture
 
 $(RUN_DIR)/1_floorplan.$(FLOORPLAN_KEY).done: | $(SYNTH_DIR)/synth.$(SYNTH_KEY).done
 	@$(call stage,1_floorplan,$(LATER_1))
@@ -162,6 +164,17 @@ $(RUN_DIR)/routed_picture.$(ROUTED_PICTURE_KEY).done: | $(RUN_DIR)/13_final.$(FI
 	  PICTURE_FILE=build/javari_trb_routed.png \
 	  openroad -no_splash -exit flow/picture.tcl > $(RUN_DIR)/routed_picture.log 2>&1 \
 	  || { tail -20 $(RUN_DIR)/routed_picture.log; exit 1; }
+	touch $@
+
+# Layout picture by unit: macros by role and standard cells coloured by top-level unit, drawn by
+# KLayout, which has the text that OpenROAD's viewer lacks in batch
+$(RUN_DIR)/layout_picture.$(LAYOUT_PICTURE_KEY).done: | $(RUN_DIR)/13_final.$(FINAL_KEY).done
+	rm -f $(RUN_DIR)/layout_picture.*.done
+	QT_QPA_PLATFORM=offscreen RUN_DIR=$(RUN_DIR) FLOW_HOME=$(FLOW_HOME) PICTURE_STAGE=13_final \
+	  PICTURE_FILE=build/javari_trb_layout.png \
+	  klayout -z -nc -rx -r flow/floorplan_picture.py > $(RUN_DIR)/layout_picture.log 2>&1 \
+	  || { tail -20 $(RUN_DIR)/layout_picture.log; exit 1; }
+	test -s build/javari_trb_layout.png
 	touch $@
 
 # GDS, merged by KLayout from the final DEF and the kit's cell layouts
@@ -408,9 +421,10 @@ scan-sim:
 	fi
 
 # Reset from X
-# reset-x runs the RTL, reset-x-netlist the synthesized netlist. RESET_CYCLES sets the reset
-# length (8, the specification's minimum; 4 must fail) and RESET_LEAD the cycles with both resets
-# high before they are asserted (0 is a reset from power-on).
+# reset-x runs the RTL, reset-x-netlist the routed netlist of the run (RESET_NETLIST names another).
+# RESET_CYCLES sets the reset length (8, the specification's minimum; 4 must fail) and RESET_LEAD
+# the cycles with both resets high before they are asserted (0 is a reset from power-on).
+RESET_NETLIST ?= $(RUN_DIR)/13_final.v
 RESET_CYCLES ?= 8
 RESET_LEAD ?= 0
 RESET_RUN ?= reset_x
@@ -438,12 +452,12 @@ reset-x:
 	$(call reset_run,rtl)
 
 reset-x-netlist:
-	@test -f $(NETLIST) || { echo "reset-x: FAIL, no $(NETLIST) (make synth writes it)"; exit 1; }
+	@test -f $(RESET_NETLIST) || { echo "reset-x: FAIL, no $(RESET_NETLIST) (make final writes it)"; exit 1; }
 	@test -n "$(BUILD_REAL)" || { echo "reset-x: FAIL, no build folder"; exit 1; }
 	@start=$$(date +%s); \
 	rm -rf $(RESET_DIR)/netlist && mkdir -p $(RESET_DIR)/netlist && \
 	$(call cell_models,$(RESET_DIR)/netlist/cells) || { echo "reset-x: FAIL, no cell models"; exit 1; }; \
-	{ ls $(RESET_DIR)/netlist/cells/*.v; realpath $(SRAM_MODELS) $(NETLIST) tests/reset_x/reset_x_tb.sv; } \
+	{ ls $(RESET_DIR)/netlist/cells/*.v; realpath $(SRAM_MODELS) $(RESET_NETLIST) tests/reset_x/reset_x_tb.sv; } \
 	  > $(RESET_DIR)/netlist/files.f || { echo "reset-x: FAIL, missing sources"; exit 1; }; \
 	$(call reset_run,netlist)
 
