@@ -1,4 +1,4 @@
-# Clock tree, with the SRAM clock pins hung on the register tree
+# Clock tree, with the SRAM clock pins hung on the register tree and the scan chains in leaf order
 set from_stage 8_detail_place
 source [file join [file dirname [info script]] load.tcl]
 
@@ -81,12 +81,228 @@ foreach entry $macro_clocks {
 }
 global_connect
 
-detailed_placement
-check_placement -verbose
-
 # Timing with the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# Scan chains in the order of the leaves
+# The chains are stitched by location before the tree exists, so about a third of the hops join
+# flops on two leaves, and a QN to SI hop has little more than the skew between them in hand for
+# hold. Between two lockup latches a chain now takes its flops leaf by leaf, on a short tour over
+# the leaves' centres, and each leaf from the flop nearest to the last one taken. The first and
+# last flop between two latches keep their places, so the ports, the latches and the end of the
+# chain stay as stitched, as do each chain's members and length.
+set chains {}
+set handle [open $run_dir/scan_chains.txt]
+while {[gets $handle line] >= 0} {
+  lassign [split $line] chain kind name
+  dict lappend chains $chain [list $kind $name]
+}
+close $handle
+
+# Setup slack at QN of every scan flop, as stitched
+set flop_slack {}
+foreach cell [get_cells -filter "ref_name =~ SDFH*" *] {
+  set pin [get_pins -of_objects $cell -filter "name == QN"]
+  dict set flop_slack [get_full_name $cell] [get_property $pin slack_max]
+}
+
+proc leaf {inst} {
+  return [[$inst findITerm CLK] getNet]
+}
+
+proc distance {from to} {
+  lassign [$from getLocation] x1 y1
+  lassign [$to getLocation] x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+proc gap {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+proc nearest {inst candidates} {
+  set best ""
+  foreach candidate $candidates {
+    set gap [distance $inst $candidate]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $candidate
+      set best_gap $gap
+    }
+  }
+  return $best
+}
+
+set hops 0
+set before_cross 0
+set after_cross 0
+set before_length 0
+set after_length 0
+set outputs {}
+set old_hop {}
+set new_hop {}
+set listing [open $run_dir/9_clock_tree_scan_chains.txt w]
+dict for {chain elements} $chains {
+  lappend elements {end {}}
+  set run {}
+  foreach element $elements {
+    lassign $element kind name
+    if {$kind eq "flop"} {
+      lappend run [$block findInst $name]
+      continue
+    }
+
+    # Flops between two lockup latches, regrouped by leaf
+    # The leaf of the last flop is taken last.
+    if {[llength $run] > 2} {
+      set first [lindex $run 0]
+      set last [lindex $run end]
+      set groups {}
+      foreach inst [lrange $run 1 end-1] {
+        dict lappend groups [[leaf $inst] getName] $inst
+      }
+      set last_leaf [[leaf $last] getName]
+
+      # Leaves by their centres, nearest first, then untangled by reversing stretches
+      set centres {}
+      dict for {net members} $groups {
+        set x 0
+        set y 0
+        foreach inst $members {
+          lassign [$inst getLocation] inst_x inst_y
+          set x [expr {$x + $inst_x}]
+          set y [expr {$y + $inst_y}]
+        }
+        dict set centres $net [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+      }
+      set start [$first getLocation]
+      set finish [$last getLocation]
+      if {[dict exists $centres $last_leaf]} {
+        set finish [dict get $centres $last_leaf]
+      }
+      set left [lsearch -all -inline -not -exact [dict keys $centres] $last_leaf]
+      set tour {}
+      set point $start
+      while {[llength $left]} {
+        set best ""
+        foreach net $left {
+          set gap [gap $point [dict get $centres $net]]
+          if {$best eq "" || $gap < $best_gap} {
+            set best $net
+            set best_gap $gap
+          }
+        }
+        lappend tour $best
+        set point [dict get $centres $best]
+        set left [lsearch -all -inline -not -exact $left $best]
+      }
+      set points [concat [list $start] [lmap net $tour {dict get $centres $net}] [list $finish]]
+      set improved 1
+      while {$improved} {
+        set improved 0
+        set count [llength $tour]
+        for {set i 1} {$i < $count} {incr i} {
+          for {set j [expr {$i + 1}]} {$j <= $count} {incr j} {
+            set before [expr {[gap [lindex $points [expr {$i - 1}]] [lindex $points $i]] \
+              + [gap [lindex $points $j] [lindex $points [expr {$j + 1}]]]}]
+            set after [expr {[gap [lindex $points [expr {$i - 1}]] [lindex $points $j]] \
+              + [gap [lindex $points $i] [lindex $points [expr {$j + 1}]]]}]
+            if {$after < $before} {
+              set points [concat [lrange $points 0 [expr {$i - 1}]] [lreverse [lrange $points $i $j]] \
+                [lrange $points [expr {$j + 1}] end]]
+              set tour [concat [lrange $tour 0 [expr {$i - 2}]] \
+                [lreverse [lrange $tour [expr {$i - 1}] [expr {$j - 1}]]] [lrange $tour $j end]]
+              set improved 1
+            }
+          }
+        }
+      }
+      if {[dict exists $groups $last_leaf]} {
+        lappend tour $last_leaf
+      }
+
+      # Each leaf from the flop nearest to the last one taken
+      set ordered [list $first]
+      set current $first
+      foreach net $tour {
+        set members [dict get $groups $net]
+        while {[llength $members]} {
+          set current [nearest $current $members]
+          lappend ordered $current
+          set members [lsearch -all -inline -not -exact $members $current]
+        }
+      }
+      lappend ordered $last
+      foreach old [lrange $run 0 end-1] new [lrange $ordered 0 end-1] old_next [lrange $run 1 end] \
+        new_next [lrange $ordered 1 end] {
+        dict set outputs $old [[$old_next findITerm SI] getNet]
+        dict set old_hop $old [distance $old $old_next]
+        dict set new_hop $new [list $new_next [distance $new $new_next]]
+        incr hops
+        incr before_cross [expr {[leaf $old] ne [leaf $old_next]}]
+        incr after_cross [expr {[leaf $new] ne [leaf $new_next]}]
+        incr before_length [distance $old $old_next]
+        incr after_length [distance $new $new_next]
+      }
+
+      # Each flop keeps the net that fed the next scan input, its QN or a repair buffer behind it
+      set previous $first
+      foreach inst [lrange $ordered 1 end] {
+        set feed [dict get $outputs $previous]
+        set scan_input [$inst findITerm SI]
+        if {[$scan_input getNet] ne $feed} {
+          $scan_input disconnect
+          $scan_input connect $feed
+        }
+        set previous $inst
+      }
+      set run $ordered
+    }
+    foreach inst $run {
+      puts $listing "$chain flop [$inst getName]"
+    }
+    if {$kind eq "lockup"} {
+      puts $listing "$chain lockup $name"
+    }
+    set run {}
+  }
+}
+close $listing
+
+# Scan hops lengthened at setup-critical flops
+# Where the new order gives a flop with less than critical_slack of setup slack at QN a scan wire
+# on QN more than a micron longer than before, a buffer beside the flop takes the hop, so that its
+# functional paths see no more load than as stitched.
+set critical_slack 150
+set hop_master [$db findMaster $scan_hop_buffer]
+set hop_buffers 0
+dict for {inst hop} $new_hop {
+  lassign $hop next length
+  set slack [dict get $flop_slack [string map {\\ {}} [$inst getName]]]
+  set direct [expr {[dict get $outputs $inst] eq [[$inst findITerm QN] getNet]}]
+  if {!$direct || $slack >= $critical_slack || $length <= [dict get $old_hop $inst] + $dbu} {
+    continue
+  }
+  set scan_input [$next findITerm SI]
+  set buffer [odb::dbInst_create $block $hop_master scan_hop_buffer_$hop_buffers]
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block scan_hop_$hop_buffers]
+  [$buffer findITerm A] connect [$scan_input getNet]
+  $scan_input disconnect
+  $scan_input connect $net
+  [$buffer findITerm Y] connect $net
+  incr hop_buffers
+}
+global_connect
+puts [format "scan order: %d of %d hops between leaves before, %d after, %.0f um of hops before, %.0f after,\
+  %d buffers on hops" $before_cross $hops $after_cross [expr {$before_length / double($dbu)}] \
+  [expr {$after_length / double($dbu)}] $hop_buffers]
+
+detailed_placement
+check_placement -verbose
+
 estimate_parasitics -placement
 report_clock_latency
 report_clock_skew

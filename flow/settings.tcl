@@ -62,6 +62,7 @@ set scan_chain_count 8
 set lockup_latch DLLx1_ASAP7_75t_L
 set scan_port_buffer BUFx2_ASAP7_75t_L
 set scan_out_gate AND2x2_ASAP7_75t_L
+set scan_hop_buffer BUFx2_ASAP7_75t_R
 
 # Placement
 set place_density 0.62
@@ -77,12 +78,14 @@ set clock_wire_layer M5
 set clock_trunk_layers M5-M6
 
 # Timing repair after the tree
-# Setup is repaired with some slack in hand for the routed wires. The hold margin covers the gap
-# between the session's corners and the sign-off's, which times each corner alone on extracted wires.
+# Setup is repaired with some slack in hand for the routed wires. The routed hold margin covers the
+# gap between this session's corners and the sign-off's, which times each corner alone: on the same
+# extracted wires the two read at most 4.8 ps apart at FF (run hold-1). Before routing the estimates
+# read up to about 10 ps more hold than extraction, so hold is repaired to 10 ps there.
 set setup_margin 20
-set hold_margin 15
+set hold_margin 10
 set routed_setup_margin 10
-set routed_hold_margin 10
+set routed_hold_margin 5
 set slvt_cells *_ASAP7_75t_SL
 
 # Routing
