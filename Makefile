@@ -9,6 +9,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 DESIGN_JSON ?= design.json
 FUNC_SDC := constraints/javari_trb_func.sdc
+SHIFT_SDC := constraints/javari_trb_shift.sdc
 SDC_FILES := $(FUNC_SDC) constraints/javari_trb_shift.sdc constraints/javari_trb_common.sdc
 SYNTH_DIR ?= build/synth
 RUN ?= place
@@ -84,7 +85,7 @@ stage = \
 	echo "layout stage $(1) in $(RUN_DIR)" && \
 	rm -f $(foreach later,$(2),$(RUN_DIR)/$(later).*.done) && \
 	mkdir -p $(RUN_DIR) && \
-	RUN_DIR=$(RUN_DIR) NETLIST=$(NETLIST) SDC_FILE=$(FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
+	RUN_DIR=$(RUN_DIR) NETLIST=$(NETLIST) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) FLOW_HOME=$(FLOW_HOME) \
 	  $(ROUTER) flow/$(1).tcl > $(RUN_DIR)/$(1).log 2>&1 \
 	  || { tail -20 $(RUN_DIR)/$(1).log; exit 1; } && \
 	touch $@
@@ -124,7 +125,7 @@ $(RUN_DIR)/9_clock_tree.$(CLOCK_TREE_KEY).done: | $(RUN_DIR)/8_detail_place.$(DE
 
 $(RUN_DIR)/10_repair.$(REPAIR_KEY).done: | $(RUN_DIR)/9_clock_tree.$(CLOCK_TREE_KEY).done
 	@$(call stage,10_repair,$(wordlist 11,99,$(LATER_1)))
-	grep -E '^(before|placed) |^Design area' $(RUN_DIR)/10_repair.log
+	grep -E '^(before|placed|shift|shift_repaired) |^Design area' $(RUN_DIR)/10_repair.log
 
 $(RUN_DIR)/11_global_route.$(GLOBAL_ROUTE_KEY).done: | $(RUN_DIR)/10_repair.$(REPAIR_KEY).done
 	@$(call stage,11_global_route,$(wordlist 12,99,$(LATER_1)))

@@ -29,5 +29,37 @@ report_clock_latency -corner fast
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1
 
+# Shift-mode hold on the scan-enable tree
+# In functional mode scan_en is held at 0, so its tree to the SE pins and the clock gates' test
+# enables is timed only in shift, against the 10 ns shift clock, and the repairs above never see
+# it. Reading the shift constraints as a mode of their own replaces the functional ones in this
+# session, which is why this comes last.
+set slow_libs {}
+set fast_libs {}
+foreach lib [get_libs *] {
+  set file [$lib filename]
+  if {[string match fakeram* [file tail $file]]} {
+    lappend slow_libs $file
+    lappend fast_libs $file
+  } elseif {[string match *_SS_* [file tail $file]]} {
+    lappend slow_libs $file
+  } elseif {[string match *_FF_* [file tail $file]]} {
+    lappend fast_libs $file
+  }
+}
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+define_scene shift_slow -mode shift -liberty [lsort -unique $slow_libs]
+define_scene shift_fast -mode shift -liberty [lsort -unique $fast_libs]
+set_mode shift
+estimate_parasitics -placement
+set corners {shift_slow SS shift_fast FF}
+report_corners shift
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_corners shift_repaired
+report_design_area
+
 write_db $run_dir/10_repair.odb
 write_def $run_dir/10_repair.def
