@@ -18,16 +18,12 @@ set_load 10 [all_outputs]
 
 # Resets
 # rst_n and axil_rst_n are asserted asynchronously and only their release is synchronised, so they
-# get a bounded delay of half a clk period into the synchronisers' first stages instead of a port
-# budget, and no hold check. Every other path from them runs through the test-mode bypass, which is
-# closed in functional mode; synthesis can map that bypass into one gate with a redundant term, which
-# the timer cannot see as closed, so those paths keep the ordinary check of a zero input delay.
+# get a bounded delay of half a clk period into the synchronisers instead of a port budget, and no
+# hold check. The zero input delay only makes them timed startpoints; the bound replaces the clock's
+# setup check on every path from them.
 set reset_ports [get_ports {rst_n axil_rst_n}]
-set reset_first_stages [get_pins -of_objects [get_cells {u_reset_sync_core.stage_first* u_reset_sync_axil.stage_first*}] \
-  -filter "direction == input && name == D"]
 set_input_delay -clock clk 0 $reset_ports
-set_max_delay -ignore_clock_latency -from $reset_ports -to $reset_first_stages \
-  [expr {0.5 * [get_property [get_clocks clk] period]}]
+set_max_delay -ignore_clock_latency -from $reset_ports [expr {0.5 * [get_property [get_clocks clk] period]}]
 set_false_path -hold -from $reset_ports
 
 # Clocks after the tree is built

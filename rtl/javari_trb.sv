@@ -50,6 +50,7 @@ module javari_trb #(
 
   // clocks and resets
   logic               rst;
+  logic               core_rst_synchronised;
   logic               axil_sync_rst;
   logic               axil_clk;
 
@@ -112,23 +113,27 @@ module javari_trb #(
   assign scan_out = 8'd0;
 
   // The queues' port flops clear one edge after the reset rises, so the reset masks them in
-  // that first cycle too.
-  assign trl_ready = queue_trl_ready && !rst;
-  assign node_valid = queue_node_valid && !rst;
+  // that first cycle too. The mask takes the synchroniser's flop, not the test-mode bypass, so
+  // that no path runs from rst_n to these ports: synthesis may fold the bypass into one gate in
+  // which the timer cannot see it closed.
+  assign trl_ready = queue_trl_ready && !core_rst_synchronised;
+  assign node_valid = queue_node_valid && !core_rst_synchronised;
 
   // reset synchronisers and clock divider
   trb_reset_sync u_reset_sync_core (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .rst       (rst)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .test_mode        (test_mode),
+    .rst              (rst),
+    .rst_synchronised (core_rst_synchronised)
   );
 
   trb_reset_sync u_reset_sync_axil (
-    .clk       (clk),
-    .rst_n     (axil_rst_n),
-    .test_mode (test_mode),
-    .rst       (axil_sync_rst)
+    .clk              (clk),
+    .rst_n            (axil_rst_n),
+    .test_mode        (test_mode),
+    .rst              (axil_sync_rst),
+    .rst_synchronised ()
   );
 
   trb_clock_divider u_clock_divider (

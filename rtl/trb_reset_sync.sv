@@ -3,7 +3,8 @@ module trb_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic rst
+  output logic rst,
+  output logic rst_synchronised
 );
 
   logic stage_first;
@@ -16,5 +17,8 @@ module trb_reset_sync (
   end
 
   assign rst = test_mode ? !rst_n : stage_second;
+
+  // Without the bypass, for logic that must never see the port combinationally
+  assign rst_synchronised = stage_second;
 
 endmodule
