@@ -59,6 +59,7 @@ set ordered [lsort -integer -index 0 $ordered]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set latch_master [$db findMaster $lockup_latch]
 set gate_master [$db findMaster $scan_out_gate]
+set buffer_master [$db findMaster $scan_port_buffer]
 set flop_count [llength $ordered]
 set listing [open $run_dir/scan_chains.txt w]
 set latches 0
@@ -103,8 +104,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 
   # Scan output port
   # The RTL ties the port low, so its tie cell, or the buffer behind one, is taken off. An AND
-  # with scan_en drives the port from the chain's last flop, so that in functional mode the port
-  # stays 0 as in the RTL, and a chain that ends on a flop without a reset shows no unknown there.
+  # with scan_en, then a port buffer, drives the port from the chain's last flop, so that in
+  # functional mode the port stays 0 as in the RTL, and a chain that ends on a flop without a reset
+  # shows no unknown there.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set out [$port getNet]
   set driver [$out getFirstOutput]
@@ -120,7 +122,13 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $data
   [$gate findITerm B] connect $scan_enable
-  [$gate findITerm Y] connect $out
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $gated
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  $buffer setLocation {*}[$previous_inst getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $out
   puts "scan chain $chain: [expr {$last - $first + 1}] flops from [[lindex $ordered $first 4] getName] to [$previous_inst getName]"
 }
 close $listing
