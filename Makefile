@@ -393,12 +393,13 @@ cell_models = \
 SCAN_BREAK ?=
 SCAN_RUN ?= $(if $(SCAN_BREAK),scan_sim_break,scan_sim)
 SCAN_DIR = $(BUILD_REAL)/$(SCAN_RUN)
-PLACE_DB := $(RUN_DIR)/8_detail_place.odb
-SCAN_CHAINS := $(RUN_DIR)/scan_chains.txt
+# The chains are listed as the clock tree stage last ordered them, and the netlist is the final one.
+PLACE_DB ?= $(RUN_DIR)/13_final.odb
+SCAN_CHAINS ?= $(RUN_DIR)/9_clock_tree_scan_chains.txt
 
 scan-sim:
 	@for file in $(PLACE_DB) $(SCAN_CHAINS); do \
-	  test -f $$file || { echo "scan-sim: FAIL, no $$file (make place writes it)"; exit 1; }; \
+	  test -f $$file || { echo "scan-sim: FAIL, no $$file (make final writes it)"; exit 1; }; \
 	done
 	@test -n "$(BUILD_REAL)" || { echo "scan-sim: FAIL, no build folder"; exit 1; }
 	@start=$$(date +%s); \
