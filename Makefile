@@ -188,87 +188,246 @@ $(RUN_DIR)/gds.$(GDS_KEY).done: | $(RUN_DIR)/13_final.$(FINAL_KEY).done
 	grep '^gds:' $(RUN_DIR)/gds.log
 	touch $@
 
+# B0 timing ECO
+include flow/b0.mk
+
 # Hand-off views
-# GDS, abstract, timing models, netlists, SPEF and both modes' SDC of the routed block, from the
-# final database of the run. The sessions run one after another on HANDOFF_THREADS threads.
+# Each revision's views go to a folder of its own: A0 from the final stage of RUN_DIR, B0 from its
+# timing ECO. A hand-off reads the database files as they stand and never starts a layout stage, so
+# its stamps key on the content of those files, and a missing file fails. The sessions run one after
+# another on HANDOFF_THREADS threads.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= 4
-HANDOFF_CORNERS := SS TT FF
+HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
-HANDOFF_VIEWS_KEY := $(call key,$(FINAL_KEY) $(GDS_KEY),flow/handoff_abstract.tcl flow/settings.tcl $(TOOLS_DIR)/tools.mk)
-HANDOFF_TIMING_KEY := $(call key,$(HANDOFF_VIEWS_KEY),flow/handoff_timing.tcl flow/settings.tcl $(SDC_FILES) \
-  $(TOOLS_DIR)/tools.mk)
-HANDOFF_SDC_KEY := $(call key,$(HANDOFF_VIEWS_KEY),flow/handoff_sdc.tcl $(LAYOUT_COMMON))
-HANDOFF_CHECK_KEY := $(call key,$(HANDOFF_TIMING_KEY) $(HANDOFF_SDC_KEY),flow/handoff_check_views.tcl \
-  flow/handoff_check_sdc.tcl $(LAYOUT_COMMON))
-HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) RUN_DIR=$(RUN_DIR) FLOW_HOME=$(FLOW_HOME)
+HANDOFF_A0_RUN_DIR ?= $(RUN_DIR)
+HANDOFF_A0_STAGE ?= 13_final
+HANDOFF_A0_PERIOD_PS ?= 1219.5
+HANDOFF_A0_DIR ?= $(HANDOFF_DIR)/a0
+HANDOFF_A0_MAKER := make final gds
+# B0's folder and period are those of the ECO's make include where it comes first
+HANDOFF_B0_RUN_DIR ?= $(if $(B0_DIR),$(B0_DIR),build/b0)
+HANDOFF_B0_STAGE ?= 14_eco
+HANDOFF_B0_PERIOD_PS ?= $(if $(B0_PERIOD_PS),$(B0_PERIOD_PS),1176.5)
+HANDOFF_B0_DIR ?= $(HANDOFF_DIR)/b0
+HANDOFF_B0_MAKER := the B0 timing ECO
+# scan shift runs at 100 MHz in both revisions
+HANDOFF_SHIFT_PERIOD_PS := 10000
+HANDOFF_FILES := javari_trb.gds javari_trb.lef $(foreach corner,$(HANDOFF_CORNERS),javari_trb_$(corner).lib) \
+  javari_trb.v javari_trb_physical.v $(foreach corner,$(HANDOFF_CORNERS),javari_trb_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),javari_trb_$(mode).sdc)
 
-handoff: $(HANDOFF_DIR)/check.$(HANDOFF_CHECK_KEY).done
+# Stamps
+# The database files come to over 400 MB, so they are hashed only when a hand-off is asked for, and
+# their checksums stand in the keys.
+HANDOFF_GOALS := $(filter handoff handoff-a0 handoff-b0 handoff-faults,$(MAKECMDGOALS))
+HANDOFF_COMMON := flow/handoff_load.tcl flow/settings.tcl $(TOOLS_DIR)/tools.mk
+HANDOFF_CHECKS := flow/handoff_check_abstract.tcl flow/handoff_check_views.tcl flow/handoff_check_sdc.tcl \
+  flow/handoff_check_netlist.tcl
+handoff_sources = $(addprefix $(HANDOFF_$(1)_RUN_DIR)/,$(HANDOFF_$(1)_STAGE).odb $(HANDOFF_$(1)_STAGE).spef javari_trb.gds)
+handoff_sums = $(if $(HANDOFF_GOALS),$(shell sha256sum $(wildcard $(call handoff_sources,$(1)))))
+handoff_views_key = $(call key,$(HANDOFF_$(1)_SUMS),flow/handoff_abstract.tcl $(HANDOFF_COMMON))
+handoff_timed_key = $(call key,$(call handoff_views_key,$(1)) $(HANDOFF_$(1)_PERIOD_PS),$(2) $(SDC_FILES) $(HANDOFF_COMMON))
+
+HANDOFF_A0_SUMS := $(call handoff_sums,A0)
+HANDOFF_A0_VIEWS := $(HANDOFF_A0_DIR)/views.$(call handoff_views_key,A0).done
+HANDOFF_A0_TIMING := $(HANDOFF_A0_DIR)/timing.$(call handoff_timed_key,A0,flow/handoff_timing.tcl).done
+HANDOFF_A0_SDC := $(HANDOFF_A0_DIR)/sdc.$(call handoff_timed_key,A0,flow/handoff_sdc.tcl).done
+HANDOFF_A0_CHECK := $(HANDOFF_A0_DIR)/check.$(call key,$(HANDOFF_A0_TIMING) $(HANDOFF_A0_SDC),$(HANDOFF_CHECKS)).done
+
+HANDOFF_B0_SUMS := $(call handoff_sums,B0)
+HANDOFF_B0_VIEWS := $(HANDOFF_B0_DIR)/views.$(call handoff_views_key,B0).done
+HANDOFF_B0_TIMING := $(HANDOFF_B0_DIR)/timing.$(call handoff_timed_key,B0,flow/handoff_timing.tcl).done
+HANDOFF_B0_SDC := $(HANDOFF_B0_DIR)/sdc.$(call handoff_timed_key,B0,flow/handoff_sdc.tcl).done
+HANDOFF_B0_CHECK := $(HANDOFF_B0_DIR)/check.$(call key,$(HANDOFF_B0_TIMING) $(HANDOFF_B0_SDC),$(HANDOFF_CHECKS)).done
+
+handoff: handoff-a0 handoff-b0
+handoff-a0: $(HANDOFF_A0_CHECK)
+handoff-b0: $(HANDOFF_B0_CHECK)
+
+$(HANDOFF_A0_VIEWS) $(HANDOFF_A0_TIMING) $(HANDOFF_A0_SDC) $(HANDOFF_A0_CHECK): handoff_revision := A0
+$(HANDOFF_A0_TIMING) $(HANDOFF_A0_SDC): | $(HANDOFF_A0_VIEWS)
+$(HANDOFF_A0_CHECK): | $(HANDOFF_A0_TIMING) $(HANDOFF_A0_SDC)
+$(HANDOFF_B0_VIEWS) $(HANDOFF_B0_TIMING) $(HANDOFF_B0_SDC) $(HANDOFF_B0_CHECK): handoff_revision := B0
+$(HANDOFF_B0_TIMING) $(HANDOFF_B0_SDC): | $(HANDOFF_B0_VIEWS)
+$(HANDOFF_B0_CHECK): | $(HANDOFF_B0_TIMING) $(HANDOFF_B0_SDC)
+
+# The revision's settings, for the recipes
+handoff_run_dir = $(HANDOFF_$(handoff_revision)_RUN_DIR)
+handoff_stage = $(HANDOFF_$(handoff_revision)_STAGE)
+handoff_period = $(HANDOFF_$(handoff_revision)_PERIOD_PS)
+handoff_unchanged = test "$$(echo $$(sha256sum $(call handoff_sources,$(handoff_revision))))" = \
+  "$(strip $(HANDOFF_$(handoff_revision)_SUMS))"
+HANDOFF_ENV = HANDOFF_DIR=$(@D) HANDOFF_THREADS=$(HANDOFF_THREADS) RUN_DIR=$(handoff_run_dir) \
+  HANDOFF_STAGE=$(handoff_stage) CLK_PERIOD_PS=$(handoff_period) FLOW_HOME=$(FLOW_HOME)
 
 # GDS and SPEF copied, abstract and netlists written
-# ASAP7 has one extraction rule set, so the one SPEF serves every corner.
-$(HANDOFF_DIR)/views.$(HANDOFF_VIEWS_KEY).done: | $(RUN_DIR)/13_final.$(FINAL_KEY).done $(RUN_DIR)/gds.$(GDS_KEY).done
-	rm -f $(HANDOFF_DIR)/*.done
-	mkdir -p $(HANDOFF_DIR)
-	cp $(RUN_DIR)/javari_trb.gds $(HANDOFF_DIR)/javari_trb.gds
-	cp $(RUN_DIR)/13_final.spef $(HANDOFF_DIR)/javari_trb.spef
-	cmp $(RUN_DIR)/javari_trb.gds $(HANDOFF_DIR)/javari_trb.gds
-	cmp $(RUN_DIR)/13_final.spef $(HANDOFF_DIR)/javari_trb.spef
-	$(HANDOFF_ENV) $(ROUTER) flow/handoff_abstract.tcl > $(HANDOFF_DIR)/abstract.log 2>&1 \
-	  || { tail -20 $(HANDOFF_DIR)/abstract.log; exit 1; }
-	grep '^handoff:' $(HANDOFF_DIR)/abstract.log
+# ASAP7 has one extraction rule set, so the one SPEF serves every corner and is copied under each
+# corner's name.
+$(HANDOFF_A0_VIEWS) $(HANDOFF_B0_VIEWS):
+	@for file in $(call handoff_sources,$(handoff_revision)); do \
+	  test -s $$file || { echo "handoff: FAIL, no $$file ($(HANDOFF_$(handoff_revision)_MAKER) writes it)"; exit 1; }; \
+	done
+	@$(handoff_unchanged) || { echo "handoff: FAIL, the $(handoff_revision) database changed after make read it"; exit 1; }
+	rm -f $(@D)/*.done $(addprefix $(@D)/,$(HANDOFF_FILES) README.txt javari_trb.sha256)
+	mkdir -p $(@D)
+	cp $(handoff_run_dir)/javari_trb.gds $(@D)/javari_trb.gds
+	cmp $(handoff_run_dir)/javari_trb.gds $(@D)/javari_trb.gds
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(handoff_run_dir)/$(handoff_stage).spef $(@D)/javari_trb_$$corner.spef && \
+	    cmp $(handoff_run_dir)/$(handoff_stage).spef $(@D)/javari_trb_$$corner.spef || exit 1; \
+	done
+	$(HANDOFF_ENV) $(ROUTER) flow/handoff_abstract.tcl > $(@D)/abstract.log 2>&1 \
+	  || { tail -20 $(@D)/abstract.log; exit 1; }
+	grep '^handoff:' $(@D)/abstract.log
 	touch $@
 
 # Timing models, one session a corner
 # The models are timed with a copy of the functional SDC made here without set_driving_cell, since
 # the model writer can add the clock port's driver to every arc.
-$(HANDOFF_DIR)/timing.$(HANDOFF_TIMING_KEY).done: | $(HANDOFF_DIR)/views.$(HANDOFF_VIEWS_KEY).done
-	rm -f $(HANDOFF_DIR)/timing.*.done $(HANDOFF_DIR)/check.*.done
-	rm -rf $(HANDOFF_DIR)/model_sdc && mkdir -p $(HANDOFF_DIR)/model_sdc
+$(HANDOFF_A0_TIMING) $(HANDOFF_B0_TIMING):
+	rm -f $(@D)/timing.*.done $(@D)/check.*.done
+	rm -rf $(@D)/model_sdc && mkdir -p $(@D)/model_sdc
 	for sdc in $(FUNC_SDC) constraints/javari_trb_common.sdc; do \
-	  sed '/^[[:space:]]*set_driving_cell/d' $$sdc > $(HANDOFF_DIR)/model_sdc/$$(basename $$sdc) || exit 1; \
+	  sed '/^[[:space:]]*set_driving_cell/d' $$sdc > $(@D)/model_sdc/$$(basename $$sdc) || exit 1; \
 	done
-	! grep -n set_driving_cell $(HANDOFF_DIR)/model_sdc/*.sdc
+	! grep -n set_driving_cell $(@D)/model_sdc/*.sdc
 	@for corner in $(HANDOFF_CORNERS); do \
-	  log=$(HANDOFF_DIR)/timing_$$corner.log; \
-	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner SDC_FILE=$(HANDOFF_DIR)/model_sdc/$(notdir $(FUNC_SDC)) \
-	    $(ROUTER) flow/handoff_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  log=$(@D)/timing_$$corner.log; \
+	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner HANDOFF_PERIOD_PS=$(handoff_period) \
+	    SDC_FILE=$(@D)/model_sdc/$(notdir $(FUNC_SDC)) $(ROUTER) flow/handoff_timing.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
 	  grep '^handoff:' $$log; \
 	done
 	touch $@
 
 # SDC of each mode, written back by the timer from the hand-off netlist
-$(HANDOFF_DIR)/sdc.$(HANDOFF_SDC_KEY).done: | $(HANDOFF_DIR)/views.$(HANDOFF_VIEWS_KEY).done
-	rm -f $(HANDOFF_DIR)/sdc.*.done $(HANDOFF_DIR)/check.*.done
+$(HANDOFF_A0_SDC) $(HANDOFF_B0_SDC):
+	rm -f $(@D)/sdc.*.done $(@D)/check.*.done
 	@for mode in $(HANDOFF_MODES); do \
-	  log=$(HANDOFF_DIR)/sdc_$$mode.log; \
-	  $(HANDOFF_ENV) HANDOFF_MODE=$$mode NETLIST=$(HANDOFF_DIR)/javari_trb.v SDC_FILE=constraints/javari_trb_$$mode.sdc \
+	  log=$(@D)/sdc_$$mode.log; \
+	  case $$mode in shift) period=$(HANDOFF_SHIFT_PERIOD_PS);; *) period=$(handoff_period);; esac; \
+	  $(HANDOFF_ENV) HANDOFF_MODE=$$mode HANDOFF_PERIOD_PS=$$period SDC_FILE=constraints/javari_trb_$$mode.sdc \
 	    $(ROUTER) flow/handoff_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  grep '^handoff:' $$log; \
 	done
 	touch $@
 
+# GDS read-back by KLayout: one top cell, javari_trb, with the abstract's outline, and no cell
+# without layout but the SRAMs, whose layout the kit lacks
+define HANDOFF_GDS_CHECK
+import re
+import sys
+
+import klayout.db as db
+
+gds_path, lef_path = sys.argv[1:3]
+with open(lef_path) as lef:
+    size = re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)", lef.read())
+outline = (float(size[1]), float(size[2])) if size else (0.0, 0.0)
+layout = db.Layout()
+layout.read(gds_path)
+tops = [cell.name for cell in layout.top_cells()]
+box = layout.top_cell().dbbox() if len(tops) == 1 else db.DBox()
+empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty())
+checks = [
+    (tops == ["javari_trb"], f"GDS top cells: {', '.join(tops)}"),
+    (abs(box.width() - outline[0]) < 0.001 and abs(box.height() - outline[1]) < 0.001,
+     f"GDS top cell {box.width():.3f} x {box.height():.3f} um, abstract {outline[0]:.3f} x {outline[1]:.3f} um"),
+    (empty == ["fakeram7_256x32", "fakeram7_64x256"], f"GDS cells without layout: {', '.join(empty)}"),
+]
+for passed, text in checks:
+    print(f"handoff check: {'pass' if passed else 'FAIL'} {text}")
+print(f"handoff check: GDS has {layout.cells()} cells")
+sys.exit(0 if all(passed for passed, _ in checks) else 1)
+endef
+export HANDOFF_GDS_CHECK
+
 # Read-back
-# The abstract and models in a session of their own, then each SDC with the netlist and SPEF.
-$(HANDOFF_DIR)/check.$(HANDOFF_CHECK_KEY).done: | $(HANDOFF_DIR)/timing.$(HANDOFF_TIMING_KEY).done \
-  $(HANDOFF_DIR)/sdc.$(HANDOFF_SDC_KEY).done
-	rm -f $(HANDOFF_DIR)/check.*.done
-	@$(HANDOFF_ENV) $(ROUTER) flow/handoff_check_views.tcl > $(HANDOFF_DIR)/check_views.log 2>&1; \
-	  status=$$?; grep '^handoff check:' $(HANDOFF_DIR)/check_views.log || tail -20 $(HANDOFF_DIR)/check_views.log; \
-	  exit $$status
-	@for mode in $(HANDOFF_MODES); do \
-	  log=$(HANDOFF_DIR)/check_sdc_$$mode.log; \
-	  $(HANDOFF_ENV) HANDOFF_MODE=$$mode NETLIST=$(HANDOFF_DIR)/javari_trb.v SDC_FILE=$(HANDOFF_DIR)/javari_trb_$$mode.sdc \
-	    $(ROUTER) flow/handoff_check_sdc.tcl > $$log 2>&1; \
-	  status=$$?; grep '^handoff check:' $$log || tail -20 $$log; \
-	  [ $$status -eq 0 ] || exit 1; \
-	done
-	cd $(HANDOFF_DIR) && sha256sum javari_trb.gds javari_trb.lef javari_trb_ss.lib javari_trb_tt.lib javari_trb_ff.lib \
-	  javari_trb.v javari_trb_physical.v javari_trb.spef javari_trb_func.sdc javari_trb_shift.sdc > javari_trb.sha256
-	cd $(HANDOFF_DIR) && ls -l $$(cut -c67- javari_trb.sha256)
+# Each view is read again and held against the database, the netlist or the kit: the abstract and
+# netlist ports, the models, each mode's SDC (whose functional session lists the ports that the
+# block times), the SPEF and arcs against the netlist, and the GDS. Every part runs, and any failure
+# fails the target. The README and checksums are written once all pass.
+$(HANDOFF_A0_CHECK) $(HANDOFF_B0_CHECK):
+	rm -f $(@D)/check.*.done $(@D)/README.txt $(@D)/javari_trb.sha256
+	rm -rf $(@D)/check && mkdir -p $(@D)/check
+	@export $(HANDOFF_ENV); failed=0; \
+	part() { \
+	  log=$(@D)/check/$$1; shift; "$$@" > $$log 2>&1; status=$$?; \
+	  grep '^handoff check:' $$log || tail -20 $$log; \
+	  if [ $$status -ne 0 ]; then \
+	    grep -E '^(Error|\[ERROR|Traceback)' $$log | tail -3; \
+	    echo "handoff check: FAIL, exit $$status, log in $$log"; failed=1; \
+	  fi; \
+	}; \
+	for file in $(HANDOFF_FILES); do \
+	  if [ -s $(@D)/$$file ]; then echo "handoff check: pass $$file, $$(wc -c < $(@D)/$$file) bytes"; \
+	  else echo "handoff check: FAIL $$file is missing or empty"; failed=1; fi; \
+	done; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  if cmp -s $(handoff_run_dir)/$(handoff_stage).spef $(@D)/javari_trb_$$corner.spef; then \
+	    echo "handoff check: pass javari_trb_$$corner.spef equals $(handoff_stage).spef"; \
+	  else echo "handoff check: FAIL javari_trb_$$corner.spef differs from $(handoff_stage).spef"; failed=1; fi; \
+	done; \
+	part abstract.log $(ROUTER) flow/handoff_check_abstract.tcl; \
+	part models.log $(ROUTER) flow/handoff_check_views.tcl; \
+	for mode in $(HANDOFF_MODES); do \
+	  case $$mode in shift) period=$(HANDOFF_SHIFT_PERIOD_PS);; *) period=$(handoff_period);; esac; \
+	  export HANDOFF_MODE=$$mode HANDOFF_PERIOD_PS=$$period; \
+	  part sdc_$$mode.log $(ROUTER) flow/handoff_check_sdc.tcl; \
+	done; \
+	part netlist.log tclsh flow/handoff_check_netlist.tcl; \
+	part gds.log $(KLAYOUT_PYTHON) -c "$$HANDOFF_GDS_CHECK" $(@D)/javari_trb.gds $(@D)/javari_trb.lef; \
+	if $(handoff_unchanged); then echo "handoff check: pass $(handoff_stage) database unchanged"; \
+	else echo "handoff check: FAIL $(handoff_stage) database changed during the hand-off"; failed=1; fi; \
+	if [ $$failed -ne 0 ]; then echo "handoff check: $(handoff_revision) FAIL, logs in $(@D)/check"; exit 1; fi
+	printf '%s\n' "Javari-TRB hand-off views, revision $(handoff_revision)" "" \
+	  "Made from $(handoff_run_dir), stage $(handoff_stage) ($(handoff_stage).odb, $(handoff_stage).spef and" \
+	  "javari_trb.gds), with clk at $(handoff_period) ps in the functional mode and $(HANDOFF_SHIFT_PERIOD_PS) ps in scan shift." \
+	  "Every view was read back against the database, the netlist or the kit (logs in check/)." "" \
+	  "javari_trb.gds          layout, top cell javari_trb; the SRAM cells fakeram7_256x32 and" \
+	  "                        fakeram7_64x256 are referenced without layout, since the kit has none" \
+	  "javari_trb.lef          abstract: signal pins, VDD and VSS straps on M7, M1 to M7 blocked" \
+	  "javari_trb_ss.lib       timing models of the functional mode at SS, TT and FF, each written" \
+	  "javari_trb_tt.lib       in a session with its corner alone, from the SDC without port" \
+	  "javari_trb_ff.lib       driving cells; the SRAMs' typical view stands for every corner" \
+	  "javari_trb.v            netlist without fillers and taps" \
+	  "javari_trb_physical.v   netlist with every instance and the supply connections" \
+	  "javari_trb_ss.spef      parasitics: the kit has one extraction rule set, so one extraction" \
+	  "javari_trb_tt.spef      serves every corner, and the three files are the same file under" \
+	  "javari_trb_ff.spef      each corner's name" \
+	  "javari_trb_func.sdc     constraints of the functional and scan shift modes, written back by" \
+	  "javari_trb_shift.sdc    the timer from the project's constraints on this netlist" \
+	  "javari_trb.sha256       checksums of these files" > $(@D)/README.txt
+	cd $(@D) && sha256sum README.txt $(HANDOFF_FILES) > javari_trb.sha256
+	cd $(@D) && ls -l $(HANDOFF_FILES)
 	touch $@
 
-.PHONY: handoff
+# Read-back seen to fail
+# Copies of the A0 views in build/handoff_faults, each with one fault, must each fail the read-back:
+# a LEF cut inside a pin, an empty TT model, a functional SDC with another clk period, and a GDS cut
+# in half. Only the read-back runs in a copy, since its other stamps are current.
+HANDOFF_FAULTS_DIR := build/handoff_faults
+HANDOFF_FAULTS := lef_cut lib_empty sdc_period gds_cut
+
+handoff-faults: $(HANDOFF_A0_CHECK)
+	@for fault in $(HANDOFF_FAULTS); do \
+	  copy=$(HANDOFF_FAULTS_DIR)/$$fault; \
+	  rm -rf $$copy && mkdir -p $$copy && cp -a $(HANDOFF_A0_DIR)/. $$copy/ && rm -f $$copy/check.*.done || exit 1; \
+	  case $$fault in \
+	    lef_cut) head -c 50000 $(HANDOFF_A0_DIR)/javari_trb.lef > $$copy/javari_trb.lef;; \
+	    lib_empty) : > $$copy/javari_trb_tt.lib;; \
+	    sdc_period) sed -E -i '/^create_clock -name clk /s/-period [0-9.]+/-period 1000.0000/' $$copy/javari_trb_func.sdc;; \
+	    gds_cut) head -c 60000000 $(HANDOFF_A0_DIR)/javari_trb.gds > $$copy/javari_trb.gds;; \
+	  esac; \
+	  if $(MAKE) --no-print-directory handoff-a0 HANDOFF_A0_DIR=$$copy > $$copy.log 2>&1; then \
+	    echo "handoff-faults: the read-back passed the $$fault fault"; exit 1; \
+	  fi; \
+	  grep -E '^handoff check: FAIL|^Error|^RuntimeError' $$copy.log | grep -v ', logs in'; \
+	  echo "handoff-faults: the read-back failed the $$fault fault, as it must"; \
+	done
+
+.PHONY: handoff handoff-a0 handoff-b0 handoff-faults
 
 # Clock tree and SLVT targets, on the final database unless CHECK_STAGE names another
 CHECK_STAGE ?= 13_final
@@ -358,15 +517,40 @@ ci:
 .PHONY: check-faults equivalence ci
 
 # Whole sign-off
-# Rebuilds the layout to GDS, runs the sign-off command on it, then the project's own checks. Each
-# step is run even when one before it fails, and any failure fails the target.
+# Rebuilds A0 to GDS and B0 by its ECO, runs the sign-off command on both configurations side by
+# side, then the project's own checks on each revision. Each step is run even when one before it
+# fails, and any failure fails the target. SIGNOFF_FLAGS=--release runs the release bars.
+SIGNOFF_B0_CONFIG := signoff/javari_trb_b0.toml
+SIGNOFF_FLAGS ?=
+B0_CHECKS = RUN=$(B0_RUN) CHECK_STAGE=14_eco CLK_PERIOD_PS=$(B0_PERIOD_PS)
+
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory final gds || failed=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || failed=1; \
-	for check in check-floorplan check-clock-tree check-slvt scan-sim reset-x reset-x-netlist; do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: FAIL $$check"; failed=1; }; \
+	$(MAKE) --no-print-directory b0 || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_a0.log 2>&1 & a0=$$!; \
+	signoff run $(SIGNOFF_B0_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_b0.log 2>&1 & b0=$$!; \
+	wait $$a0 || failed=1; wait $$b0 || failed=1; \
+	for log in build/signoff_a0.log build/signoff_b0.log; do \
+	  grep -E '^(PASS|FAIL|N/A|OPEN) |^SIGNOFF' $$log || { echo "signoff: no verdict in $$log"; failed=1; }; \
 	done; \
+	for check in check-floorplan check-clock-tree check-slvt scan-sim reset-x reset-x-netlist; do \
+	  echo "signoff: A0 $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: FAIL A0 $$check"; failed=1; }; \
+	done; \
+	echo "signoff: B0 check-floorplan"; \
+	$(PYTHON) scripts/check_floorplan $(B0_DIR)/14_eco.def --settings flow/settings.tcl || { echo "signoff: FAIL B0 check-floorplan"; failed=1; }; \
+	for check in b0-check check-clock-tree check-slvt; do \
+	  echo "signoff: B0 $$check"; \
+	  $(MAKE) --no-print-directory $$check $(B0_CHECKS) || { echo "signoff: FAIL B0 $$check"; failed=1; }; \
+	done; \
+	echo "signoff: B0 scan-sim"; \
+	$(MAKE) --no-print-directory scan-sim PLACE_DB=$(B0_DIR)/14_eco.odb SCAN_CHAINS=$(RUN_DIR)/9_clock_tree_scan_chains.txt \
+	  SCAN_RUN=scan_sim_b0 || { echo "signoff: FAIL B0 scan-sim"; failed=1; }; \
+	echo "signoff: B0 reset-x-netlist"; \
+	$(MAKE) --no-print-directory reset-x-netlist RESET_NETLIST=$(B0_DIR)/14_eco.v RESET_RUN=reset_x_b0 \
+	  || { echo "signoff: FAIL B0 reset-x-netlist"; failed=1; }; \
+	[ $$failed -eq 0 ] && echo "signoff: every step passed" || echo "signoff: FAIL"; \
 	[ $$failed -eq 0 ]
 
 .PHONY: signoff

@@ -1,9 +1,7 @@
 # Abstract LEF and netlists of the routed block for hand-off
-source [file join [file dirname [info script]] settings.tcl]
-set_thread_count $::env(HANDOFF_THREADS)
-set handoff_dir $::env(HANDOFF_DIR)
+source [file join [file dirname [info script]] handoff_load.tcl]
 
-read_db $::env(RUN_DIR)/13_final.odb
+read_db $::env(RUN_DIR)/$::env(HANDOFF_STAGE).odb
 set block [ord::get_db_block]
 
 # Abstract
@@ -29,5 +27,6 @@ set counts {}
 foreach inst [$block getInsts] {
   dict incr counts [expr {[[$inst getMaster] getName] in $physical_only ? "physical" : "logic"}]
 }
-puts "handoff: netlists with [dict get $counts logic] logic and [dict get $counts physical] physical-only instances"
+puts "handoff: $::env(HANDOFF_STAGE).odb, netlists with [dict get $counts logic] logic and\
+  [dict get $counts physical] physical-only instances"
 puts "handoff: abstract of [llength [$block getBTerms]] ports, supply pins on M7"

@@ -1,9 +1,7 @@
-# Read-back of the hand-off abstract and timing models in a session of their own
-# Both must carry the netlist's ports with their directions, the supply pins must be on M7, and
-# every corner's clock-to-output must fall from SS to TT to FF.
-source [file join [file dirname [info script]] settings.tcl]
-set_thread_count $::env(HANDOFF_THREADS)
-set handoff_dir $::env(HANDOFF_DIR)
+# Read-back of the hand-off timing models in a session of their own
+# Each must carry the netlist's ports with their directions and the operating point of its corner's
+# kit library, and the clock-to-output must fall from SS to TT to FF.
+source [file join [file dirname [info script]] handoff_load.tcl]
 set corners {ss tt ff}
 set failures 0
 
@@ -39,37 +37,6 @@ dict for {name declaration} $ports {
 }
 check [expr {[dict size $port_bits] > 0}] "netlist declares [dict size $port_bits] port bits"
 
-# Abstract
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-read_lef $handoff_dir/javari_trb.lef
-set master [[ord::get_db] findMaster javari_trb]
-check [expr {$master ne "NULL" && $master ne ""}] "abstract holds the macro javari_trb"
-check [expr {[$master getType] eq "BLOCK"}] "abstract is of class [$master getType]"
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-puts [format "handoff check: abstract is %.2f by %.2f um" \
-  [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
-
-set lef_bits {}
-foreach mterm [$master getMTerms] {
-  set name [$mterm getName]
-  if {[$mterm getSigType] in {POWER GROUND}} {
-    set layers {}
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        dict incr layers [[$box getTechLayer] getName]
-      }
-    }
-    check [expr {[dict keys $layers] eq {M7}}] "supply pin $name has shapes on [join [dict keys $layers] {, }]"
-    continue
-  }
-  dict set lef_bits $name [string tolower [$mterm getIoType]]
-}
-set obstructions {}
-foreach box [$master getObstructions] {
-  dict incr obstructions [[$box getTechLayer] getName]
-}
-check [expr {[dict size $obstructions] > 0}] "abstract blocks [join [lsort [dict keys $obstructions]] {, }]"
-
 # Ports compared with the netlist's, names and directions
 proc compare_ports {view bits} {
   set missing {}
@@ -91,12 +58,31 @@ proc compare_ports {view bits} {
     "$view has [dict size $bits] signal ports, [llength $missing] missing, [llength $extra] extra,\
     [llength $turned] with another direction [lrange [concat $missing $extra $turned] 0 4]"
 }
-compare_ports abstract $lef_bits
+
+# Operating point of a Liberty file, from its header
+proc operating_point {path} {
+  set handle [open $path]
+  set header [read $handle 4000]
+  close $handle
+  set point {}
+  foreach name {nom_process nom_temperature nom_voltage} {
+    if {[regexp "$name\\s*:\\s*(\[-0-9.\]+)" $header -> value]} {
+      lappend point [expr {double($value)}]
+    } else {
+      lappend point none
+    }
+  }
+  return $point
+}
 
 # Timing models, one corner each
 define_corners {*}$corners
 foreach corner $corners {
-  read_liberty -corner $corner $handoff_dir/javari_trb_$corner.lib
+  set model $handoff_dir/javari_trb_$corner.lib
+  set kit [glob $lib_dir/asap7sc7p5t_SEQ_LVT_[string toupper $corner]_nldm_*.lib]
+  check [expr {[operating_point $model] eq [operating_point $kit]}] "[string toupper $corner] model at\
+    [join [operating_point $model] {, }] (process, temperature, voltage), kit library at [join [operating_point $kit] {, }]"
+  read_liberty -corner $corner $model
   set lib_bits {}
   foreach pin [get_lib_pins javari_trb_$corner/javari_trb/*] {
     dict set lib_bits [get_name $pin] [get_property $pin direction]

@@ -1,0 +1,360 @@
+========================
+Javari-TRB integration
+========================
+
+Javari-TRB (``javari_trb``) is a hardened ASAP7 block with eleven SRAM macros inside. It is placed
+in each graphics cluster as one macro and timed there through its Liberty models. This document
+gives what the cluster needs to place, supply, clock, reset and time it. The ports and registers
+are described in *Javari-TRB interface*, and the design in *Javari-TRB specification*.
+
+Every figure names the run that made it. The figures are those of the A0 sign-off run signoff-2,
+and the final runs of A0 and B0 will replace them.
+
+Views
+=====
+
+``make handoff`` writes the views of each revision to a folder of its own, ``build/handoff/a0``
+from the final A0 database and ``build/handoff/b0`` from the B0 timing ECO. Every view is read
+back against the database, the netlist or the kit before the folder is complete, and each folder
+has a README and checksums.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``javari_trb.gds``
+     - layout, top cell ``javari_trb``; the SRAM cells are referenced without layout, since the kit has none
+   * - ``javari_trb.lef``
+     - abstract with the signal pins, the supply straps and the routing blockages
+   * - ``javari_trb_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing models of the functional mode, one per corner
+   * - ``javari_trb.v``, ``javari_trb_physical.v``
+     - netlist for timing (no fillers or taps), and netlist with every instance and its supply pins
+   * - ``javari_trb_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - parasitics; the kit has one extraction rule set, so the three files are the same extraction
+   * - ``javari_trb_func.sdc``, ``javari_trb_shift.sdc``
+     - the block's constraints of both modes, for flat timing with the netlist and SPEF
+
+Each model was written in a session with its corner alone, because a model written with several
+corners loaded takes the slow corner's clock-to-output at every corner. The models were also
+written without port driving cells, so their arcs hold no driver delay, and the cluster's own
+constraints set the drivers. Their ``clk`` pin carries the insertion delay as clock-tree-path arcs,
+which the cluster's tree builder can balance against.
+
+Outline and pins
+================
+
+The outline was fixed at RTL freeze. The frozen netlist places 9,377.6 um2 of standard cells with
+taps beside 6,272.3 um2 of macros, and at 52% utilization that needs 30,096 um2 of core. As a 3:2
+rectangle of whole rows and sites this gives the core below, 2.16 um inside the die on every side.
+B0 keeps the outline and every pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 217.890 x 145.260 um (31,651 um2), origin at its lower left corner
+   * - core
+     - 213.570 x 140.940 um, 522 rows of 0.270 um, 3,955 sites of 0.054 um
+   * - routing inside the block
+     - M1 to M7; the abstract blocks M1 to M7 over the whole outline
+   * - routing over the block
+     - M8 and M9
+
+The pins sit on the die edge, and the edges and positions below are for the block in its own
+orientation (R0). A pin is reached from outside the outline on its own layer. North and south pins are 0.024 x 0.084 um on M5, and east pins
+0.084 x 0.024 um on M4. The positions are pin centres, measured on the database of signoff-2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 8 8 34
+
+   * - ports
+     - pins
+     - edge
+     - layer
+     - position (um)
+   * - ``trl_valid``, ``trl_data``, ``trl_last``, ``trl_ready``
+     - 259
+     - north
+     - M5
+     - x = 2.17 to 108.92
+   * - ``node_valid``, ``node_data``, ``node_last``, ``node_ready``
+     - 259
+     - east
+     - M4
+     - y = 51.13 to 100.67
+   * - ``clk``
+     - 1
+     - south
+     - M5
+     - x = 4.33 (0.024 x 0.5 um)
+   * - AXI4-Lite (``s_axil_*``, ``s_axil_phase`` among them), ``rst_n``, ``axil_rst_n``
+     - 109
+     - south
+     - M5
+     - x = 8.70 to 87.04
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 18
+     - south
+     - M5
+     - x = 87.23 to 215.68
+
+Supply
+======
+
+The block's supply pins are its M7 straps, which run north to south over the core. The cluster's
+grid joins them from M8. Below M7 the block's own grid has the M1 and M2 rails, M5 stripes
+(0.120 um wide, 10.8 um pitch), M6 stripes (0.288 um, 10.8 um) and M5 straps at 2.16 um over the
+SRAMs' M4 supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps
+     - width
+     - left edges (um)
+     - extent (um)
+   * - ``VSS``
+     - 10
+     - 0.544 um
+     - x = 4.888 + 21.6 k, k = 0 to 9
+     - y = 2.151 to 143.109
+   * - ``VDD``
+     - 10
+     - 0.544 um
+     - x = 15.688 + 21.6 k, k = 0 to 9
+     - y = 2.151 to 143.109
+
+VDD and VSS straps alternate every 10.8 um. The static drop below is the block's own, with every
+M7 strap held at the supply (0.7 V). It is the block's share of the drop, and the specification
+allows it 3% on each rail. The cluster's grid must keep its own drop, from the bumps to the straps,
+within the rest of the chip's budget.
+
+Clock
+=====
+
+``clk`` is the only clock input. It enters at the south-west corner, and a trunk takes it to the
+loop band in the middle of the block, from which a balanced tree spreads. ``axil_clk`` is made inside the block by a
+clock gate on ``clk`` that passes every second rising edge, so it is not a port. The specification
+allows at most 350 ps of insertion on ``clk``, 420 ps on ``axil_clk`` and 80 ps of skew.
+
+The insertion delays below are the mean clock arrival at the registers, counted from the ``clk``
+pin. The port budgets count from this arrival, not from the pin, so the cluster's registers that
+face the block should be clocked at about the time the block's registers are.
+
+Port budgets
+============
+
+A budget is the share of the period that the cluster may use outside the block. An input must
+arrive within it after the clock edge at the block's registers, and an output is sampled that long
+before the next edge. The minimum delay is 0 ps on every port: an input may not change before the
+clock edge at the block's registers. Every input is taken as driven by a ``BUFx4_ASAP7_75t_R``,
+and every output as loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 13 13
+
+   * - ports
+     - clock
+     - budget
+     - A0 (ps)
+     - B0 (ps)
+   * - ``trl_*`` (both ways)
+     - ``clk``
+     - 40% of the ``clk`` period
+     - 487.8
+     - 470.6
+   * - ``node_*`` (both ways)
+     - ``clk``
+     - 50% of the ``clk`` period
+     - 609.8
+     - 588.3
+   * - AXI4-Lite ``s_axil_*``
+     - ``axil_clk``
+     - 45% of the ``axil_clk`` period
+     - 1,097.6
+     - 1,058.9
+   * - ``s_axil_phase``
+     - ``clk``
+     - 45% of the ``clk`` period
+     - 548.8
+     - 529.4
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - ``clk``
+     - 40% of the ``clk`` period
+     - 487.8
+     - 470.6
+   * - ``rst_n``, ``axil_rst_n`` (to the synchronisers, no hold check)
+     - --
+     - at most half the ``clk`` period
+     - 609.8
+     - 588.3
+   * - every port in scan shift
+     - ``clk`` at 100 MHz
+     - 40% of the 10 ns shift period
+     - 4,000
+     - 4,000
+
+AXI clock phase
+===============
+
+The AXI4-Lite master runs on the same divided clock as the register block and makes it itself.
+``s_axil_phase`` is high in the ``clk`` cycle that ends on a rising edge of ``axil_clk``, so a clock
+gate on ``clk`` enabled by ``s_axil_phase`` rises on the same ``clk`` edges as the block's
+``axil_clk``. The phase output is an ordinary ``clk`` output with 45% of the period, which leaves
+the master's gate its enable setup.
+
+The timing models relate every AXI arc to ``clk``, because a model has no generated clock. Read as
+they stand, the AXI ports would be timed as one-cycle paths on ``clk``, against the two ``clk``
+periods that their budget is cut from. Where the master changes its AXI outputs and samples the
+block's only on the edges that ``s_axil_phase`` marks, the cluster's constraints should give the
+paths between the master's AXI registers and these ports a multicycle path of 2 for setup and 1 for
+hold, so that a bit launched on one ``axil_clk`` edge is captured on the next, two ``clk`` periods
+later. The master should also take ``axil_rst_n``, because ``axil_clk`` rises on every ``clk`` edge
+while both resets are active, as described below.
+
+Resets
+======
+
+Both resets are active low and asynchronous. Each goes through a two-flop synchroniser on ``clk``
+inside the block, so ``clk`` must run while a reset is low, since every register behind the
+synchronisers resets synchronously.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - rule
+     - value
+   * - length of each reset
+     - at least 8 ``clk`` cycles (9.76 ns for A0, 9.41 ns for B0), alone or together
+   * - order
+     - any order and any overlap
+   * - at power-on
+     - both low together for at least 4 ``clk`` cycles, within the 8 above
+   * - path to the block
+     - at most half a ``clk`` period from the pin to the synchroniser, no hold requirement
+
+Counting ``clk`` edges from the first edge at which a reset pin is seen low, the core reset is
+active from the second edge and the registers on ``clk`` are cleared on the third. The AXI reset
+reaches its retiming register on the first ``axil_clk`` edge after the second ``clk`` edge, and the
+register block is cleared on the ``axil_clk`` edge after that. Release follows the same counts from
+the first edge at which the pin is seen high. While its domain is in reset, a port takes no
+transfer: ``trl_ready``, ``node_valid`` and the AXI ready and valid outputs are low.
+
+The divider that makes ``axil_clk`` has no reset, so its phase after power-on is set by the overlap
+of the two resets. Once both synchronised resets have been active for two ``clk`` edges, the divider
+is held at 1, ``axil_clk`` rises on every ``clk`` edge and ``s_axil_phase`` stays high. When either
+reset ends, ``axil_clk`` rises once more and then returns to every second edge with a full period.
+This is why both pins must be low together at power-on, and why no AXI transfer can be made while
+both are low.
+
+Figures
+=======
+
+.. list-table:: Timing
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+     - run
+   * - setup slack, functional mode (ps)
+     - +63.4
+     - +246.3
+     - +321.5
+     - signoff-2
+   * - hold slack, functional mode (ps)
+     - +38.3
+     - +22.7
+     - +14.1
+     - signoff-2
+   * - ``clk`` insertion delay (ps)
+     - 270.4
+     - 201.9
+     - 163.1
+     - signoff-2
+   * - ``axil_clk`` insertion delay (ps)
+     - 280.6
+     - 205.9
+     - 163.2
+     - signoff-2
+
+.. list-table:: Clock tree, power and drop
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - clock skew
+     - 30.4 ps
+     - signoff-2
+   * - spread of the port registers' clock arrival about the mean
+     - 21.1 ps at most (``axil_clk``, SS)
+     - signoff-2
+   * - clock slew at the registers, TT
+     - 26.0 ps
+     - signoff-2
+   * - power on the workload, TT, 0.7 V, 820 MHz (estimate)
+     - 56.9 mW, of which 43.9 mW are the SRAMs and 1.46 mW leakage
+     - signoff-2
+   * - static drop on VDD (estimate)
+     - 2.42% (17.0 mV, at the area table)
+     - signoff-2
+   * - static drop on VSS (estimate)
+     - 1.94% (13.6 mV, at the leaf queue's clock buffer)
+     - signoff-2
+   * - utilization after routing
+     - 54.5% (cells, taps and macros over the core)
+     - signoff-2
+   * - wire on M8 and M9
+     - none
+     - signoff-2
+
+Estimates
+---------
+
+The SRAMs have a typical timing view only, which stands for every corner with 10% of derate each
+way. The slacks of paths through the SRAMs are therefore estimates, and so is the minimum period in
+the SS and FF models. The port arcs of the models pass through no SRAM, since every SRAM input and
+output is registered beside its macro. The SRAMs' power is their stated 1.5 mW (256x32) and 3 mW
+(64x256) each, which makes the power and the static drop above estimates. The GDS has no layout for
+the SRAM cells, and the block's DRC and LVS took them as black boxes.
+
+A0 and B0
+=========
+
+B0 is made from the final A0 database by a timing ECO alone, which changes only cell sizes,
+threshold voltages and buffers, on at most 5% of the instances. Logic, outline, pins, macros, supply
+straps and the clock-tree topology stay as in A0, so the abstract keeps its pins and outline. The timing models, netlists, SPEF, GDS and
+SDC are B0's own and replace A0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0
+     - B0
+   * - ``clk``
+     - 820 MHz, 1.2195 ns
+     - 850 MHz, 1.1765 ns
+   * - ``axil_clk``
+     - 410 MHz, 2.439 ns
+     - 425 MHz, 2.353 ns
+   * - port budgets
+     - 40%, 50% and 45% of the periods above
+     - the same shares of the shorter periods
+   * - shift clock
+     - 100 MHz
+     - 100 MHz
+   * - views
+     - ``build/handoff/a0``
+     - ``build/handoff/b0``
