@@ -5,6 +5,8 @@ Javari-TRB design review
 The plan was reviewed against the requirements before any RTL was written, by working concrete
 cases through it. Each row below is a fault that a case showed, the fix now in the specification,
 and the test or run that shows the fix holds. A second reading of the plan added rows R11 to R13.
+Rows R14 to R18 come from reading the first signed-off database and its records, and the change to
+the clock and reset design that R14 needed was reviewed again by working cases through it.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +25,7 @@ and the test or run that shows the fix holds. A second reading of the plan added
    * - R2
      - serious
      - If the divider were held clear through a reset of both domains, ``axil_clk`` would stop, and the AXI registers, which reset on its edges, would never clear. The first access after the reset could then meet a stale ``bvalid`` or ``rvalid``.
-     - The divider keeps toggling through every reset and is cleared only in the first cycle in which both resets are active. The minimum reset length (8 ``clk`` cycles) gives the retimed AXI reset at least two ``axil_clk`` edges.
+     - The divider keeps toggling through every reset. The minimum reset length (8 ``clk`` cycles) gives the retimed AXI reset at least two ``axil_clk`` edges. (Its clear in the first cycle of a reset of both was later replaced by a hold, row R14.)
      - testbench runs ``reset_axil`` and ``reset_both`` (minimum length, random start, an access in the first cycle after the reset, each phase of a transfer); four-state reset simulation with no unknown control output
    * - R3
      - moderate
@@ -80,3 +82,28 @@ and the test or run that shows the fix holds. A second reading of the plan added
      - With an asynchronously asserted reset synchroniser, ``rst_n`` falling just before a ``clk`` edge reaches the synchronous reset inputs of thousands of flops unsynchronised. Some counter bits clear on that edge and some do not, and an AXI read on the next ``axil_clk`` edge returns a count that never existed; ``node_valid`` can glitch toward the node writer.
      - Both edges of each reset pass through two plain ``clk`` flops before any synchronous reset input, and the minimum reset length counts them.
      - ``reset_async`` run: resets falling between clock edges while counters are read; the reset crossing check of sign-off
+   * - R14
+     - serious
+     - Both reset ports low from time zero, as at power-on, with every flop unknown. The divider was cleared in the first cycle of the joint reset, which a history flop marked; that flop is unknown then, so in the four-state netlist the divider, ``axil_clk``, ``s_axil_phase`` and every AXI handshake output stay unknown for good.
+     - From the third ``clk`` edge of a reset of both domains the divider is held at 1, so the gate stays open and the register block sees its reset; by then it has taken the retimed reset on a full period, so no shortened period reaches a live register. The second review of the change added: power-on needs the two resets low together for 4 cycles; a master clocked from ``s_axil_phase`` must be in reset during the hold; the hold's edges counted from the ports; ``s_axil_rdata`` may change one cycle before an edge while ``rvalid`` is low.
+     - ``make reset-x-netlist`` on the routed netlist (fails before the change, run record reset-x-1); ``reset_both`` checks the hold, its end and that no period under two cycles reaches the register block out of reset (seen failing on bad copies)
+   * - R15
+     - moderate
+     - Any netlist change after the RTL freeze moved the die, because the floorplan sized it from the netlist: the netlist with the divider and min-tree changes would have given 217.485 x 144.990 um, outside the locked area goal.
+     - The frozen die and core are settings of the floorplan stage, which reports the utilization that results.
+     - ``check_floorplan`` holds die and core to the settings (seen failing on a widened DEF), run record outline-1; sign-off goal ``die_area_um2``
+   * - R16
+     - moderate
+     - A scan-enable tree that misses by 10 ns passes: in ``func`` ``scan_en`` is held at 0, and in ``shift`` every SE pin was held at 1, so only 11 clock-gate enables were timed from ``scan_en``.
+     - ``scan_en`` is a free input in shift at 40% of the shift period, timed to 11,574 endpoints, and the repair stage repairs hold in shift mode too.
+     - sign-off ``slack`` in ``shift`` at SS and FF (-0.5 ps at one SE pin before the shift repair, met after)
+   * - R17
+     - moderate
+     - 4,643 hold buffers (6.6% of the cells) with no record of their endpoints, and 14.1 ps of hold at FF against a 15 ps margin. Most served scan inputs, whose chains were stitched before the tree and crossed leaves at 3,344 hops.
+     - Chains reordered leaf by leaf after the tree, margins set from the measured 4.8 ps gap between the layout session and sign-off.
+     - run record hold-1: 2,064 hold buffers, hold met at SS, TT and FF in both modes
+   * - R18
+     - minor
+     - The CI script named the design tools; the sizes table gave only the planning estimate; a min-tree FIFO entry that the schedule never fills; a README picture in which the macro labels were cut.
+     - A make target in tools/ checks the tools; the measured syntheses by unit stand beside the estimate; the FIFO has three entries with its overflow assertion kept; ``make layout-picture`` labels the macros by role and colours the units.
+     - CI; the min tree's overflow assertion in every bench run; the picture in the README
