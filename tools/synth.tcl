@@ -55,6 +55,9 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Clock gates of the RTL stay as placed, also one whose enable synthesis finds constant
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *u_cell]
 
+# The reset synchronisers' test-mode bypass stays the kit AND-OR cell that the RTL instantiates
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ AO22*" *u_bypass]
+
 synthesize -stages $out_dir/eqcheck
 write_hints $out_dir/eqcheck
 
