@@ -133,7 +133,7 @@ $(RUN_DIR)/11_global_route.$(GLOBAL_ROUTE_KEY).done: | $(RUN_DIR)/10_repair.$(RE
 
 $(RUN_DIR)/12_detail_route.$(DETAIL_ROUTE_KEY).done: | $(RUN_DIR)/11_global_route.$(GLOBAL_ROUTE_KEY).done
 	@$(call stage,12_detail_route,$(wordlist 14,99,$(LATER_1)))
-	grep -E '^(extracted|repaired) |^Design area' $(RUN_DIR)/12_detail_route.log
+	grep -E '^(extracted|repaired|shift|shift_repaired) |^Design area' $(RUN_DIR)/12_detail_route.log
 	test ! -s $(RUN_DIR)/12_detail_route_drc.rpt || { echo "router violations left"; exit 1; }
 
 $(RUN_DIR)/13_final.$(FINAL_KEY).done: | $(RUN_DIR)/12_detail_route.$(DETAIL_ROUTE_KEY).done
@@ -632,9 +632,10 @@ reset-x:
 	@test -n "$(BUILD_REAL)" || { echo "reset-x: FAIL, no build folder"; exit 1; }
 	@start=$$(date +%s); \
 	rm -rf $(RESET_DIR)/rtl && mkdir -p $(RESET_DIR)/rtl && \
-	realpath $(RTL_FILES) $(SRAM_MODELS) $(wildcard $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_*.v) tests/reset_x/reset_x_tb.sv \
+	realpath $(RTL_FILES) $(SRAM_MODELS) $(wildcard $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_*.v $(KIT_VERILOG)/asap7sc7p5t_AO_RVT_*.v) tests/reset_x/reset_x_tb.sv \
 	  > $(RESET_DIR)/rtl/files.f || { echo "reset-x: FAIL, missing sources"; exit 1; }; \
-	grep -q SEQ_RVT $(RESET_DIR)/rtl/files.f || { echo "reset-x: FAIL, no kit clock-gate model"; exit 1; }; \
+	grep -q SEQ_RVT $(RESET_DIR)/rtl/files.f && grep -q AO_RVT $(RESET_DIR)/rtl/files.f \
+	  || { echo "reset-x: FAIL, no kit clock-gate or AND-OR model"; exit 1; }; \
 	$(call reset_run,rtl)
 
 reset-x-netlist:

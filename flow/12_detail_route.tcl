@@ -20,6 +20,35 @@ report_corners extracted
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $routed_hold_margin
+report_corners repaired
+
+# Shift-mode hold on the scan-enable tree, on the same extracted wires
+# Routing moves the tree's hold in shift by up to about 20 ps from the placement estimate that the
+# repair stage used. As there, the shift constraints replace the functional ones in this session,
+# so the functional figures after the final route are those of the next stage.
+set slow_libs {}
+set fast_libs {}
+foreach lib [get_libs *] {
+  set file [$lib filename]
+  if {[string match fakeram* [file tail $file]]} {
+    lappend slow_libs $file
+    lappend fast_libs $file
+  } elseif {[string match *_SS_* [file tail $file]]} {
+    lappend slow_libs $file
+  } elseif {[string match *_FF_* [file tail $file]]} {
+    lappend fast_libs $file
+  }
+}
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+read_spef -name extracted $run_dir/12_detail_route_first.spef
+define_scene shift_slow -mode shift -liberty [lsort -unique $slow_libs] -spef extracted
+define_scene shift_fast -mode shift -liberty [lsort -unique $fast_libs] -spef extracted
+set_mode shift
+set corners {shift_slow SS shift_fast FF}
+report_corners shift
+repair_timing -hold -hold_margin $routed_hold_margin
+report_corners shift_repaired
+
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $run_dir/12_detail_route_drc.rpt {*}$route_options
@@ -28,6 +57,4 @@ write_db $run_dir/12_detail_route.odb
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $run_dir/12_detail_route.spef
-read_spef $run_dir/12_detail_route.spef
-report_corners repaired
 report_design_area
