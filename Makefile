@@ -518,8 +518,9 @@ ci:
 
 # Whole sign-off
 # Rebuilds A0 to GDS and B0 by its ECO, runs the sign-off command on both configurations side by
-# side, then the project's own checks on each revision. Each step is run even when one before it
-# fails, and any failure fails the target. SIGNOFF_FLAGS=--release runs the release bars.
+# side, then the project's own checks on each revision and the hand-off views with their
+# read-back. Each step is run even when one before it fails, and any failure fails the target.
+# SIGNOFF_FLAGS=--release runs the release bars.
 SIGNOFF_B0_CONFIG := signoff/javari_trb_b0.toml
 SIGNOFF_FLAGS ?=
 B0_CHECKS = RUN=$(B0_RUN) CHECK_STAGE=14_eco CLK_PERIOD_PS=$(B0_PERIOD_PS)
@@ -550,6 +551,8 @@ signoff:
 	echo "signoff: B0 reset-x-netlist"; \
 	$(MAKE) --no-print-directory reset-x-netlist RESET_NETLIST=$(B0_DIR)/14_eco.v RESET_RUN=reset_x_b0 \
 	  || { echo "signoff: FAIL B0 reset-x-netlist"; failed=1; }; \
+	echo "signoff: hand-off views of A0 and B0"; \
+	$(MAKE) --no-print-directory handoff || { echo "signoff: FAIL handoff"; failed=1; }; \
 	[ $$failed -eq 0 ] && echo "signoff: every step passed" || echo "signoff: FAIL"; \
 	[ $$failed -eq 0 ]
 
