@@ -464,14 +464,38 @@ straps over the SRAMs' M4 supply pins. The clock enters at the south-west corner
 it to the loop band, from which a balanced tree spreads, with the macros' clock pins balanced with
 the registers (at most 350 ps of insertion on ``clk``, 420 ps on ``axil_clk``, 80 ps of skew).
 
-RTL freeze
-----------
+RTL and netlist freeze
+----------------------
 
-The RTL is frozen. From the freeze the logic, the floorplan, the pins, the macros and the
-clock-tree topology stay as they are, so that B0 changes only cell sizes, Vt and buffers, up to 5%
-of the instances. The frozen netlist places 9,378 um2 of standard cells with taps beside 6,272 um2
-of macros; at 52% that needs 30,096 um2 of core, which as a 3:2 rectangle of whole rows and sites is
-a core of 213.570 x 140.940 um in a die of 217.890 x 145.260 um (31,651 um2).
+The RTL was first frozen at commit 6afb844, and the outline with it: the netlist of that commit
+places 9,378 um2 of standard cells with taps beside 6,272 um2 of macros; at 52% that needs
+30,096 um2 of core, which as a 3:2 rectangle of whole rows and sites is a core of
+213.570 x 140.940 um in a die of 217.890 x 145.260 um (31,651 um2). The die and core are fixed
+settings of the floorplan stage from then on.
+
+Closing A0 changed the RTL three times, each for a failing check: the divider's hold in a reset
+of both domains (four-state reset run), the min tree's FIFO depth (an entry that the schedule
+never fills) and the reset synchronisers' bypass as a kit cell, with the port masks on the
+synchroniser's flop (timing and crossing checks). The netlist is frozen at commit 347c7bc:
+from that commit the RTL, the constraints and the layout scripts of A0 stay as they are, so that
+``make`` rebuilds the same A0 database, and B0 is a timing ECO on that database. A later change
+to them needs a reason from a report, a review or a failing test, and the freeze moves with it.
+
+B0 timing ECO
+-------------
+
+B0 runs ``clk`` at 1.1765 ns (850 MHz) and ``axil_clk`` at 2.353 ns. The port budgets are shares of
+the period, so they follow it, and every other limit is that of A0, insertion delay and skew
+included. B0 is reached by ``flow/14_eco.tcl`` on the frozen A0 database alone. It first reports
+the worst paths at the B0 period, then runs rounds: each times SS and FF on extracted wires in
+both modes, and changes the cells on the paths under the targets (10 ps of setup, 5 ps of hold)
+by Vt, size or an added buffer. Registers, latches, clock gates, macros and clock nets are never
+touched, unchanged cells stay where they are, and only touched nets are routed again. The rounds
+stop when the targets are met or after three. ``scripts/check_eco`` counts each added, resized,
+Vt-swapped or moved standard cell once against the A0 database and fails above 5% of its standard
+cells (fill and taps left out) or above 35% SLVT. The sign-off configuration
+``signoff/javari_trb_b0.toml`` proves the B0 netlist equal to the frozen one and holds logic,
+ports, pins, outline and clock tree to the A0 database.
 
 Sizes and margins
 =================

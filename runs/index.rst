@@ -2,7 +2,7 @@
 Runs
 ====
 
-One row for each run that reached a stage, newest last. The CI script's own run is in :doc:`ci-1`. Slack is at SS in ``func`` with OCV and
+One row for each run that reached a stage, newest last. The CI script's own run is in :doc:`ci-1`, the release run in :doc:`release-1.0`, and the records of single fixes without a layout row are :doc:`reset-x-1`, :doc:`outline-1`, :doc:`scan-en-1` and :doc:`eco-dev`. Slack is at SS in ``func`` with OCV and
 uncertainty; before the clock tree the clocks are ideal. The run name is the folder under
 ``build/`` and the commit is the one whose files made it.
 
@@ -79,3 +79,33 @@ uncertainty; before the clock tree the clocks are ideal. The run name is the fol
      - 0
      - 9,993 cells, 54.5%
      - :doc:`signoff-2`
+   * - hold-1
+     - 6afb844 + chain order and margins
+     - GDS (reference netlist), sign-off timing
+     - +57.2 (sign-off)
+     - 0
+     - +10.2 (FF)
+     - 0
+     - not run
+     - 9,808 (67,891 cells)
+     - :doc:`hold-1`
+   * - signoff-3
+     - 347c7bc
+     - whole sign-off, SIGNOFF PASS
+     - +50.2
+     - 0
+     - +10.5 (FF, both modes)
+     - 0
+     - 0
+     - 9,755 (67,388 cells), 53.7%
+     - :doc:`signoff-3`
+   * - b0-1
+     - 347c7bc, B0 ECO
+     - whole B0 sign-off at 1.1765 ns, SIGNOFF PASS
+     - +18.3
+     - 0
+     - +10.5 (FF, both modes)
+     - 0
+     - 0
+     - 9,755 (67,388 cells, 53 touched)
+     - :doc:`b0-1`
