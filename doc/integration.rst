@@ -7,8 +7,8 @@ in each graphics cluster as one macro and timed there through its Liberty models
 gives what the cluster needs to place, supply, clock, reset and time it. The ports and registers
 are described in *Javari-TRB interface*, and the design in *Javari-TRB specification*.
 
-Every figure names the run that made it. The figures are those of the A0 sign-off run signoff-2,
-and the final runs of A0 and B0 will replace them.
+Every figure names the run that made it: signoff-3 for A0 and b0-1 for B0, both at the netlist
+freeze (commit 347c7bc), repeated by the release run release-1.0.
 
 Views
 =====
@@ -67,7 +67,8 @@ B0 keeps the outline and every pin.
 
 The pins sit on the die edge, and the edges and positions below are for the block in its own
 orientation (R0). A pin is reached from outside the outline on its own layer. North and south pins are 0.024 x 0.084 um on M5, and east pins
-0.084 x 0.024 um on M4. The positions are pin centres, measured on the database of signoff-2.
+0.084 x 0.024 um on M4. The positions are the ranges of the pin centres on the database of signoff-3; B0's ``frozen``
+check holds every pin to A0's.
 
 .. list-table::
    :header-rows: 1
@@ -267,57 +268,78 @@ Figures
      - TT
      - FF
      - run
-   * - setup slack, functional mode (ps)
-     - +63.4
-     - +246.3
-     - +321.5
-     - signoff-2
-   * - hold slack, functional mode (ps)
-     - +38.3
-     - +22.7
-     - +14.1
-     - signoff-2
-   * - ``clk`` insertion delay (ps)
-     - 270.4
-     - 201.9
-     - 163.1
-     - signoff-2
-   * - ``axil_clk`` insertion delay (ps)
-     - 280.6
-     - 205.9
-     - 163.2
-     - signoff-2
+   * - A0 setup slack, functional mode (ps)
+     - +50.2
+     - +259.2
+     - +332.7
+     - signoff-3
+   * - B0 setup slack, functional mode (ps)
+     - +18.3
+     - +237.6
+     - +311.4
+     - b0-1
+   * - hold slack, both modes, A0 and B0 (ps)
+     - +32.2
+     - +17.9
+     - +10.5
+     - signoff-3, b0-1
+   * - mean clock arrival at the registers, ``clk`` (ps)
+     - 279.7
+     - 208.9
+     - 168.7
+     - signoff-3
+   * - mean clock arrival at the registers, ``axil_clk`` (ps)
+     - 287.9
+     - 211.4
+     - 168.1
+     - signoff-3
 
 .. list-table:: Clock tree, power and drop
    :header-rows: 1
 
    * - figure
-     - value
+     - A0
+     - B0
      - run
-   * - clock skew
-     - 30.4 ps
-     - signoff-2
+   * - insertion delay at SS, ``clk`` / ``axil_clk``, latest pin
+     - 313.9 / 312.1 ps
+     - 313.9 / 312.1 ps
+     - ``make check-clock-tree`` on signoff-3 and b0-1
+   * - skew at SS, ``clk`` / ``axil_clk``
+     - 37.0 / 20.3 ps
+     - 37.0 / 20.3 ps
+     - ``make check-clock-tree``
+   * - clock skew and slew at TT (sign-off)
+     - 27.5 ps, 27.5 ps
+     - 27.5 ps, 27.5 ps
+     - signoff-3, b0-1
    * - spread of the port registers' clock arrival about the mean
-     - 21.1 ps at most (``axil_clk``, SS)
-     - signoff-2
-   * - clock slew at the registers, TT
-     - 26.0 ps
-     - signoff-2
-   * - power on the workload, TT, 0.7 V, 820 MHz (estimate)
-     - 56.9 mW, of which 43.9 mW are the SRAMs and 1.46 mW leakage
-     - signoff-2
+     - 12.6 ps at most (``axil_clk``, SS)
+     - 12.6 ps
+     - signoff-3, b0-1
+   * - power on the workload, TT, 0.7 V (estimate)
+     - 56.8 mW at 820 MHz, 43.9 mW of it the SRAMs, 1.47 mW leakage
+     - 58.2 mW at 850 MHz, 44.7 mW of it the SRAMs
+     - signoff-3, b0-1
    * - static drop on VDD (estimate)
-     - 2.42% (17.0 mV, at the area table)
-     - signoff-2
+     - 2.43% (17.0 mV, at the area table)
+     - 2.48% (17.3 mV)
+     - signoff-3, b0-1
    * - static drop on VSS (estimate)
-     - 1.94% (13.6 mV, at the leaf queue's clock buffer)
-     - signoff-2
+     - 2.06% (14.4 mV, at the leaf queue's clock buffer)
+     - 2.14% (15.0 mV)
+     - signoff-3, b0-1
    * - utilization after routing
-     - 54.5% (cells, taps and macros over the core)
-     - signoff-2
+     - 53.7% (cells, taps and macros over the core)
+     - 53.7%
+     - signoff-3, b0-1
    * - wire on M8 and M9
      - none
-     - signoff-2
+     - none
+     - signoff-3, b0-1
+
+The block's static drop is its own share of the cluster's 3% per rail, taken with supplies ideal at
+its M7 straps, so the cluster's grid adds its own drop on top.
 
 Estimates
 ---------
