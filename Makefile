@@ -541,7 +541,9 @@ signoff:
 	done; \
 	echo "signoff: B0 check-floorplan"; \
 	$(PYTHON) scripts/check_floorplan $(B0_DIR)/14_eco.def --settings flow/settings.tcl || { echo "signoff: FAIL B0 check-floorplan"; failed=1; }; \
-	for check in b0-check check-clock-tree check-slvt; do \
+	echo "signoff: B0 b0-check"; \
+	$(MAKE) --no-print-directory b0-check || { echo "signoff: FAIL B0 b0-check"; failed=1; }; \
+	for check in check-clock-tree check-slvt; do \
 	  echo "signoff: B0 $$check"; \
 	  $(MAKE) --no-print-directory $$check $(B0_CHECKS) || { echo "signoff: FAIL B0 $$check"; failed=1; }; \
 	done; \
