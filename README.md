@@ -4,49 +4,57 @@ Javari-TRB is the treelet-restructuring unit of a ray-tracing GPU's acceleration
 It takes seven-leaf treelets cut from a fast linear BVH build on a 256-bit stream, computes the
 surface-area cost of every subset of their leaves by dynamic programming over four cost lanes, and
 returns the cost-optimal topology as up to six internal nodes per treelet. It is one flat block
-(`javari_trb`) in ASAP7 with eleven SRAM macros, closed at 820 MHz for the A0 stepping; the
-850 MHz B0 stepping is to follow by a timing ECO on the same database.
+(`javari_trb`) in ASAP7 with eleven SRAM macros, in two revisions from one database: A0 closed at
+820 MHz, and B0 taken to 850 MHz by a timing ECO on it.
 
-![Routed layout](doc/images/javari_trb_routed.png)
+![Layout by unit: SRAM macros by role, standard cells coloured by top-level unit (A0 database of signoff-3, commit 347c7bc)](doc/images/javari_trb_layout.png)
 
 The design is described in [the specification](doc/specification.rst), its ports and registers in
-[the interface](doc/interface.rst), and the plan review in [the design review](doc/design_review.rst).
-Every run that decided something has a record in [runs/](runs/index.rst).
+[the interface](doc/interface.rst), what the cluster needs to place and time it in
+[the integration notes](doc/integration.rst), and the reviews in [the design review](doc/design_review.rst).
+Every run that decided something has a record in [runs/](runs/index.rst). The routed layout and the
+congestion map are in doc/images/.
 
-## Status
+## Status: Release 1.0
 
-The RTL is frozen (see below). The A0 database made from commit 6afb844 passed the whole sign-off in run signoff-2
-(`SIGNOFF PASS javari_trb: 28 passed`), in both modes at SS, TT and FF. B0 (850 MHz) has not been
-started. One own check is open: the four-state reset simulation of the gate netlist
-(`make reset-x-netlist`, see Open items).
+Both revisions are signed off. The netlist is frozen at commit 347c7bc. The figures below come
+from the whole sign-off runs signoff-3 (A0) and b0-1 (B0) of that commit. The release run
+release-1.0 (`make signoff SIGNOFF_FLAGS=--release` from a clean clone of b260405 with an empty
+build folder, 70 minutes) rebuilt byte-identical databases and gave `SIGNOFF PASS` on both
+configurations with `--release`, with every figure equal to those runs. Of its own scripts, two
+B0 steps failed on faults of the make recipe (the floorplan check counted fill on the routed DEF,
+and the B0 count was pointed at the wrong start folder); commit 6f6382e fixes both, and the two
+steps pass when run again on the release databases. See [its record](runs/release-1.0.rst).
+`signoff/pending` is empty.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| clock, SS 0.63 V 100 C | 820 MHz (1.2195 ns) | setup slack +63.4 ps (func, SS); TNS 0 everywhere | signoff-2 |
-| hold, SS and FF | >= 0 | +14.1 ps worst (FF, both modes) | signoff-2 |
-| throughput | <= 480 cycles a treelet | 421 | testbench workload run, signoff-2 |
-| 12-cycle cost loop | every subset | asserted in every testbench run, no failure | signoff-2 |
-| setup / hold uncertainty | 35 / 8 ps | in both modes' constraints; `sdc` check passes | signoff-2 |
-| insertion delay `clk` / `axil_clk` | <= 350 / 420 ps | 309.1 / 306.6 ps | route-2, `make check-clock-tree` |
-| skew | <= 80 ps | 34.0 (`clk`), 28.0 (`axil_clk`) ps | route-2, `make check-clock-tree` |
-| port budgets | 40% treelet, 50% node, 45% AXI | from the mean clock arrival; `sdc` and `clocks` checks pass | signoff-2 |
-| SLVT share | <= 35% of cells | 0.00% | route-2, `make check-slvt` |
-| outline | 3:2 at 52% | die 217.89 x 145.26 um; 52.9% at detailed placement, 54.5 after routing | place-1, signoff-2 |
-| pins | treelet north, node east, AXI and clock south | `make check-floorplan` passes | route-2 |
-| signal layers | M1 to M7 | no wire above M7 | signoff-2 |
-| static IR drop | <= 3% per rail | VDD 2.42%, VSS 1.94% | signoff-2 |
-| size | about 50,000 instances | 62,160 cells at synthesis (24% over), LANES = 4 | synth-1 |
-| coverage | 90% lines and branches | 99.8% lines, 99.6% branches | signoff-2 |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% and 95% | signoff-2 |
+| target | limit | A0, 820 MHz | B0, 850 MHz | run |
+|---|---|---|---|---|
+| verdict | SIGNOFF PASS | PASS, 28 passed | PASS, 29 passed | signoff-3, b0-1 |
+| clock period, SS 0.63 V 100 C | 1.2195 ns / 1.1765 ns | setup +50.2 ps (func SS), TNS 0 | setup +18.3 ps (func SS), TNS 0 | signoff-3, b0-1 |
+| hold, SS and FF, both modes | >= 0 | +10.5 ps worst (FF) | +10.5 ps worst (FF) | signoff-3, b0-1 |
+| scan shift, 100 MHz | timed, `scan_en` at 40% | setup +1.4 ns, hold +10.5 ps | the same | signoff-3, b0-1 |
+| throughput | <= 480 cycles a treelet | 421 | 421 (same logic) | testbench workload run |
+| 12-cycle cost loop | every subset | asserted in every testbench run, no failure | the same | signoff-3 |
+| insertion delay `clk` / `axil_clk` | <= 350 / 420 ps | 313.9 / 312.1 ps | 313.9 / 312.1 ps | `make check-clock-tree` |
+| skew `clk` / `axil_clk` | <= 80 ps | 37.0 / 20.3 ps | 37.0 / 20.3 ps | `make check-clock-tree` |
+| port budgets | 40% treelet, 50% node, 45% AXI | from the mean clock arrival; `sdc` and `clocks` pass | the same shares of the shorter period | signoff-3, b0-1 |
+| SLVT share | <= 35% of cells | 0.95% | 0.99% | `make check-slvt` |
+| ECO size | <= 5% of instances | -- | 53 of 67,388 standard cells (0.08%), 1 round | `make b0-check`, b0-1 |
+| equivalence | B0 equal to the frozen netlist | -- | proved (11,539 registers, 301 outputs) | b0-1 |
+| outline | 3:2 at 52%, fixed at RTL freeze | die 217.890 x 145.260 um; 51.8% planned, 53.7% after routing | unchanged (`frozen` passes) | signoff-3, b0-1 |
+| pins | treelet north, node east, AXI and clock south | `make check-floorplan` passes | passes (after 6f6382e) | release-1.0 |
+| signal layers | M1 to M7 | no wire above M7 | the same | signoff-3, b0-1 |
+| static IR drop | <= 3% per rail | VDD 2.43%, VSS 2.06% (estimate) | VDD 2.48%, VSS 2.14% (estimate) | signoff-3, b0-1 |
+| power on the workload, TT | -- | 56.8 mW (estimate) | 58.2 mW (estimate) | signoff-3, b0-1 |
+| DRC, LVS, routing | no error class beyond a stock block's | 0 judged markers, LVS and router clean | the same | signoff-3, b0-1 |
+| size | about 50,000 instances | 61,743 cells at synthesis; 67,388 standard cells and 11 macros placed, 72,331 with taps, 484,715 with fill | the same counts | signoff-3 |
+| coverage | 90% lines and branches | 99.8% lines, 99.8% branches | the same bench | signoff-3 |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% and 95% | the same | signoff-3 |
 
-## RTL freeze
-
-The RTL is frozen as of commit 6afb844. From here the logic, floorplan, pins, macros and
-clock-tree topology stay fixed, and B0 changes only sizes, Vt and buffers. The frozen netlist's
-placed standard-cell area with taps is 9,377.6 um2 (9,233.0 um2 of cells at scan size and 144.6 um2
-of taps), beside 6,272.3 um2 of macros. At 52% utilization that needs a core of 30,096 um2; as a
-3:2 rectangle with whole rows and sites this gives a core of 213.570 x 140.940 um and a die of
-217.890 x 145.260 um (`die_area_um2` = 31,651).
+The own scripts that stand beside the sign-off pass on both revisions in the release run: scan
+shift through all eight chains, four-state reset from power-on on the RTL and the routed netlists,
+clock-tree insertion and skew per clock, SLVT share, floorplan and scan targets, and the B0
+touched-cell count; the hand-off views of both revisions are built and read back.
 
 ## Building
 
@@ -57,26 +65,31 @@ step each runs), OpenROAD and KLayout for pictures and the GDS, Verilator, Pytho
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test; sign-off of lock, design, bench, coverage and mutants; synthesis and the flow through detailed placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies); equivalence of that netlist with the RTL; early sign-off of the placed DEF; the floorplan and scan check |
-| `make final gds` | synthesis to GDS (about 3 minutes) |
-| `make signoff` | `make final gds`, the whole sign-off (about 35 minutes, 16 GB) and the own checks |
-| `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of both modes |
-| `make scan-sim`, `make reset-x`, `make reset-x-netlist` | scan flush of all eight chains; four-state reset runs on the RTL and the netlist |
-| `make check-clock-tree`, `make check-slvt`, `make check-floorplan` | own checks of insertion delay and skew, SLVT share, floorplan and scan targets |
+| `make ci` | the test command: model self-test; sign-off of lock, design, bench, coverage and mutants; synthesis and the flow through detailed placement with its checks; equivalence of that netlist with the RTL; early sign-off of the placed DEF; the floorplan and scan check |
+| `make final gds` | A0 from synthesis to GDS (about 3 minutes) |
+| `make b0` | the B0 timing ECO on the final A0 database, its GDS and the touched-cell check (about 1 minute) |
+| `make signoff` | both revisions rebuilt, both sign-off configurations run side by side (about an hour, 16 GB each), every own script on each revision and the hand-off views; `SIGNOFF_FLAGS=--release` for the release bars |
+| `make handoff` | for A0 and B0, in `build/handoff/a0` and `b0`: GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes, each read back |
+| `make scan-sim`, `make reset-x`, `make reset-x-netlist` | scan flush of all eight chains; four-state reset runs on the RTL and the routed netlist |
+| `make check-clock-tree`, `make check-slvt`, `make check-floorplan`, `make b0-check` | insertion delay and skew, SLVT share, floorplan and scan targets, B0 cells touched |
+| `make layout-picture` | the picture above, from the final DEF |
 
 Every stage is redone only when the content of its inputs changes.
 
 ## Open items
 
-- B0 (850 MHz by timing ECO) is not started: no ECO script, no B0 configuration, no B0 sign-off.
-- `make reset-x-netlist` fails and stands in `signoff/pending`: with both reset ports low from
-  time zero, the gate netlist's divider stays unknown in a four-state simulation, because the flop
-  that marks the start of the reset overlap is itself unknown then. The RTL run passes, and the
-  netlist passes when the ports are seen high for one `clk` edge first.
-- The synthesized size is 62,160 cells against the estimate of about 50,000 (synth-1 says where).
-- Paths and power through the SRAMs rest on their typical-only views and are estimates. The SRAMs
-  have no layout in the GDS (the kit has none), so DRC and LVS take them as black boxes.
-- Five mutants survive (signoff-2 gives each reason), and the min tree's result FIFO has one entry
-  more than the schedule ever fills.
-- The RTL assertions, the loop checker among them, wait for the first reset; before it, from a
-  random start state, they are not armed.
+- A whole `make signoff` of commit 6f6382e in one piece from a clean clone has not been run; the
+  release run was of b260405, and only its two failed B0 steps were repeated after the fix.
+
+- Paths and power through the SRAMs rest on their typical-only views and are estimates, and so
+  are the IR-drop figures. The SRAMs have no layout in the GDS (the kit has none), so DRC and LVS
+  take them as black boxes.
+- Five mutants survive (signoff-3 lists them). One, bit 4 of the min tree's running-minimum split
+  stuck at 0, has no explanation yet and needs a new bench case.
+- The RTL equivalence rests for 306 of 35,813 points (lane adder sum bits) on 20,000 random cycles.
+- The scan-chain reorder and the lower hold margins cost 6 ps of setup at SS (hold-1); the SRAM
+  inputs are now the largest class of hold buffers (1,479).
+- The synthesized size is 61,743 cells against the estimate of about 50,000 (the specification's
+  sizes table says where).
+- The timing models relate the AXI arcs to `clk`; the integration notes give the multicycle
+  constraint the cluster needs for them, which no run here checks.
