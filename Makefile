@@ -483,6 +483,16 @@ $(EQUIVALENCE_DIR)/equivalence.$(EQUIVALENCE_KEY).done: | $(RUN_DIR)/8_detail_pl
 	$(EQUIVALENCE) $(EQUIVALENCE_DIR) $(RUN_DIR)/8_detail_place.odb $(SYNTH_DIR) $(PLATFORM_DIR) $(DESIGN_JSON)
 	touch $@
 
+# Equivalence of a routed netlist with the RTL
+# The sign-off command compares the routed netlist with the synthesized one, and the synthesized one
+# with the RTL by a proof that leaves a few points to simulation. This proof joins the routed
+# netlist to the RTL directly. It reads the database as it stands and never starts the flow.
+ROUTED_DB ?= $(RUN_DIR)/13_final.odb
+ROUTED_EQUIVALENCE_DIR ?= $(RUN_DIR)/equivalence_routed
+
+equivalence-routed:
+	$(EQUIVALENCE) $(ROUTED_EQUIVALENCE_DIR) $(ROUTED_DB) $(SYNTH_DIR) $(PLATFORM_DIR) $(DESIGN_JSON)
+
 # CI
 # Every step is counted. The steps after the flow need its database, so they count as failed
 # without running when the flow fails.
@@ -514,7 +524,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: check-faults equivalence ci
+.PHONY: check-faults equivalence equivalence-routed ci
 
 # Whole sign-off
 # Rebuilds A0 to GDS and B0 by its ECO, runs the sign-off command on both configurations side by
@@ -535,7 +545,7 @@ signoff:
 	for log in build/signoff_a0.log build/signoff_b0.log; do \
 	  grep -E '^(PASS|FAIL|N/A|OPEN) |^SIGNOFF' $$log || { echo "signoff: no verdict in $$log"; failed=1; }; \
 	done; \
-	for check in check-floorplan check-clock-tree check-slvt scan-sim reset-x reset-x-netlist; do \
+	for check in check-floorplan check-clock-tree check-slvt scan-sim reset-x reset-x-netlist equivalence-routed; do \
 	  echo "signoff: A0 $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: FAIL A0 $$check"; failed=1; }; \
 	done; \
@@ -553,6 +563,9 @@ signoff:
 	echo "signoff: B0 reset-x-netlist"; \
 	$(MAKE) --no-print-directory reset-x-netlist RESET_NETLIST=$(B0_DIR)/14_eco.v RESET_RUN=reset_x_b0 \
 	  || { echo "signoff: FAIL B0 reset-x-netlist"; failed=1; }; \
+	echo "signoff: B0 equivalence-routed"; \
+	$(MAKE) --no-print-directory equivalence-routed ROUTED_DB=$(B0_DIR)/14_eco.odb ROUTED_EQUIVALENCE_DIR=$(B0_DIR)/equivalence \
+	  || { echo "signoff: FAIL B0 equivalence-routed"; failed=1; }; \
 	echo "signoff: hand-off views of A0 and B0"; \
 	$(MAKE) --no-print-directory handoff || { echo "signoff: FAIL handoff"; failed=1; }; \
 	[ $$failed -eq 0 ] && echo "signoff: every step passed" || echo "signoff: FAIL"; \
