@@ -79,6 +79,23 @@ module javari_trb_tb;
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
+  // AXI inputs at the block, from the master or from the input overlay
+  bit           overlay_on = 1'b0;
+  logic [64:0]  overlay_inputs = '0;
+  logic [11:0]  port_awaddr;
+  logic         port_awvalid;
+  logic [31:0]  port_wdata;
+  logic [3:0]   port_wstrb;
+  logic         port_wvalid;
+  logic         port_bready;
+  logic [11:0]  port_araddr;
+  logic         port_arvalid;
+  logic         port_rready;
+
+  assign {port_awaddr, port_awvalid, port_wdata, port_wstrb, port_wvalid, port_bready, port_araddr, port_arvalid, port_rready} =
+    overlay_on ? overlay_inputs : {s_axil_awaddr, s_axil_awvalid, s_axil_wdata, s_axil_wstrb, s_axil_wvalid, s_axil_bready,
+                                   s_axil_araddr, s_axil_arvalid, s_axil_rready};
+
   javari_trb dut (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -91,23 +108,23 @@ module javari_trb_tb;
     .node_data      (node_data),
     .node_last      (node_last),
     .node_ready     (node_ready),
-    .s_axil_awaddr  (s_axil_awaddr),
-    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awaddr  (port_awaddr),
+    .s_axil_awvalid (port_awvalid),
     .s_axil_awready (s_axil_awready),
-    .s_axil_wdata   (s_axil_wdata),
-    .s_axil_wstrb   (s_axil_wstrb),
-    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wdata   (port_wdata),
+    .s_axil_wstrb   (port_wstrb),
+    .s_axil_wvalid  (port_wvalid),
     .s_axil_wready  (s_axil_wready),
     .s_axil_bresp   (s_axil_bresp),
     .s_axil_bvalid  (s_axil_bvalid),
-    .s_axil_bready  (s_axil_bready),
-    .s_axil_araddr  (s_axil_araddr),
-    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_bready  (port_bready),
+    .s_axil_araddr  (port_araddr),
+    .s_axil_arvalid (port_arvalid),
     .s_axil_arready (s_axil_arready),
     .s_axil_rdata   (s_axil_rdata),
     .s_axil_rresp   (s_axil_rresp),
     .s_axil_rvalid  (s_axil_rvalid),
-    .s_axil_rready  (s_axil_rready),
+    .s_axil_rready  (port_rready),
     .s_axil_phase   (s_axil_phase),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
@@ -262,6 +279,7 @@ module javari_trb_tb;
   end
 
   always @(negedge clk) begin
+    if (overlay_on) fail("bench error: the input overlay covers a clk falling edge");
     s_trl_valid = trl_valid;
     s_trl_ready = trl_ready;
     s_trl_last = trl_last;
@@ -271,17 +289,17 @@ module javari_trb_tb;
     s_node_last = node_last;
     s_node_data = node_data;
     s_phase = s_axil_phase;
-    s_awvalid = s_axil_awvalid;
+    s_awvalid = port_awvalid;
     s_awready = s_axil_awready;
-    s_wvalid = s_axil_wvalid;
+    s_wvalid = port_wvalid;
     s_wready = s_axil_wready;
     s_bvalid = s_axil_bvalid;
-    s_bready = s_axil_bready;
+    s_bready = port_bready;
     s_bresp = s_axil_bresp;
-    s_arvalid = s_axil_arvalid;
+    s_arvalid = port_arvalid;
     s_arready = s_axil_arready;
     s_rvalid = s_axil_rvalid;
-    s_rready = s_axil_rready;
+    s_rready = port_rready;
     s_rdata = s_axil_rdata;
     s_rresp = s_axil_rresp;
     sample_checks();
@@ -319,10 +337,20 @@ module javari_trb_tb;
       fail("a clk-domain output (trl_ready, node_valid, node_last, node_data or s_axil_phase) changed between clk edges");
   end
 
-  always @(s_axil_bvalid or s_axil_rvalid or s_axil_bresp) begin
-    if (axil_monitor_on && $realtime != last_axil_rise)
-      fail("s_axil_bvalid, s_axil_rvalid or s_axil_bresp changed away from an axil_clk rising edge");
-  end
+  // The cluster times the AXI outputs as two-cycle paths on clk, which holds only while each is
+  // launched by axil_clk alone.
+  function automatic void axil_output_moved(string name);
+    if (axil_monitor_on && $realtime != last_axil_rise) fail({name, " changed away from an axil_clk rising edge"});
+  endfunction
+
+  always @(s_axil_awready) axil_output_moved("s_axil_awready");
+  always @(s_axil_wready) axil_output_moved("s_axil_wready");
+  always @(s_axil_arready) axil_output_moved("s_axil_arready");
+  always @(s_axil_bvalid) axil_output_moved("s_axil_bvalid");
+  always @(s_axil_bresp) axil_output_moved("s_axil_bresp");
+  always @(s_axil_rvalid) axil_output_moved("s_axil_rvalid");
+  always @(s_axil_rdata) axil_output_moved("s_axil_rdata");
+  always @(s_axil_rresp) axil_output_moved("s_axil_rresp");
 
   // Rising-edge bookkeeping
   function automatic void edge_update();
@@ -374,6 +402,11 @@ module javari_trb_tb;
     if (phase_known && phase_prev_known && s_phase && phase_prev && axil_monitor_on && !(axil_reset_prev && axil_reset_edge))
       fail($sformatf("axil_clk rose at clk edges %0d and %0d while the register block was out of reset (its reset %0d, then %0d)",
                      cycle - 1, cycle, axil_reset_prev, axil_reset_edge));
+
+    // input overlay at every intermediate edge and at no other
+    if (overlay_on && !(phase_known && s_phase === 1'b0))
+      fail("bench error: the input overlay is on at a clk edge that is not between two axil_clk edges");
+    if (!overlay_on && phase_known && s_phase === 1'b0) fail("bench error: no input overlay at an intermediate clk edge");
     phase_prev = s_phase;
     phase_prev_known = phase_known;
 
@@ -843,6 +876,7 @@ module javari_trb_tb;
   // ---------------------------------------------------------------------------------------------
 
   bit ax_aw_taken, ax_w_taken, ax_b_taken, ax_ar_taken, ax_r_taken;
+  longint axil_transfers = 0;
   logic [31:0] ax_r_data;
   longint ax_ar_cycle = 0;
   bit write_has_address = 1'b0;
@@ -907,6 +941,8 @@ module javari_trb_tb;
       ax_r_taken = 1'b0;
     end
     else begin
+      axil_transfers += int'(ax_aw_taken) + int'(ax_w_taken) + int'(ax_b_taken) + int'(ax_ar_taken) + int'(ax_r_taken);
+
       // response timing
       if (s_bvalid) begin
         if (!write_complete) fail("s_axil_bvalid is high with no write outstanding");
@@ -1297,6 +1333,47 @@ module javari_trb_tb;
     reader_run = 1'b0;
     while (reader_active) clk_step();
   endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // AXI4-Lite input overlay
+  // ---------------------------------------------------------------------------------------------
+
+  // The master holds its inputs for a whole axil_clk period, so the ports take random values around
+  // the clk edge between two axil_clk edges, from 0.75 of a clk period after the first until drive_ns
+  // after the intermediate edge. They come from a stream of their own to leave the stimulus unchanged.
+  longint overlays = 0;
+  logic [63:0] overlay_state = 64'hD6E8_FEB8_6659_FD93;
+
+  function automatic logic [31:0] overlay_random();
+    overlay_state ^= overlay_state << 13;
+    overlay_state ^= overlay_state >> 7;
+    overlay_state ^= overlay_state << 17;
+    return overlay_state[47:16];
+  endfunction
+
+  initial begin : input_overlay
+    forever begin
+      @(posedge clk);
+      if (edge_is_axil) begin
+        #(0.75 * period_ns);
+        // no intermediate edge in a divider hold or before the phase is known
+        if (phase_known && !phase_hold && s_phase === 1'b0) begin
+          overlay_inputs = 65'({overlay_random(), overlay_random(), overlay_random()});
+          overlay_on = 1'b1;
+          @(posedge clk);
+          #(drive_ns);
+          overlay_on = 1'b0;
+          overlays++;
+        end
+      end
+    end
+  end
+
+  // master changes only drive_ns after an axil_clk edge
+  always @(s_axil_awaddr or s_axil_awvalid or s_axil_wdata or s_axil_wstrb or s_axil_wvalid or s_axil_bready or
+           s_axil_araddr or s_axil_arvalid or s_axil_rready) begin
+    if (overlay_on) fail("bench error: the AXI master changed an input during the input overlay");
+  end
 
   // ---------------------------------------------------------------------------------------------
   // Sequences
@@ -2053,6 +2130,8 @@ module javari_trb_tb;
     verbose = $test$plusargs("verbose");
     rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
     repeat (8) void'(rnd());
+    overlay_state ^= 64'(seed) * 64'h9E37_79B9_7F4A_7C15;
+    repeat (8) void'(overlay_random());
     for (int i = 0; i < COUNTERS; i++) begin
       last_counter_epoch[i] = -1;
       last_counter_value[i] = 0;
@@ -2082,11 +2161,14 @@ module javari_trb_tb;
     endcase
     wait_cycles(20);
     if (expect_queue.size() != 0 || source_queue.size() != 0) fail("traffic left over at the end of the test");
+    $display("axil: %0d input overlays at intermediate clk edges, %0d AXI transfers", overlays, axil_transfers);
+    if (axil_transfers > 0 && overlays == 0) fail("AXI transfers were made, but no input overlay was applied");
+    // a failure ends the run through failure_report, with a non-zero exit
     if (!failed) begin
       $display("%0d treelets and %0d node beats checked in %0d clk cycles", treelets_checked, nodes_checked, cycle);
       $display("BENCH PASS");
+      $finish;
     end
-    $finish;
   end
 
 endmodule
