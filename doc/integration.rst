@@ -221,6 +221,17 @@ hold, so that a bit launched on one ``axil_clk`` edge is captured on the next, t
 later. The master should also take ``axil_rst_n``, because ``axil_clk`` rises on every ``clk`` edge
 while both resets are active, as described below.
 
+The testbench holds the block to what this multicycle path assumes, in every run. It fails when any
+AXI output changes away from an ``axil_clk`` rising edge, and around each ``clk`` edge between two
+``axil_clk`` edges it drives all nine AXI inputs to random values and restores them after that
+edge, so that an input taken at that edge would corrupt a transfer. Both checks were seen to fail
+on faulty copies of the register block (an input registered on ``clk``, a ready or the read data
+following an input). The simulation has no delays, so the hold side of the path rests on the
+cluster's timing of it. The multicycle path applies to the paths from the master's registers
+alone. Inside the block, the register block's clock-gate enable follows the AXI valid inputs
+through its latch while ``axil_clk`` is low, and the read data register also takes counters on
+``clk``; both are timed by the block's own sign-off.
+
 Resets
 ======
 

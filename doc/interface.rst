@@ -392,6 +392,12 @@ response has been taken. Reads are handled one at a time as well: ``s_axil_rvali
 edge after the read address is taken, and no new read address is taken until the data has been
 taken. Reads and writes proceed independently of each other.
 
+The slave samples its inputs only on rising edges of ``axil_clk``, and every AXI output, read data
+included, comes from a register on ``axil_clk``. No AXI output depends on an AXI input within a
+cycle, so the ready outputs do not wait for the valid inputs. An AXI input may therefore take any
+value at the ``clk`` edge between two ``axil_clk`` edges, and an AXI output changes only at an
+``axil_clk`` edge.
+
 .. list-table:: Where requests meet
    :header-rows: 1
 
