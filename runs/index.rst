@@ -2,7 +2,7 @@
 Runs
 ====
 
-One row for each run that reached a stage, newest last. The CI script's own runs are in :doc:`ci-1` and :doc:`ci-2`, the release run in :doc:`release-1.0`, and the records of single fixes without a layout row are :doc:`reset-x-1`, :doc:`outline-1`, :doc:`scan-en-1`, :doc:`eco-dev` and :doc:`axil-mc-1`. Slack is at SS in ``func`` with OCV and
+One row for each run that reached a stage, newest last. The CI script's own runs are in :doc:`ci-1`, :doc:`ci-2` and :doc:`ci-3`, the release run in :doc:`release-1.0`, and the records of single fixes without a layout row are :doc:`reset-x-1`, :doc:`outline-1`, :doc:`scan-en-1`, :doc:`eco-dev` and :doc:`axil-mc-1`. Slack is at SS in ``func`` with OCV and
 uncertainty; before the clock tree the clocks are ideal. The run name is the folder under
 ``build/`` and the commit is the one whose files made it.
 
@@ -109,3 +109,13 @@ uncertainty; before the clock tree the clocks are ideal. The run name is the fol
      - 0
      - 9,755 (67,388 cells, 53 touched)
      - :doc:`b0-1`
+   * - release-1.0
+     - f6243b2 (clean clone)
+     - both revisions to GDS and sign-off, SIGNOFF PASS on both with --release
+     - +50.2 (A0), +18.3 (B0)
+     - 0
+     - +10.5 (FF, both modes)
+     - 0
+     - 0
+     - 9,755 (67,388 cells), 53.7%
+     - :doc:`release-1.0`
