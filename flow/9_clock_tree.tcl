@@ -1,5 +1,6 @@
 # Clock tree, with the SRAM clock pins hung on the register tree and the scan chains in leaf order
 set from_stage 8_detail_place
+set fast_corner 1
 source [file join [file dirname [info script]] load.tcl]
 
 set_wire_rc -clock -layer $clock_wire_layer
@@ -85,6 +86,168 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+
+# SRAM clock arrival
+# An SRAM asks 50 ps of hold at every corner, and its input registers launch within a few ps of
+# its clock, so hold at its pins would take several buffers an input. Its setup paths have hundreds
+# of ps in hand on both sides, so each macro is clocked earlier instead: its buffer is fed from one
+# tree level higher at a time, until the worst hold slack into its pins at FF reaches
+# sram_hold_target. A level is refused where the macro would arrive at SS more than
+# sram_skew_budget before the latest register, or where the buffers' wires delay the other sinks of
+# that net by over tap_load_limit. Macros whose buffers share a net, such as the two replicas of a
+# lane tile, climb together. A clock gate's output takes the buffers only once the gate is
+# upsized (macro_gate_masters, weakest first), since the kit gate of the RTL drives one buffer. The macro's pin itself stays
+# on its buffer, since the pin and its wire put on a tree net slowed that net's other sinks by about
+# 50 ps at SS. The climb stops at a clock gate, so a macro behind a gate stays behind it.
+proc late_arrival {pin scene} {
+  sta::redirect_string_begin
+  report_arrival -scene $scene $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "no arrival at [get_full_name $pin]: $text"
+  }
+  return $late
+}
+
+proc macro_hold {inst} {
+  set pins [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input && name != clk"]
+  set path [lindex [find_timing_paths -to $pins -corner fast -path_delay min] 0]
+  return [get_property $path slack]
+}
+
+# latest arrival at SS over the sinks of a net, leaving out one pin
+proc sinks_latest {net skip} {
+  set latest 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || $iterm eq $skip} {
+      continue
+    }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set latest [expr {max($latest, [late_arrival $pin slow])}]
+  }
+  return $latest
+}
+
+# earliest and latest arrival at SS over the register clock pins
+proc register_spread {} {
+  set earliest ""
+  set latest 0.0
+  foreach pin [all_registers -clock_pins] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set arrival [late_arrival $pin slow]
+    set latest [expr {max($latest, $arrival)}]
+    set earliest [expr {$earliest eq "" ? $arrival : min($earliest, $arrival)}]
+  }
+  return [list $earliest $latest]
+}
+
+lassign [register_spread] earliest_register latest_register
+set earliest_allowed [expr {$latest_register - $sram_skew_budget}]
+puts [format "macro arrival: latest register at SS %.1f ps, macros no earlier than %.1f ps" \
+  $latest_register $earliest_allowed]
+
+# Macros whose buffers share a net climb together.
+set groups {}
+foreach entry $macro_clocks {
+  set inst [lindex $entry 0]
+  set name [string map {. _ \\ {} [ _ ] _} [$inst getName]]
+  set buffer_input [[$block findInst clkbuf_macro_$name] findITerm A]
+  dict lappend groups [[$buffer_input getNet] getName] [list $inst $buffer_input]
+}
+
+proc group_hold {members} {
+  set worst ""
+  foreach member $members {
+    set hold [macro_hold [lindex $member 0]]
+    set worst [expr {$worst eq "" ? $hold : min($worst, $hold)}]
+  }
+  return $worst
+}
+
+proc group_arrival {members} {
+  set earliest ""
+  foreach member $members {
+    set pin [get_pins -of_objects [get_cells [[lindex $member 0] getName]] -filter "name == clk"]
+    set arrival [late_arrival $pin slow]
+    set earliest [expr {$earliest eq "" ? $arrival : min($earliest, $arrival)}]
+  }
+  return $earliest
+}
+
+proc connect_group {members net} {
+  foreach member $members {
+    set buffer_input [lindex $member 1]
+    $buffer_input disconnect
+    $buffer_input connect $net
+  }
+}
+
+dict for {feed members} $groups {
+  set names [lmap member $members {[lindex $member 0] getName}]
+  set start_hold [group_hold $members]
+  set start_arrival [group_arrival $members]
+  set chosen [$block findNet $feed]
+  set taken 0
+  while {[group_hold $members] < $sram_hold_target} {
+    set driver [[$chosen getFirstOutput] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]] || [$driver findITerm A] eq "NULL"} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    if {[llength [$net getBTerms]]} {
+      break
+    }
+    set before [sinks_latest $net NULL]
+
+    # a clock gate's output takes the buffers only with a stronger gate
+    set upper_driver [[$net getFirstOutput] getInst]
+    set original_master [[$upper_driver getMaster] getName]
+    set masters [list $original_master]
+    if {[string match ICG* $original_master]} {
+      lappend masters {*}$macro_gate_masters
+    }
+    connect_group $members $net
+    set accepted 0
+    foreach master $masters {
+      if {$master ne [[$upper_driver getMaster] getName]} {
+        $upper_driver swapMaster [$db findMaster $master]
+      }
+      estimate_parasitics -placement
+      set arrival [group_arrival $members]
+      set after 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [lsearch -exact [lmap member $members {lindex $member 1}] $iterm] >= 0} {
+          continue
+        }
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set after [expr {max($after, [late_arrival $pin slow])}]
+      }
+      if {$arrival >= $earliest_allowed && $after <= $before + $tap_load_limit} {
+        set accepted 1
+        break
+      }
+    }
+    if {!$accepted} {
+      $upper_driver swapMaster [$db findMaster $original_master]
+      connect_group $members $chosen
+      estimate_parasitics -placement
+      puts [format "macro arrival: %s refused %s, SS %.1f ps, other sinks %.1f to %.1f ps" \
+        $names [$net getName] $arrival $before $after]
+      break
+    }
+    if {$master ne $original_master} {
+      puts [format "macro arrival: %s takes %s" [$upper_driver getName] $master]
+    }
+    set chosen $net
+    incr taken
+  }
+  puts [format "macro arrival: %s on %s, %d levels up, SS %.1f to %.1f ps, hold at FF %.1f to %.1f ps" \
+    $names [$chosen getName] $taken $start_arrival [group_arrival $members] $start_hold [group_hold $members]]
+}
+lassign [register_spread] earliest_register latest_register
+puts [format "macro arrival: registers at SS from %.1f to %.1f ps after the taps" $earliest_register $latest_register]
 
 # Scan chains in the order of the leaves
 # The chains are stitched by location before the tree exists, so about a third of the hops join
@@ -304,7 +467,7 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-report_clock_latency
+report_clock_latency -corner slow
 report_clock_skew
 report_design_area
 report_worst_slack -max

@@ -76,6 +76,14 @@ set clock_layers M4-M7
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_trunk_layers M5-M6
+# Macro clocks are tapped higher up the tree until the hold into an SRAM has this slack at FF on
+# placement estimates, never so high that a macro arrives at SS more than the skew budget before the
+# latest register (20 ps of the 80 ps limit are kept for routing), and never where the tap delays
+# the net's other sinks by more than the load limit (ps).
+set sram_hold_target 15
+set sram_skew_budget 60
+set tap_load_limit 10
+set macro_gate_masters {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 
 # Timing repair after the tree
 # Setup is repaired with some slack in hand for the routed wires. The routed hold margin covers the
