@@ -439,9 +439,124 @@ with a lockup latch where a chain changes branch, and never ending on a synchron
 The scan ports are declared in the RTL, with ``scan_out`` driven low until the chains are stitched.
 
 Clock gates are instantiated through ``trb_clock_gate`` (the kit's ICG cell, test enable on
-``scan_en``): the bounds unit, each lane tile (cost lane; the tree and finalize share the gate of
-the loop band), each split bank, the emitter and the register block, plus the divider's gate. A
-gate's enable includes the reset, so synchronous resets always see a clock.
+``scan_en``). The unit gates open for any activity in the bounds unit, each lane tile (cost lane;
+the enumerator, the tree and finalize share the gate of the loop band), each split bank, the
+emitter and the register block, and the divider has its own. Behind them, and on the free-running
+``clk`` in the queues, the counters and the top, register groups that share one load condition
+have gates of their own, so a register is clocked only in the cycles in which it loads. The
+register then has no hold multiplexer. A gate with a synchronously reset register behind it has
+the reset in its enable, so the reset always sees a clock. The SRAM macros keep the unit gates'
+clocks, and the reset synchronisers and the divider's flops are never gated.
+
+.. list-table:: Register clock gates below the unit gates
+   :header-rows: 1
+   :widths: 18 34 30 8 10
+
+   * - unit
+     - group
+     - enable
+     - width
+     - gates
+   * - split store
+     - each entry (split and collapse flag)
+     - bank write to that mask
+     - 8
+     - 240
+   * - bounds
+     - leaf keys, one set per leaf
+     - ``LOAD`` and ``bounds_rd_valid`` for that leaf
+     - 192
+     - 7
+   * - bounds
+     - area FIFO, per entry
+     - FIFO write at that pointer
+     - 32
+     - 16
+   * - bounds
+     - tree, bound, extent and face registers, and each FP stage
+     - ``in_flight`` bit of the mask ahead of the stage
+     - 32 to 384
+     - 24
+   * - finalize
+     - shadow scales, per parity
+     - ``scale_sample`` for that parity
+     - 224
+     - 2
+   * - finalize
+     - area and scale, area delayed, result, store registers, FP stages
+     - ``sched_valid`` at the stage's distance, ``result_valid``
+     - 16 to 86
+     - 9
+   * - cost lane
+     - write data
+     - ``wr_valid``
+     - 32
+     - 4
+   * - cost lane
+     - read registers and the adder's two stages
+     - ``stage_valid``
+     - 32 to 64
+     - 12
+   * - min tree
+     - running minimum
+     - ``open_valid``
+     - 39
+     - 1
+   * - min tree
+     - result FIFO (entries keep their conditions)
+     - a pop or a subset's last split
+     - 117
+     - 1
+   * - emitter
+     - node boxes, per node and coordinate
+     - ``box_update`` and that ``box_load`` bit
+     - 32
+     - 36
+   * - emitter
+     - leaf register
+     - ``emit_rd_valid``
+     - 195
+     - 1
+   * - emitter
+     - node table (entries keep their conditions)
+     - ``result_valid``
+     - 132
+     - 1
+   * - leaf queue
+     - input register, each skid entry, write data
+     - beat taken, beat moved into that entry, write grant
+     - 192 to 193
+     - 4
+   * - node queue
+     - write data
+     - write taken
+     - 226
+     - 1
+   * - node queue
+     - read-ahead beats (registers keep their conditions)
+     - ``ahead_valid[1]`` or a read landing
+     - 450
+     - 1
+   * - counters
+     - each event counter except the busy cycles
+     - its event, or the reset
+     - 32
+     - 6
+   * - top
+     - area-table write data
+     - ``area_wr_pop``
+     - 32
+     - 1
+
+With the eleven unit gates that makes 378. An enable comes from registers through a few gates, because the gate sits
+above its registers in the clock tree and so has less time than their data. The beat gate of the
+node queue and the FIFO gate of the min tree take a wider condition from registers, to keep
+``node_ready`` and the lane compare out of the enable. Groups were left alone where width times
+idle share does not pay for a gate, about two flop clock pins' energy a cycle at TT: the lane
+tags and address registers, the enumerator's decision and walk registers and its write schedule
+(it shifts every cycle while a treelet is in the loop), the split holds of finalize, the control
+registers that feed the unit gates' enables, and the register block, whose gate is already closed
+outside AXI transfers. The busy-cycle counter counts in nearly every cycle.
 
 Floorplan
 =========
@@ -507,31 +622,39 @@ Sizes and margins
      - planned
      - first synthesis (synth-1)
      - frozen netlist (synth-2)
+     - synthesis of the gated RTL
    * - subset bounds (36 comparators, 3 subtractors, 3 multipliers, 2 adders, leaf registers)
      - 16,000
      - 21,800
      - 21,672
+     - 18,176
    * - enumerator, lanes, min-cost tree, finalize
      - 15,000
      - 15,681
      - 15,491
+     - 13,404
    * - split store
      - (with the emitter)
      - 6,279
      - 6,286
+     - 2,472
    * - emitter and queues
      - 13,000 with the split store
      - 14,856
      - 14,814
+     - 10,519
    * - register block, counters, clocking, top-level glue
      - 4,000
      - 3,544
      - 3,509
+     - 3,293
    * - total at four lanes
      - 48,000
      - 62,160
      - 61,772
+     - 47,864
    * - macros: 9 x 351 + 2 x 1,556 um2
+     - 6,272 um2
      - 6,272 um2
      - 6,272 um2
      - 6,272 um2
@@ -541,6 +664,9 @@ scan, taps, the clock tree and repair buffers (see the README for the final inst
 first synthesis is 24% over the planning estimate, in the bounds unit, the split store's 1,920 flops
 and the emitter's box comparators; nothing was padded or cut to approach it. The frozen netlist
 differs from the first by the min tree's smaller result FIFO and the divider's reset hold.
+The gated RTL keeps the 11,528 registers and has 378 clock gates instead of 11. Of its registers
+1,706 keep a load enable, against 9,082 before, and the hold multiplexers that went with the others
+account for most of the 13,900 fewer cells (13,407 um2 of standard cells against 14,489 um2).
 
 Each lane brings two replicas, so the block has 2 x ``LANES`` + 3 macros: eleven at four lanes.
 ``LANES`` is 4 or 5, whichever brings the first synthesis nearest to 50,000 instances; three

@@ -268,10 +268,17 @@ module javari_trb #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (area_wr_pop) begin
-      area_wdata <= area_wr_data;
-    end
+  logic area_wdata_clk;
+
+  trb_clock_gate u_area_wdata_gate (
+    .clk       (clk),
+    .enable    (area_wr_pop),
+    .scan_en   (scan_en),
+    .gated_clk (area_wdata_clk)
+  );
+
+  always_ff @(posedge area_wdata_clk) begin
+    area_wdata <= area_wr_data;
   end
 
   trb_sram_256x32 u_area_table (

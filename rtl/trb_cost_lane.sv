@@ -89,10 +89,18 @@ module trb_cost_lane (
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (wr_valid) begin
-      port_wdata <= wr_data;
-    end
+  // Write data, clocked only by a cost write
+  logic wdata_clk;
+
+  trb_clock_gate u_wdata_gate (
+    .clk       (gclk),
+    .enable    (wr_valid),
+    .scan_en   (scan_en),
+    .gated_clk (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    port_wdata <= wr_data;
   end
 
   always_ff @(posedge gclk) begin
@@ -159,23 +167,31 @@ module trb_cost_lane (
     end
   end
 
-  // Lane read registers
+  // Lane read registers, clocked only by a read
   logic [31:0] cost_p;
   logic [31:0] cost_s;
+  logic        read_clk;
 
-  always_ff @(posedge gclk) begin
-    if (stage_valid[1]) begin
-      cost_p <= rdata_p;
-      cost_s <= rdata_s;
-    end
+  trb_clock_gate u_read_gate (
+    .clk       (gclk),
+    .enable    (stage_valid[1]),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    cost_p <= rdata_p;
+    cost_s <= rdata_s;
   end
 
   // Split sum c(P) + c(S-P), cycles 2 and 3
   trb_fp32_add u_add (
-    .clk (gclk),
-    .a   (cost_p),
-    .b   (cost_s),
-    .sum (sum)
+    .clk     (gclk),
+    .scan_en (scan_en),
+    .load    (stage_valid[3:2]),
+    .a       (cost_p),
+    .b       (cost_s),
+    .sum     (sum)
   );
 
   assign sum_valid = out_valid;

@@ -1,10 +1,7 @@
 // Event and cycle counters of the register block
 module trb_counters (
   input  logic        clk,
-  // verilator lint_off UNUSEDSIGNAL
-  // no clock gate in this unit
   input  logic        scan_en,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic        rst,
 
   // events
@@ -44,38 +41,54 @@ module trb_counters (
     end
   end
 
+  // Event counters, each on its own clock gate, opened by its event or the reset. The busy
+  // counter counts in nearly every cycle of a workload, so it keeps a load enable.
+  logic [5:0] counter_event;
+  logic [5:0] counter_clk;
+  logic [31:0] counter_value [6];
+
+  assign counter_event[0] = treelet_in;
+  assign counter_event[1] = treelet_out;
+  assign counter_event[2] = node_take;
+  assign counter_event[3] = trl_valid && !trl_ready;
+  assign counter_event[4] = node_valid && !node_ready;
+  assign counter_event[5] = framing_error;
+
+  for (genvar counter = 0; counter < 6; counter++) begin : gen_counter
+    trb_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (rst || counter_event[counter]),
+      .scan_en   (scan_en),
+      .gated_clk (counter_clk[counter])
+    );
+
+    logic [31:0] value;
+
+    always_ff @(posedge counter_clk[counter]) begin
+      if (rst) begin
+        value <= 32'd0;
+      end
+      else begin
+        value <= value + 32'd1;
+      end
+    end
+
+    assign counter_value[counter] = value;
+  end
+
+  assign counter_treelets_in = counter_value[0];
+  assign counter_treelets_out = counter_value[1];
+  assign counter_nodes_out = counter_value[2];
+  assign counter_input_stall_cycles = counter_value[3];
+  assign counter_output_stall_cycles = counter_value[4];
+  assign counter_framing_errors = counter_value[5];
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      counter_treelets_in <= 32'd0;
-      counter_treelets_out <= 32'd0;
-      counter_nodes_out <= 32'd0;
       counter_busy_cycles <= 32'd0;
-      counter_input_stall_cycles <= 32'd0;
-      counter_output_stall_cycles <= 32'd0;
-      counter_framing_errors <= 32'd0;
     end
-    else begin
-      if (treelet_in) begin
-        counter_treelets_in <= counter_treelets_in + 32'd1;
-      end
-      if (treelet_out) begin
-        counter_treelets_out <= counter_treelets_out + 32'd1;
-      end
-      if (node_take) begin
-        counter_nodes_out <= counter_nodes_out + 32'd1;
-      end
-      if (in_flight != 8'd0) begin
-        counter_busy_cycles <= counter_busy_cycles + 32'd1;
-      end
-      if (trl_valid && !trl_ready) begin
-        counter_input_stall_cycles <= counter_input_stall_cycles + 32'd1;
-      end
-      if (node_valid && !node_ready) begin
-        counter_output_stall_cycles <= counter_output_stall_cycles + 32'd1;
-      end
-      if (framing_error) begin
-        counter_framing_errors <= counter_framing_errors + 32'd1;
-      end
+    else if (in_flight != 8'd0) begin
+      counter_busy_cycles <= counter_busy_cycles + 32'd1;
     end
   end
 

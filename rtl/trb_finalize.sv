@@ -49,16 +49,55 @@ module trb_finalize (
   // Only some distances are tapped
   logic unused;
 
-  assign unused = ^{scan_en, sched_valid[11:9], sched_valid[7], sched_valid[1:0], sched_mask[11:9], sched_mask[7], sched_mask[5:3], sched_mask[1:0], sched_parity[11:9], sched_parity[7], sched_parity[5:3], sched_parity[1:0], sched_size[11:7], sched_size[5:0], sched_leaf[11:7], sched_leaf[5], sched_leaf[3], sched_leaf[1:0]};
+  assign unused = ^{sched_valid[11:9], sched_valid[7], sched_valid[1:0], sched_mask[11:9], sched_mask[7], sched_mask[5:3], sched_mask[1:0], sched_parity[11:9], sched_parity[7], sched_parity[5:3], sched_parity[1:0], sched_size[11:7], sched_size[5:0], sched_leaf[11:7], sched_leaf[5], sched_leaf[3], sched_leaf[1:0]};
 
-  // Shadow scale sets, one per treelet parity
+  // Shadow scale sets, one per treelet parity, each with its own clock gate
   logic [1:0][7:1][31:0] shadow_scale;
 
-  always_ff @(posedge clk) begin
-    if (scale_sample) begin
-      shadow_scale[scale_parity] <= collapse_scale;
+  for (genvar parity = 0; parity < 2; parity++) begin : gen_shadow
+    logic shadow_clk;
+
+    trb_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (scale_sample && (scale_parity == 1'(parity))),
+      .scan_en   (scan_en),
+      .gated_clk (shadow_clk)
+    );
+
+    logic [7:1][31:0] scale_set;
+
+    always_ff @(posedge shadow_clk) begin
+      scale_set <= collapse_scale;
     end
+
+    assign shadow_scale[parity] = scale_set;
   end
+
+  // Stage clock gates by schedule distance: 6 area and scale, 5 area delayed, 2 result
+  logic area_clk;
+  logic delayed_clk;
+  logic result_clk;
+
+  trb_clock_gate u_area_gate (
+    .clk       (clk),
+    .enable    (sched_valid[6]),
+    .scan_en   (scan_en),
+    .gated_clk (area_clk)
+  );
+
+  trb_clock_gate u_delayed_gate (
+    .clk       (clk),
+    .enable    (sched_valid[5]),
+    .scan_en   (scan_en),
+    .gated_clk (delayed_clk)
+  );
+
+  trb_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (sched_valid[2]),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
 
   // Area read, distance 8
   assign area_rd_req = sched_valid[8];
@@ -80,11 +119,9 @@ module trb_finalize (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sched_valid[6]) begin
-      area <= area_rd_data;
-      scale <= selected_scale;
-    end
+  always_ff @(posedge area_clk) begin
+    area <= area_rd_data;
+    scale <= selected_scale;
   end
 
   always_ff @(posedge clk) begin
@@ -101,15 +138,15 @@ module trb_finalize (
 
   trb_fp32_mul u_collapse_mul (
     .clk     (clk),
+    .scan_en (scan_en),
+    .load    ({sched_valid[3], sched_valid[4], sched_valid[5]}),
     .a       (scale),
     .b       (area),
     .product (collapse_cost)
   );
 
-  always_ff @(posedge clk) begin
-    if (sched_valid[5]) begin
-      area_delayed <= area;
-    end
+  always_ff @(posedge delayed_clk) begin
+    area_delayed <= area;
   end
 
   // Split cost A(S) + best, distances 4 and 3
@@ -119,10 +156,12 @@ module trb_finalize (
   assign best_pop = sched_valid[4] && !sched_leaf[4];
 
   trb_fp32_add u_split_add (
-    .clk (clk),
-    .a   (area_delayed),
-    .b   (best_sum),
-    .sum (split_cost)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    ({sched_valid[3], sched_valid[4]}),
+    .a       (area_delayed),
+    .b       (best_sum),
+    .sum     (split_cost)
   );
 
   always_ff @(posedge clk) begin
@@ -154,14 +193,12 @@ module trb_finalize (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sched_valid[2]) begin
-      result_leaf <= sched_leaf[2];
-      result_addr <= {sched_parity[2], sched_mask[2]};
-      result_cost <= (sched_leaf[2] || collapse) ? collapse_cost : split_cost;
-      result_split <= split_hold[2];
-      result_collapse <= collapse;
-    end
+  always_ff @(posedge result_clk) begin
+    result_leaf <= sched_leaf[2];
+    result_addr <= {sched_parity[2], sched_mask[2]};
+    result_cost <= (sched_leaf[2] || collapse) ? collapse_cost : split_cost;
+    result_split <= split_hold[2];
+    result_collapse <= collapse;
   end
 
   assign wr_valid = result_valid;
@@ -178,13 +215,20 @@ module trb_finalize (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_valid) begin
-      store_bank <= result_addr[7];
-      store_mask <= result_addr[6:0];
-      store_split <= result_split;
-      store_collapse <= result_collapse;
-    end
+  logic store_clk;
+
+  trb_clock_gate u_store_gate (
+    .clk       (clk),
+    .enable    (result_valid),
+    .scan_en   (scan_en),
+    .gated_clk (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    store_bank <= result_addr[7];
+    store_mask <= result_addr[6:0];
+    store_split <= result_split;
+    store_collapse <= result_collapse;
   end
 
   // assertions wait for the first reset, since the start state is random

@@ -1,6 +1,9 @@
 // FP32 adder, two pipeline stages, flush-to-zero and round to nearest even
 module trb_fp32_add (
   input  logic        clk,
+  input  logic        scan_en,
+  // load[0] takes the inputs into stage 1, load[1] takes the sum
+  input  logic [1:0]  load,
   input  logic [31:0] a,
   input  logic [31:0] b,
   output logic [31:0] sum
@@ -84,6 +87,18 @@ module trb_fp32_add (
   assign any_inf  = a_inf || b_inf;
   assign inf_sign = a_inf ? a[31] : b[31];
 
+  // Stage clock gates
+  logic [1:0] stage_clk;
+
+  for (genvar stage = 0; stage < 2; stage++) begin : gen_stage_gate
+    trb_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (load[stage]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk[stage])
+    );
+  end
+
   // Stage 1 registers
   logic [27:0] s1_sum;
   logic [7:0]  s1_exp;
@@ -93,7 +108,7 @@ module trb_fp32_add (
   logic        s1_inf;
   logic        s1_inf_sign;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     s1_sum      <= raw_sum;
     s1_exp      <= large_exp;
     s1_sign     <= large_sign;
@@ -159,7 +174,7 @@ module trb_fp32_add (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     sum <= result;
   end
 

@@ -1,6 +1,9 @@
 // FP32 multiplier, three pipeline stages, flush-to-zero and round to nearest even
 module trb_fp32_mul (
   input  logic        clk,
+  input  logic        scan_en,
+  // load[0] takes the inputs into stage 1, load[1] stage 2, load[2] the product
+  input  logic [2:0]  load,
   input  logic [31:0] a,
   input  logic [31:0] b,
   output logic [31:0] product
@@ -39,6 +42,18 @@ module trb_fp32_mul (
 
   assign exp_sum = $signed({2'b00, a[30:23]}) + $signed({2'b00, b[30:23]}) - 10'sd127;
 
+  // Stage clock gates
+  logic [2:0] stage_clk;
+
+  for (genvar stage = 0; stage < 3; stage++) begin : gen_stage_gate
+    trb_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (load[stage]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk[stage])
+    );
+  end
+
   // Stage 1 registers
   logic [35:0]       s1_part_low;
   logic [35:0]       s1_part_high;
@@ -48,7 +63,7 @@ module trb_fp32_mul (
   logic              s1_inf;
   logic              s1_zero;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     s1_part_low  <= part_low;
     s1_part_high <= part_high;
     s1_exp       <= exp_sum;
@@ -71,7 +86,7 @@ module trb_fp32_mul (
   logic              s2_inf;
   logic              s2_zero;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     s2_product <= full_product;
     s2_exp     <= s1_exp;
     s2_sign    <= s1_sign;
@@ -117,7 +132,7 @@ module trb_fp32_mul (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     product <= result;
   end
 

@@ -4,10 +4,7 @@
 // until the emitter releases it, the bounds unit reading it once in between.
 module trb_leaf_queue (
   input  logic         clk,
-  // verilator lint_off UNUSEDSIGNAL
-  // no clock gate in this unit
   input  logic         scan_en,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic         rst,
 
   // treelet input
@@ -127,11 +124,18 @@ module trb_leaf_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      input_box <= trl_data[191:0];
-      input_last <= trl_last;
-    end
+  logic input_clk;
+
+  trb_clock_gate u_input_gate (
+    .clk       (clk),
+    .enable    (take),
+    .scan_en   (scan_en),
+    .gated_clk (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_box <= trl_data[191:0];
+    input_last <= trl_last;
   end
 
   // skid buffer
@@ -152,11 +156,26 @@ module trb_leaf_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (input_move) begin
-      skid_box[skid_tail] <= input_box;
-      skid_last[skid_tail] <= input_last;
+  for (genvar entry = 0; entry < 2; entry++) begin : gen_skid_entry
+    logic entry_clk;
+
+    trb_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (input_move && (skid_tail == 1'(entry))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    logic [191:0] box;
+    logic         last;
+
+    always_ff @(posedge entry_clk) begin
+      box <= input_box;
+      last <= input_last;
     end
+
+    assign skid_box[entry] = box;
+    assign skid_last[entry] = last;
   end
 
   // slot pointers and counts
@@ -220,10 +239,17 @@ module trb_leaf_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_grant) begin
-      sram_wdata <= skid_box[skid_head];
-    end
+  logic wdata_clk;
+
+  trb_clock_gate u_wdata_gate (
+    .clk       (clk),
+    .enable    (write_grant),
+    .scan_en   (scan_en),
+    .gated_clk (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    sram_wdata <= skid_box[skid_head];
   end
 
   trb_sram_64x256 u_sram (

@@ -27,10 +27,6 @@ module trb_min_tree #(
   localparam int DEPTH = 3;
   localparam int SEG_BITS = $clog2(LANES + 1);
 
-  logic unused_scan_en;
-
-  assign unused_scan_en = scan_en;
-
   // Running minimum of the subset that continues
   logic [31:0] run_sum;
   logic [6:0]  run_split;
@@ -131,11 +127,18 @@ module trb_min_tree #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (open_valid) begin
-      run_sum <= open_sum;
-      run_split <= open_split;
-    end
+  logic run_clk;
+
+  trb_clock_gate u_run_gate (
+    .clk       (clk),
+    .enable    (open_valid),
+    .scan_en   (scan_en),
+    .gated_clk (run_clk)
+  );
+
+  always_ff @(posedge run_clk) begin
+    run_sum <= open_sum;
+    run_split <= open_split;
   end
 
   // Completed-subset FIFO, head at entry 0
@@ -191,7 +194,18 @@ module trb_min_tree #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // FIFO data clock gate: the entries change only on a push or a pop, and a push needs a subset's
+  // last split in some lane. The entries keep their own conditions.
+  logic fifo_clk;
+
+  trb_clock_gate u_fifo_gate (
+    .clk       (clk),
+    .enable    (best_pop || ((lane_valid & lane_last) != '0)),
+    .scan_en   (scan_en),
+    .gated_clk (fifo_clk)
+  );
+
+  always_ff @(posedge fifo_clk) begin
     for (int k = 0; k < DEPTH; k++) begin
       if (entry_push[k]) begin
         fifo_sum[k] <= entry_sum[k];

@@ -3,10 +3,7 @@
 // flops. Reads that refill the read-ahead take the SRAM port before the emitter's writes.
 module trb_node_queue (
   input  logic         clk,
-  // verilator lint_off UNUSEDSIGNAL
-  // no clock gate in this unit
   input  logic         scan_en,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic         rst,
 
   // from the emitter
@@ -99,10 +96,17 @@ module trb_node_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_take) begin
-      sram_wdata <= node_wr_data[BEAT_BITS-1:0];
-    end
+  logic wdata_clk;
+
+  trb_clock_gate u_wdata_gate (
+    .clk       (clk),
+    .enable    (write_take),
+    .scan_en   (scan_en),
+    .gated_clk (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    sram_wdata <= node_wr_data[BEAT_BITS-1:0];
   end
 
   trb_sram_64x256 u_sram (
@@ -129,18 +133,26 @@ module trb_node_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Beat clock gate. Its enable leaves out node_ready, which arrives late from the port, so the
+  // beat registers keep their load conditions.
+  logic beat_clk;
+
+  trb_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (ahead_valid[1] || land),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     if (!ahead_valid[0] || port_take) begin
       if (ahead_valid[1]) begin
         ahead_beat[0] <= ahead_beat[1];
       end
-      else if (land) begin
+      else begin
         ahead_beat[0] <= sram_rdata[BEAT_BITS-2:0];
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
     if (land && ahead_valid[0] && !port_take) begin
       ahead_beat[1] <= sram_rdata[BEAT_BITS-2:0];
     end

@@ -66,12 +66,22 @@ module trb_split_store (
       if (stored(7'(mask))) begin : gen_flops
         logic [6:0] split_q;
         logic       collapse_q;
+        logic       entry_clk;
+        logic       entry_write;
 
-        always_ff @(posedge gclk) begin
-          if (bank_write && (wr_mask == 7'(mask))) begin
-            split_q <= wr_split;
-            collapse_q <= wr_collapse;
-          end
+        // Entry clock gate behind the bank's: an entry is written once per treelet
+        assign entry_write = bank_write && (wr_mask == 7'(mask));
+
+        trb_clock_gate u_clock_gate (
+          .clk       (gclk),
+          .enable    (entry_write),
+          .scan_en   (scan_en),
+          .gated_clk (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+          split_q <= wr_split;
+          collapse_q <= wr_collapse;
         end
 
         assign entry_split[bank][mask] = split_q;

@@ -132,15 +132,31 @@ module trb_subset_bounds (
     end
   end
 
-  // Leaf registers, held as order keys
+  // Leaf registers, held as order keys, one clock gate per leaf
   logic [191:0] leaf_key [7];
 
-  always_ff @(posedge gclk) begin
-    if ((state == LOAD) && bounds_rd_valid) begin
+  for (genvar leaf = 0; leaf < 7; leaf++) begin : gen_leaf
+    logic leaf_clk;
+    logic leaf_load;
+
+    assign leaf_load = (state == LOAD) && bounds_rd_valid && (recv_leaf == 3'(leaf));
+
+    trb_clock_gate u_clock_gate (
+      .clk       (gclk),
+      .enable    (leaf_load),
+      .scan_en   (scan_en),
+      .gated_clk (leaf_clk)
+    );
+
+    logic [191:0] key;
+
+    always_ff @(posedge leaf_clk) begin
       for (int c = 0; c < 6; c++) begin
-        leaf_key[recv_leaf][32*c +: 32] <= fp32_key(leaf_rd_data[32*c +: 32]);
+        key[32*c +: 32] <= fp32_key(leaf_rd_data[32*c +: 32]);
       end
     end
+
+    assign leaf_key[leaf] = key;
   end
 
   // Mask register and valid pipeline
@@ -159,6 +175,43 @@ module trb_subset_bounds (
     end else begin
       in_flight <= {in_flight[PIPE_DEPTH-2:0], issue};
     end
+  end
+
+  // Pipeline clock gates. A stage is clocked only when the mask ahead of it is in flight, and the
+  // data of the other stages is never read.
+  logic tree_clk;
+  logic bound_clk;
+  logic extent_clk;
+  logic [1:0] face_zx_clk;
+
+  trb_clock_gate u_tree_gate (
+    .clk       (gclk),
+    .enable    (in_flight[0]),
+    .scan_en   (scan_en),
+    .gated_clk (tree_clk)
+  );
+
+  trb_clock_gate u_bound_gate (
+    .clk       (gclk),
+    .enable    (in_flight[1]),
+    .scan_en   (scan_en),
+    .gated_clk (bound_clk)
+  );
+
+  trb_clock_gate u_extent_gate (
+    .clk       (gclk),
+    .enable    (in_flight[4]),
+    .scan_en   (scan_en),
+    .gated_clk (extent_clk)
+  );
+
+  for (genvar delay = 0; delay < 2; delay++) begin : gen_face_zx_gate
+    trb_clock_gate u_clock_gate (
+      .clk       (gclk),
+      .enable    (in_flight[8 + delay]),
+      .scan_en   (scan_en),
+      .gated_clk (face_zx_clk[delay])
+    );
   end
 
   // Masked trees, first two levels. Coordinate c < 3 is a minimum, c >= 3 a maximum. The first
@@ -199,7 +252,7 @@ module trb_subset_bounds (
 
   logic [31:0] tree_q [6][2];
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge tree_clk) begin
     tree_q <= level2;
   end
 
@@ -219,7 +272,7 @@ module trb_subset_bounds (
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge bound_clk) begin
     bound_q <= bound;
   end
 
@@ -228,17 +281,19 @@ module trb_subset_bounds (
 
   for (genvar axis = 0; axis < 3; axis++) begin : gen_extent
     trb_fp32_add u_sub (
-      .clk (gclk),
-      .a   (bound_q[axis+3]),
-      .b   ({!bound_q[axis][31], bound_q[axis][30:0]}),
-      .sum (extent[axis])
+      .clk     (gclk),
+      .scan_en (scan_en),
+      .load    (in_flight[3:2]),
+      .a       (bound_q[axis+3]),
+      .b       ({!bound_q[axis][31], bound_q[axis][30:0]}),
+      .sum     (extent[axis])
     );
   end
 
   // An extent that is negative, -0 or NaN counts as +0
   logic [31:0] extent_q [3];
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge extent_clk) begin
     for (int axis = 0; axis < 3; axis++) begin
       if (extent[axis][31] || ((extent[axis][30:23] == 8'hFF) && (extent[axis][22:0] != 23'd0))) begin
         extent_q[axis] <= 32'd0;
@@ -254,6 +309,8 @@ module trb_subset_bounds (
   for (genvar axis = 0; axis < 3; axis++) begin : gen_face
     trb_fp32_mul u_mul (
       .clk     (gclk),
+      .scan_en (scan_en),
+      .load    (in_flight[7:5]),
       .a       (extent_q[axis]),
       .b       (extent_q[(axis+1)%3]),
       .product (face[axis])
@@ -267,22 +324,29 @@ module trb_subset_bounds (
   logic [31:0] area;
 
   trb_fp32_add u_add_first (
-    .clk (gclk),
-    .a   (face[0]),
-    .b   (face[1]),
-    .sum (face_sum)
+    .clk     (gclk),
+    .scan_en (scan_en),
+    .load    (in_flight[9:8]),
+    .a       (face[0]),
+    .b       (face[1]),
+    .sum     (face_sum)
   );
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge face_zx_clk[0]) begin
     face_zx_d1 <= face[2];
+  end
+
+  always_ff @(posedge face_zx_clk[1]) begin
     face_zx_d2 <= face_zx_d1;
   end
 
   trb_fp32_add u_add_second (
-    .clk (gclk),
-    .a   (face_sum),
-    .b   (face_zx_d2),
-    .sum (area)
+    .clk     (gclk),
+    .scan_en (scan_en),
+    .load    (in_flight[11:10]),
+    .a       (face_sum),
+    .b       (face_zx_d2),
+    .sum     (area)
   );
 
   // Area FIFO
@@ -297,10 +361,23 @@ module trb_subset_bounds (
   assign write = in_flight[PIPE_DEPTH-1];
   assign pop   = area_wr_pop && area_wr_valid;
 
-  always_ff @(posedge gclk) begin
-    if (write) begin
-      fifo_data[write_ptr] <= area;
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : gen_fifo_entry
+    logic entry_clk;
+
+    trb_clock_gate u_clock_gate (
+      .clk       (gclk),
+      .enable    (write && (write_ptr == 4'(entry))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    logic [31:0] data;
+
+    always_ff @(posedge entry_clk) begin
+      data <= area;
     end
+
+    assign fifo_data[entry] = data;
   end
 
   always_ff @(posedge gclk) begin

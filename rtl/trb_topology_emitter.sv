@@ -303,51 +303,65 @@ module trb_topology_emitter (
     end
   end
 
-  // node table
-  always_ff @(posedge gclk) begin
-    if (result_valid) begin
-      for (int node = 0; node < NODES; node++) begin
-        if (result_collapsed && result_root) begin
-          if (node == 0) begin
-            node_mask[node] <= 7'h7F;
-          end
+  // node table, clocked only by a result; each entry keeps its own condition
+  logic table_clk;
+
+  trb_clock_gate u_table_gate (
+    .clk       (gclk),
+    .enable    (result_valid),
+    .scan_en   (scan_en),
+    .gated_clk (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    for (int node = 0; node < NODES; node++) begin
+      if (result_collapsed && result_root) begin
+        if (node == 0) begin
+          node_mask[node] <= 7'h7F;
         end
-        else if (result_internal && (result_index == 3'(node))) begin
-          node_mask[node] <= result_mask;
-          node_left[node] <= result_split;
-          node_left_leaf[node] <= one_leaf(result_split);
-          node_right_leaf[node] <= one_leaf(result_mask ^ result_split);
-          node_left_index[node] <= 3'd0;
-          node_right_index[node] <= 3'd0;
-        end
-        else if (!result_root && (result_parent == 3'(node))) begin
-          if (result_collapsed) begin
-            if (result_side) begin
-              node_right_leaf[node] <= 1'b1;
-            end
-            else begin
-              node_left_leaf[node] <= 1'b1;
-            end
+      end
+      else if (result_internal && (result_index == 3'(node))) begin
+        node_mask[node] <= result_mask;
+        node_left[node] <= result_split;
+        node_left_leaf[node] <= one_leaf(result_split);
+        node_right_leaf[node] <= one_leaf(result_mask ^ result_split);
+        node_left_index[node] <= 3'd0;
+        node_right_index[node] <= 3'd0;
+      end
+      else if (!result_root && (result_parent == 3'(node))) begin
+        if (result_collapsed) begin
+          if (result_side) begin
+            node_right_leaf[node] <= 1'b1;
           end
           else begin
-            if (result_side) begin
-              node_right_index[node] <= result_index;
-            end
-            else begin
-              node_left_index[node] <= result_index;
-            end
+            node_left_leaf[node] <= 1'b1;
+          end
+        end
+        else begin
+          if (result_side) begin
+            node_right_index[node] <= result_index;
+          end
+          else begin
+            node_left_index[node] <= result_index;
           end
         end
       end
     end
   end
 
-  // leaf register
-  always_ff @(posedge gclk) begin
-    if (emit_rd_valid) begin
-      leaf_box <= leaf_rd_data;
-      leaf_number <= return_leaf;
-    end
+  // leaf register, clocked only by a leaf return
+  logic leaf_clk;
+
+  trb_clock_gate u_leaf_gate (
+    .clk       (gclk),
+    .enable    (emit_rd_valid),
+    .scan_en   (scan_en),
+    .gated_clk (leaf_clk)
+  );
+
+  always_ff @(posedge leaf_clk) begin
+    leaf_box <= leaf_rd_data;
+    leaf_number <= return_leaf;
   end
 
   // Node boxes, loaded from the lowest member leaf and widened by the others. The compare and
@@ -369,15 +383,24 @@ module trb_topology_emitter (
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (box_update) begin
-      for (int node = 0; node < NODES; node++) begin
-        for (int part = 0; part < 6; part++) begin
-          if (box_load[node][part]) begin
-            node_box[node][32*part +: 32] <= leaf_box[32*part +: 32];
-          end
-        end
+  for (genvar node = 0; node < NODES; node++) begin : gen_node_box
+    for (genvar part = 0; part < 6; part++) begin : gen_part
+      logic part_clk;
+
+      trb_clock_gate u_clock_gate (
+        .clk       (gclk),
+        .enable    (box_update && box_load[node][part]),
+        .scan_en   (scan_en),
+        .gated_clk (part_clk)
+      );
+
+      logic [31:0] bound;
+
+      always_ff @(posedge part_clk) begin
+        bound <= leaf_box[32*part +: 32];
       end
+
+      assign node_box[node][32*part +: 32] = bound;
     end
   end
 
