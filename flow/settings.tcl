@@ -76,6 +76,7 @@ set clock_layers M4-M7
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_trunk_layers M5-M6
+set clock_gate_master ICGx2_ASAP7_75t_L
 # Macro clocks are tapped higher up the tree until the hold into an SRAM has this slack at FF on
 # placement estimates, never so high that a macro arrives at SS more than the skew budget before the
 # latest register (20 ps of the 80 ps limit are kept for routing), and never where the tap delays
