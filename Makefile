@@ -667,3 +667,29 @@ reset-x-netlist:
 	$(call reset_run,netlist)
 
 .PHONY: scan-sim reset-x reset-x-netlist
+
+# Power by group and hold buffers by endpoint
+# power-groups splits the sign-off power of POWER_DIR by group of cells, with the registers of
+# synthesis and the run's DEF at CHECK_STAGE; POWER_MAX_MW, where set, limits the standard-cell
+# power. hold-buffers counts the hold buffers of HOLD_DB by the endpoints they serve; HOLD_SRAM_MAX,
+# where set, limits those on SRAM inputs. For B0: RUN=b0 CHECK_STAGE=14_eco with the B0 power folder
+# and database.
+POWER_DIR ?= build/signoff/javari_trb/power
+POWER_MAX_MW ?=
+HOLD_DB ?= $(RUN_DIR)/13_final.odb
+HOLD_SRAM_MAX ?=
+HOLD_NAME = $(basename $(notdir $(HOLD_DB)))
+
+power-groups:
+	$(PYTHON) scripts/power_groups $(POWER_DIR) --registers $(SYNTH_DIR)/registers.tsv --def $(RUN_DIR)/$(CHECK_STAGE).def \
+	  $(if $(POWER_MAX_MW),--max-mw $(POWER_MAX_MW)) --tsv $(RUN_DIR)/power_groups_$(CHECK_STAGE).tsv \
+	  > $(RUN_DIR)/power_groups_$(CHECK_STAGE).txt 2>&1; \
+	  status=$$?; cat $(RUN_DIR)/power_groups_$(CHECK_STAGE).txt; exit $$status
+
+hold-buffers:
+	HOLD_DB=$(HOLD_DB) HOLD_SRAM_MAX=$(HOLD_SRAM_MAX) HOLD_TRACE=$(RUN_DIR)/hold_buffers_$(HOLD_NAME).tsv \
+	  $(ROUTER) scripts/hold_buffers > $(RUN_DIR)/hold_buffers_$(HOLD_NAME).log 2>&1; \
+	  status=$$?; grep '^hold_buffers:' $(RUN_DIR)/hold_buffers_$(HOLD_NAME).log \
+	  || tail -5 $(RUN_DIR)/hold_buffers_$(HOLD_NAME).log; exit $$status
+
+.PHONY: power-groups hold-buffers
