@@ -159,13 +159,14 @@ set earliest_allowed [expr {$latest_register - $sram_skew_budget}]
 puts [format "macro arrival: latest register at SS %.1f ps, macros no earlier than %.1f ps" \
   $latest_register $earliest_allowed]
 
-# Macros whose buffers share a net climb together.
+# The two replicas of a lane tile, whose buffers share a net, climb together.
 set groups {}
 foreach entry $macro_clocks {
   set inst [lindex $entry 0]
   set name [string map {. _ \\ {} [ _ ] _} [$inst getName]]
   set buffer_input [[$block findInst clkbuf_macro_$name] findITerm A]
-  dict lappend groups [[$buffer_input getNet] getName] [list $inst $buffer_input]
+  set tile [regsub {u_replica_[ps]} [$inst getName] u_replica]
+  dict lappend groups [list [[$buffer_input getNet] getName] $tile] [list $inst $buffer_input]
 }
 
 proc group_hold {members} {
@@ -195,7 +196,9 @@ proc connect_group {members net} {
   }
 }
 
-dict for {feed members} $groups {
+set delay_count 0
+dict for {key members} $groups {
+  set feed [lindex $key 0]
   set names [lmap member $members {[lindex $member 0] getName}]
   set start_hold [group_hold $members]
   set start_arrival [group_arrival $members]
@@ -246,6 +249,45 @@ dict for {feed members} $groups {
       estimate_parasitics -placement
       puts [format "macro arrival: %s refused %s, SS %.1f ps, other sinks %.1f to %.1f ps" \
         $names [$net getName] $arrival $before $after]
+
+      # A level that is too early for the skew budget is tried once more through one delay buffer
+      # beside the macros' buffers, which lands the macros between the two levels.
+      if {$arrival < $earliest_allowed && $after <= $before + $tap_load_limit} {
+        set hold_before [group_hold $members]
+        set x 0
+        set y 0
+        foreach member $members {
+          lassign [[[lindex $member 1] getInst] getLocation] member_x member_y
+          incr x $member_x
+          incr y $member_y
+        }
+        set delay [odb::dbInst_create $block $buffer_master clkbuf_macro_delay_$delay_count]
+        $delay setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+        $delay setPlacementStatus PLACED
+        set delay_net [odb::dbNet_create $block clknet_macro_delay_$delay_count]
+        $delay_net setSigType CLOCK
+        [$delay findITerm A] connect $net
+        [$delay findITerm Y] connect $delay_net
+        connect_group $members $delay_net
+        estimate_parasitics -placement
+        set arrival [group_arrival $members]
+        set hold [group_hold $members]
+        set after [sinks_latest $net [$delay findITerm A]]
+        if {$arrival >= $earliest_allowed && $hold > $hold_before && $after <= $before + $tap_load_limit} {
+          incr delay_count
+          incr taken
+          set chosen $delay_net
+          puts [format "macro arrival: %s through a delay buffer on %s, SS %.1f ps" $names [$net getName] $arrival]
+        } else {
+          connect_group $members $chosen
+          [$delay findITerm A] disconnect
+          odb::dbInst_destroy $delay
+          odb::dbNet_destroy $delay_net
+          estimate_parasitics -placement
+          puts [format "macro arrival: %s refused a delay buffer on %s, SS %.1f ps, hold at FF %.1f ps,\
+            other sinks %.1f to %.1f ps" $names [$net getName] $arrival $hold $before $after]
+        }
+      }
       break
     }
     if {$master ne $original_master} {
