@@ -533,6 +533,12 @@ ci:
 # SIGNOFF_FLAGS=--release runs the release bars.
 SIGNOFF_B0_CONFIG := signoff/javari_trb_b0.toml
 SIGNOFF_FLAGS ?=
+# Release 1.1 targets: standard-cell power on the workload at TT at least 20% below release 1.0
+# (13.12 mW A0, 13.61 mW B0), and the hold buffers on SRAM inputs at least halved (1,479 in the hold
+# study)
+POWER_A0_MAX_MW := 10.5
+POWER_B0_MAX_MW := 10.9
+HOLD_SRAM_LIMIT := 740
 B0_CHECKS = RUN=$(B0_RUN) CHECK_STAGE=14_eco CLK_PERIOD_PS=$(B0_PERIOD_PS)
 
 signoff:
@@ -549,6 +555,10 @@ signoff:
 	  echo "signoff: A0 $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: FAIL A0 $$check"; failed=1; }; \
 	done; \
+	echo "signoff: A0 power-groups"; \
+	$(MAKE) --no-print-directory power-groups POWER_MAX_MW=$(POWER_A0_MAX_MW) || { echo "signoff: FAIL A0 power-groups"; failed=1; }; \
+	echo "signoff: A0 hold-buffers"; \
+	$(MAKE) --no-print-directory hold-buffers HOLD_SRAM_MAX=$(HOLD_SRAM_LIMIT) || { echo "signoff: FAIL A0 hold-buffers"; failed=1; }; \
 	echo "signoff: B0 check-floorplan"; \
 	$(PYTHON) scripts/check_floorplan $(B0_DIR)/14_eco.def --settings flow/settings.tcl || { echo "signoff: FAIL B0 check-floorplan"; failed=1; }; \
 	echo "signoff: B0 b0-check"; \
@@ -563,6 +573,12 @@ signoff:
 	echo "signoff: B0 reset-x-netlist"; \
 	$(MAKE) --no-print-directory reset-x-netlist RESET_NETLIST=$(B0_DIR)/14_eco.v RESET_RUN=reset_x_b0 \
 	  || { echo "signoff: FAIL B0 reset-x-netlist"; failed=1; }; \
+	echo "signoff: B0 power-groups"; \
+	$(MAKE) --no-print-directory power-groups $(B0_CHECKS) POWER_DIR=build/signoff/javari_trb_b0/power \
+	  POWER_MAX_MW=$(POWER_B0_MAX_MW) || { echo "signoff: FAIL B0 power-groups"; failed=1; }; \
+	echo "signoff: B0 hold-buffers"; \
+	$(MAKE) --no-print-directory hold-buffers RUN=$(B0_RUN) HOLD_DB=$(B0_DIR)/14_eco.odb HOLD_SRAM_MAX=$(HOLD_SRAM_LIMIT) \
+	  || { echo "signoff: FAIL B0 hold-buffers"; failed=1; }; \
 	echo "signoff: B0 equivalence-routed"; \
 	$(MAKE) --no-print-directory equivalence-routed ROUTED_DB=$(B0_DIR)/14_eco.odb ROUTED_EQUIVALENCE_DIR=$(B0_DIR)/equivalence \
 	  || { echo "signoff: FAIL B0 equivalence-routed"; failed=1; }; \
