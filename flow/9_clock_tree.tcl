@@ -298,9 +298,22 @@ dict for {key members} $groups {
   }
   puts [format "macro arrival: %s on %s, %d levels up, SS %.1f to %.1f ps, hold at FF %.1f to %.1f ps" \
     $names [$chosen getName] $taken $start_arrival [group_arrival $members] $start_hold [group_hold $members]]
+
+  # a tap loads the tree above it, so the budget follows the registers as they now are
+  if {$taken} {
+    lassign [register_spread] earliest_register latest_register
+    set earliest_allowed [expr {$latest_register - $sram_skew_budget}]
+  }
 }
-lassign [register_spread] earliest_register latest_register
-puts [format "macro arrival: registers at SS from %.1f to %.1f ps after the taps" $earliest_register $latest_register]
+set earliest_macro ""
+foreach entry $macro_clocks {
+  set pin [get_pins -of_objects [get_cells [[lindex $entry 0] getName]] -filter "name == clk"]
+  set arrival [late_arrival $pin slow]
+  set earliest_macro [expr {$earliest_macro eq "" ? $arrival : min($earliest_macro, $arrival)}]
+}
+puts [format "macro arrival: registers at SS from %.1f to %.1f ps after the taps, macros from %.1f ps,\
+  spread %.1f ps (budget %d)" $earliest_register $latest_register $earliest_macro \
+  [expr {$latest_register - min($earliest_register, $earliest_macro)}] $sram_skew_budget]
 
 # Scan chains in the order of the leaves
 # The chains are stitched by location before the tree exists, so about a third of the hops join

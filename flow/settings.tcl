@@ -79,10 +79,11 @@ set clock_trunk_layers M5-M6
 set clock_gate_master ICGx2_ASAP7_75t_L
 # Macro clocks are tapped higher up the tree until the hold into an SRAM has this slack at FF on
 # placement estimates, never so high that a macro arrives at SS more than the skew budget before the
-# latest register (20 ps of the 80 ps limit are kept for routing), and never where the tap delays
-# the net's other sinks by more than the load limit (ps).
+# latest register, and never where the tap delays the net's other sinks by more than the load limit
+# (ps). The budget keeps 10 ps of the 80 ps skew limit for routing: the spread over registers and
+# macros moved by under 1 ps from placement estimates to the routed database (run clock-1).
 set sram_hold_target 15
-set sram_skew_budget 60
+set sram_skew_budget 70
 set tap_load_limit 10
 set macro_gate_masters {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 
