@@ -6,7 +6,10 @@ The plan was reviewed against the requirements before any RTL was written, by wo
 cases through it. Each row below is a fault that a case showed, the fix now in the specification,
 and the test or run that shows the fix holds. A second reading of the plan added rows R11 to R13.
 Rows R14 to R18 come from reading the first signed-off database and its records, and the change to
-the clock and reset design that R14 needed was reviewed again by working cases through it.
+the clock and reset design that R14 needed was reviewed again by working cases through it. Rows
+R19 to R21 come from the review of the register clock gating and the SRAM clock plan of release
+1.1, which timed the routed A0 and B0 databases at SS and FF in both modes and found no serious or
+moderate fault.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +110,18 @@ the clock and reset design that R14 needed was reviewed again by working cases t
      - The CI script named the design tools; the sizes table gave only the planning estimate; a min-tree FIFO entry that the schedule never fills; a README picture in which the macro labels were cut.
      - A make target in tools/ checks the tools; the measured syntheses by unit stand beside the estimate; the FIFO has three entries with its overflow assertion kept; ``make layout-picture`` labels the macros by role and colours the units.
      - CI; the min tree's overflow assertion in every bench run; the picture in the README
+   * - R19
+     - minor
+     - Five new gates take their enable from an input port: the stall and take counters from ``node_ready`` and ``trl_valid``, and the leaf queue's input register from ``trl_valid``. The port paths now end at a gate's enable, whose clock arrives about 100 ps before the registers', and the specification said every enable comes from registers. The worst is ``node_ready`` to a counter gate at +109.0 ps of setup at SS in B0.
+     - The exception is stated in the specification's gating section and in the integration notes. The paths keep the same input budgets and are timed as clock-gating checks, which sign-off judges.
+     - sign-off ``slack`` (gating checks at SS and FF, both revisions) in signoff-4 and release-1.1
+   * - R20
+     - minor
+     - The SRAM taps tested the skew budget against the latest register measured before any tap, but the taps load the tree above them: after them the registers reached 347.4 ps at SS and the node-queue SRAM 285.3 ps, 62.1 ps apart on estimates against the 60 ps budget, and 62.6 ps on the routed database.
+     - The budget is taken again after each macro that moves, and the stage logs the final spread over registers and macros. The reserve for routing is 10 ps (budget 70 ps), since the spread moved by under 1 ps from estimates to routing.
+     - clock-tree stage log (``spread 64.1 ps (budget 70)``), ``make check-clock-tree`` (skew 63.8 ps, limit 80), run clock-1
+   * - R21
+     - minor
+     - Macros were grouped by the net that fed their buffers, so the area table and the leaf-queue SRAM, on one net, climbed as one, and the area table's early limit held the leaf queue at -30 ps of hold.
+     - Only the two replicas of a lane tile move together.
+     - clock-tree stage log, one ``macro arrival:`` line for each other macro; run clock-1

@@ -232,6 +232,49 @@ alone. Inside the block, the register block's clock-gate enable follows the AXI 
 through its latch while ``axil_clk`` is low, and the read data register also takes counters on
 ``clk``; both are timed by the block's own sign-off.
 
+Release 1.1
+===========
+
+Release 1.1 has the same function, outline, pins, macros and port budgets as release 1.0, and the
+same testbench passes on it. Three things change for the cluster:
+
+* Register groups that share a load enable now have clock gates of their own (378 gates against
+  11), which lowers the standard-cell power on the workload by over 40% (see the power figures
+  above). Five of the new gates take their enable straight from a port: the leaf queue's input
+  register and three event counters on ``trl_valid``, and two counters on ``node_ready``. These
+  inputs therefore end at a clock gate's enable inside the block, whose clock arrives about 100 ps
+  before the registers'. They keep their budgets (40% and 50% of the period), which the models
+  carry as setup arcs to ``clk`` as before.
+* Each SRAM is now clocked earlier than the registers around it, by up to about 60 ps at SS, so
+  that its hold is met mostly by the clock. The spread of the clock over the block's registers and
+  macros grows from 37 to about 64 ps at SS, within the 80 ps limit; the port registers keep their
+  arrival within 5% of the mean, as sign-off checks.
+* The ``clk`` pin of the timing models changes. Its capacitance rises by about 1.1 fF because the tree
+  builder placed the root buffer further from the pin, on a longer wire, and the earliest clock-tree path is shorter because the
+  SRAMs are tapped higher up the tree. The latest path is within 3 ps of release 1.0's.
+
+.. list-table:: ``clk`` pin of the A0 timing models (B0's are the same), release 1.0 against 1.1
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - capacitance (fF)
+     - 2.70 / 3.82
+     - 2.79 / 3.91
+     - 2.93 / 4.05
+   * - min clock-tree path over the slew table (ps)
+     - 245.8 to 291.9 / 220.0 to 265.8
+     - 186.2 to 218.8 / 166.0 to 198.7
+     - 151.4 to 174.7 / 135.5 to 159.0
+   * - max clock-tree path over the slew table (ps)
+     - 287.8 to 333.8 / 290.4 to 336.1
+     - 217.2 to 249.7 / 218.8 to 251.2
+     - 177.1 to 200.4 / 178.8 to 202.1
+
+Release 1.0 stays buildable from commit f6243b2, whose views are unchanged.
+
 Resets
 ======
 

@@ -549,7 +549,10 @@ clocks, and the reset synchronisers and the divider's flops are never gated.
      - 1
 
 With the eleven unit gates that makes 378. An enable comes from registers through a few gates, because the gate sits
-above its registers in the clock tree and so has less time than their data. The beat gate of the
+above its registers in the clock tree and so has less time than their data. Five enables also take
+an input port: the leaf queue's input register and the stall and take counters load on
+``trl_valid`` or ``node_ready`` as before, so those ports now end at a gate's enable inside the
+block, within the same input budgets (the worst has 109 ps of setup at SS in B0). The beat gate of the
 node queue and the FIFO gate of the min tree take a wider condition from registers, to keep
 ``node_ready`` and the lane compare out of the enable. Groups were left alone where width times
 idle share does not pay for a gate, about two flop clock pins' energy a cycle at TT: the lane
@@ -576,8 +579,75 @@ Pins: ``trl_*`` on the west half of the north edge (M5), ``node_*`` on the east 
 resets and test on the south edge (M5), ``clk`` at the south-west corner. Signals route on M1 to M7.
 The grid uses the M1 and M2 rails, M5 and M6 stripes, M7 straps as the block's supply pins, and M5
 straps over the SRAMs' M4 supply pins. The clock enters at the south-west corner, and a trunk takes
-it to the loop band, from which a balanced tree spreads, with the macros' clock pins balanced with
-the registers (at most 350 ps of insertion on ``clk``, 420 ps on ``axil_clk``, 80 ps of skew).
+it to the loop band, from which a balanced tree spreads (at most 350 ps of insertion on ``clk``,
+420 ps on ``axil_clk``, 80 ps of skew over every register and macro clock pin, at SS).
+
+Clock plan
+----------
+
+The tree is built over the registers and the clock-gate inputs. Every gate is upsized to
+``ICGx2_ASAP7_75t_L`` first, because the RTL's gate is the kit's smallest RVT cell and a register
+can sit two gates deep (a register group's gate behind its unit's gate). With the smallest gate the
+latest register came to 360 ps on the routed database; with ``ICGx2`` it is about 320 ps.
+
+The SRAMs are taken off the tree while it is built and then each gets a clock buffer beside its
+clock pin, so that its arrival is planned rather than balanced. An SRAM asks 50 ps of hold at every
+corner, and the registers that drive its pins launch within a few ps of its clock, so a macro
+clocked with its registers needs several hold buffers on each input (1,372 of them in release 1.0).
+Its setup paths have a lot in hand on both sides: on release 1.0's clock-tree database the worst
+setup slack at SS into the SRAM pins was 813 ps and out of them 556 ps. So each macro is clocked
+earlier than its input registers. The clock-tree stage moves a macro's buffer up its branch, one
+tree level at a time, until the worst hold slack into its pins at FF reaches 15 ps on placement
+estimates. A level is refused when the macro would then arrive at SS more than 70 ps before the
+latest register, or when the buffer's wire would delay the other sinks of the tapped net by more
+than 10 ps. The 70 ps budget keeps 10 ps of the 80 ps skew limit for routing, and is taken again
+after each macro that moves, because a tap loads the tree above it. When a level is refused for
+arriving too early, the macro takes that level through one delay buffer beside its own, which lands
+it between the two levels. The two replicas of a lane tile move together where their buffers share
+a net, and never above their tile's gate, so they stay gated. A tile gate whose output takes their
+buffers would be upsized until its own registers are not delayed, but no lane needed that. The
+chosen taps are logged by the stage (``macro arrival:``).
+
+.. list-table:: SRAM clock arrival, A0 clock-tree stage of run clock-1 (placement estimates)
+   :header-rows: 1
+
+   * - macros
+     - tap
+     - arrival at SS (ps)
+     - worst hold at FF into the pins (ps)
+   * - area table
+     - one level up, through a delay buffer
+     - 335 to 295
+     - -30 to -3
+   * - leaf queue
+     - one level up
+     - 329 to 283
+     - -19 to +2
+   * - node queue
+     - one level up
+     - 335 to 285
+     - -35 to -6
+   * - lane 0 replicas
+     - two levels up, below the tile gate
+     - 335 to 289
+     - -17 to +15
+   * - lane 1 replicas, each on its own
+     - two levels up, below the tile gate
+     - 341 to 291 and 295
+     - -14 to +19 and +14
+   * - lane 2 replicas
+     - one level up
+     - 332 to 303
+     - -18 to +2
+   * - lane 3 replicas
+     - two levels up, through a delay buffer
+     - 336 to 292
+     - -20 to +11
+
+After the taps the registers arrive at SS from 301 to 347 ps and the macros from 283 ps, a spread
+of 64 ps. The remaining hold at the SRAM pins is repaired with buffers, 596 of them in run clock-1
+against 1,372 in release 1.0. An earlier tap for the queues would take them out of the skew
+budget.
 
 RTL and netlist freeze
 ----------------------
@@ -595,6 +665,11 @@ synchroniser's flop (timing and crossing checks). The netlist is frozen at commi
 from that commit the RTL, the constraints and the layout scripts of A0 stay as they are, so that
 ``make`` rebuilds the same A0 database, and B0 is a timing ECO on that database. A later change
 to them needs a reason from a report, a review or a failing test, and the freeze moves with it.
+
+For release 1.1 the power report was that reason (run power-1): the register clock gating changed
+the RTL, and the clock plan above changed the clock-tree stage. The netlist is frozen again at
+commit c15963d, from which ``make`` builds the A0 database of release 1.1, and B0 is again reached
+from it by the timing ECO alone. Release 1.0 stays buildable from commit f6243b2.
 
 B0 timing ECO
 -------------
