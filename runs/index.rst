@@ -2,7 +2,7 @@
 Runs
 ====
 
-One row for each run that reached a stage, newest last. The CI script's own runs are in :doc:`ci-1`, :doc:`ci-2` and :doc:`ci-3`, the release run in :doc:`release-1.0`, and the records of single fixes without a layout row are :doc:`reset-x-1`, :doc:`outline-1`, :doc:`scan-en-1`, :doc:`eco-dev` and :doc:`axil-mc-1`. Slack is at SS in ``func`` with OCV and
+One row for each run that reached a stage, newest last. The CI script's own runs are in :doc:`ci-1`, :doc:`ci-2` and :doc:`ci-3`, the release runs in :doc:`release-1.0` and :doc:`release-1.1`, and the records of single fixes or measurements without a layout row are :doc:`reset-x-1`, :doc:`outline-1`, :doc:`scan-en-1`, :doc:`eco-dev`, :doc:`axil-mc-1` and :doc:`power-1`. Slack is at SS in ``func`` with OCV and
 uncertainty; before the clock tree the clocks are ideal. The run name is the folder under
 ``build/`` and the commit is the one whose files made it.
 
@@ -119,3 +119,34 @@ uncertainty; before the clock tree the clocks are ideal. The run name is the fol
      - 0
      - 9,755 (67,388 cells), 53.7%
      - :doc:`release-1.0`
+   * - gate-1
+     - aecf24b, be80d14
+     - GDS, gated RTL; first with the RTL's gates (insertion 359.8 ps, over 350), then upsized
+     - +34.5 (layout)
+     - 0
+     - +10.5 (FF, layout)
+     - 0
+     - not run
+     - 47,864 cells at synthesis
+     - :doc:`gate-1`
+   * - clock-1
+     - 961bf24 to c15963d
+     - GDS, SRAM taps in three attempts (1,125, then skew 81.2 ps, then 596 SRAM hold buffers)
+     - +28.5 (layout)
+     - 0
+     - +10.6 (FF, layout)
+     - 0
+     - not run
+     - 54,193 cells placed
+     - :doc:`clock-1`
+   * - signoff-4
+     - c15963d, A0 and B0 ECO
+     - whole sign-off of both revisions, SIGNOFF PASS on both
+     - +46.1 (A0), +20.5 (B0)
+     - 0
+     - +10.1 (FF, both modes)
+     - 0
+     - 0
+     - 8,827 (54,193 cells), 50.6%
+     - :doc:`signoff-4`
+
