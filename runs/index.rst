@@ -2,7 +2,7 @@
 Runs
 ====
 
-One row for each run that reached a stage, newest last. The CI script's own runs are in :doc:`ci-1`, :doc:`ci-2` and :doc:`ci-3`, the release runs in :doc:`release-1.0` and :doc:`release-1.1`, and the records of single fixes or measurements without a layout row are :doc:`reset-x-1`, :doc:`outline-1`, :doc:`scan-en-1`, :doc:`eco-dev`, :doc:`axil-mc-1` and :doc:`power-1`. Slack is at SS in ``func`` with OCV and
+One row for each run that reached a stage, newest last. The CI script's own runs are in :doc:`ci-1`, :doc:`ci-2`, :doc:`ci-3` and :doc:`ci-4`, the release runs in :doc:`release-1.0` and :doc:`release-1.1`, and the records of single fixes or measurements without a layout row are :doc:`reset-x-1`, :doc:`outline-1`, :doc:`scan-en-1`, :doc:`eco-dev`, :doc:`axil-mc-1` and :doc:`power-1`. Slack is at SS in ``func`` with OCV and
 uncertainty; before the clock tree the clocks are ideal. The run name is the folder under
 ``build/`` and the commit is the one whose files made it.
 
@@ -149,4 +149,13 @@ uncertainty; before the clock tree the clocks are ideal. The run name is the fol
      - 0
      - 8,827 (54,193 cells), 50.6%
      - :doc:`signoff-4`
-
+   * - release-1.1
+     - 9b97c50 (clean clone)
+     - both revisions to GDS and sign-off, SIGNOFF PASS on both with --release
+     - +46.1 (A0), +20.5 (B0)
+     - 0
+     - +10.1 (FF, both modes)
+     - 0
+     - 0
+     - 8,827 (54,193 cells), 50.6%
+     - :doc:`release-1.1`
