@@ -443,7 +443,7 @@ check-slvt:
 
 # Floorplan and scan targets held against the placed design
 check-floorplan: place
-	$(PYTHON) scripts/check_floorplan $(RUN_DIR)/8_detail_place.def --settings flow/settings.tcl
+	$(PYTHON) scripts/check_floorplan $(RUN_DIR)/8_detail_place.def --plan $(RUN_DIR)/1_floorplan_plan.txt --settings flow/settings.tcl
 
 # Placement checks
 # Each mode's SDC is read with every query bound to match, then endpoints, macros and supply pins
@@ -560,7 +560,7 @@ signoff:
 	echo "signoff: A0 hold-buffers"; \
 	$(MAKE) --no-print-directory hold-buffers HOLD_SRAM_MAX=$(HOLD_SRAM_LIMIT) || { echo "signoff: FAIL A0 hold-buffers"; failed=1; }; \
 	echo "signoff: B0 check-floorplan"; \
-	$(PYTHON) scripts/check_floorplan $(B0_DIR)/14_eco.def --settings flow/settings.tcl || { echo "signoff: FAIL B0 check-floorplan"; failed=1; }; \
+	$(PYTHON) scripts/check_floorplan $(B0_DIR)/14_eco.def --plan $(RUN_DIR)/1_floorplan_plan.txt --settings flow/settings.tcl || { echo "signoff: FAIL B0 check-floorplan"; failed=1; }; \
 	echo "signoff: B0 b0-check"; \
 	$(MAKE) --no-print-directory b0-check || { echo "signoff: FAIL B0 b0-check"; failed=1; }; \
 	for check in check-clock-tree check-slvt; do \

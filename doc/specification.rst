@@ -658,6 +658,17 @@ places 9,378 um2 of standard cells with taps beside 6,272 um2 of macros; at 52% 
 213.570 x 140.940 um in a die of 217.890 x 145.260 um (31,651 um2). The die and core are fixed
 settings of the floorplan stage from then on.
 
+Release 1.1 moved the freeze to c15963d (below), and its netlist is smaller: 8,115.9 um2 of
+standard cells at scan size, about 139 um2 of taps and 6,272.3 um2 of macros. The old die holds it at
+48.3%, so release 2.0 fixes the outline again by the same rule: at 52% the cells and macros ask for
+27,938 um2 of core. Of the row counts whose 3:2 die holds that, 503 rows of 0.270 um come nearest,
+and 3,812 sites of 0.054 um make the die 3:2 to 0.02%. The core is 205.848 x 135.810 um
+(27,956 um2, 51.97% planned) in a die of 210.168 x 140.130 um (29,451 um2), with the same
+2.16 um margin. The limits hold ``die_area_um2`` between 29,200 and 29,700 um2, which is 51.5% to
+52.4% by the floorplan stage's rule, and the floorplan check holds the planned utilization to that
+band. Releases 1.0 and 1.1 keep their larger die, so with these limits beside them their lock
+check and outline goal fail.
+
 Closing A0 changed the RTL three times, each for a failing check: the divider's hold in a reset
 of both domains (four-state reset run), the min tree's FIFO depth (an entry that the schedule
 never fills) and the reset synchronisers' bypass as a kit cell, with the port masks on the

@@ -34,6 +34,14 @@ puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, %d rows of %d 
   [expr {100 * ($cell_area + $tap_count * $tap_area + $macro_area) / ($core_width * $core_height)}] \
   [expr {100 * $target_utilization}]]
 
+# Planned figures for the floorplan check
+set plan [open $run_dir/1_floorplan_plan.txt w]
+puts $plan [format "standard_cells_um2 %.3f" $cell_area]
+puts $plan [format "taps_um2 %.3f" [expr {$tap_count * $tap_area}]]
+puts $plan [format "macros_um2 %.3f" $macro_area]
+puts $plan [format "core_um2 %.3f" [expr {$core_width * $core_height}]]
+close $plan
+
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

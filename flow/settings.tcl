@@ -9,17 +9,20 @@ set site_width 0.054
 set thread_count 8
 
 # Floorplan
-# The outline was fixed at RTL freeze from the frozen netlist: 9,378 um2 of standard cells with
-# taps (scan size) and 6,272 um2 of macros at 52% give 30,096 um2 of core, so a 3:2 die of
-# 217.890 x 145.260 um with the core a fixed margin inside it (522 rows of 3,955 sites). The
-# floorplan stage takes these numbers and reports the utilization that results.
+# The outline is fixed at netlist freeze from the frozen netlist (c15963d): 8,115.9 um2 of standard
+# cells at scan size, about 139 um2 of taps and 6,272.3 um2 of macros at 52% ask for 27,938 um2 of
+# core. Of the row counts whose 3:2 die holds that, 503 rows come nearest, and 3,812 sites make the
+# die 3:2 to 0.02%: a core of 205.848 x 135.810 um in a die of 210.168 x 140.130 um (29,451 um2),
+# 51.97% planned. The floorplan stage takes these numbers and reports the utilization that results,
+# which must stay in the band that the die area limit allows.
 set target_utilization 0.52
+set planned_utilization_band {0.515 0.524}
 set die_aspect 1.5
 set core_margin 2.16
-set die_width 217.890
-set die_height 145.260
-set core_width 213.570
-set core_height 140.940
+set die_width 210.168
+set die_height 140.130
+set core_width 205.848
+set core_height 135.810
 # The macros cut the average row into about 3.5 pieces, each with an endcap at both ends, and
 # about 2.4 taps stand in it (4,924 tap cells in 521 rows on the first placed floorplan).
 set tap_cells_per_row 9.5

@@ -67,8 +67,10 @@ macro_mw = { fakeram7_256x32 = 1.5, fakeram7_64x256 = 3.0 }
 figure = "bench_treelet_cycles"
 max = 480
 
-# outline fixed at RTL freeze: a 3:2 die of 217.890 x 145.260 um, sized for 52% utilization
+# outline fixed at RTL freeze: a 3:2 die sized for 52% utilization of the frozen netlist
+# (8,115.9 um2 of standard cells at scan size, taps and 6,272.3 um2 of macros), about
+# 210.2 x 140.1 um; the band is 51.5% to 52.4% of planned utilization
 [[goal]]
 figure = "die_area_um2"
-min = 31650.0
-max = 31652.0
+min = 29200.0
+max = 29700.0
