@@ -25,7 +25,7 @@ RTL_INCLUDES = $(shell jq -r '.inc[]?' $(DESIGN_JSON) 2>/dev/null)
 key = $(firstword $(shell { echo '$(strip $(1))'; cat $(2) /dev/null; } | sha256sum))
 
 SYNTH_KEY := $(call key,synth,$(DESIGN_JSON) $(RTL_FILES) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk $(SDC_FILES))
-LAYOUT_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FILES) $(TOOLS_DIR)/tools.mk
+LAYOUT_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FILES) $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/router_hooks.tcl
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY) $(NETLIST),flow/1_floorplan.tcl $(LAYOUT_COMMON))
 MACROS_KEY := $(call key,$(FLOORPLAN_KEY),flow/2_macros.tcl $(LAYOUT_COMMON))
 PINS_KEY := $(call key,$(MACROS_KEY),flow/3_pins.tcl $(LAYOUT_COMMON))
@@ -708,4 +708,17 @@ hold-buffers:
 	  status=$$?; grep '^hold_buffers:' $(RUN_DIR)/hold_buffers_$(HOLD_NAME).log \
 	  || tail -5 $(RUN_DIR)/hold_buffers_$(HOLD_NAME).log; exit $$status
 
-.PHONY: power-groups hold-buffers
+# Hold into every D pin and through every hold buffer of HOLD_DB, by the clock branches of launch and
+# capture, each corner in a session of its own (run hold-2); HOLD_EXTRACT=0 times a database that is
+# not routed on placement estimates
+HOLD_EXTRACT ?= 1
+
+hold-branches:
+	@for corner in FF SS; do \
+	  HOLD_DB=$(HOLD_DB) HOLD_CORNER=$$corner HOLD_EXTRACT=$(HOLD_EXTRACT) SDC_FILE=$(FUNC_SDC) \
+	    HOLD_TABLE=$(RUN_DIR)/hold_branches_$(HOLD_NAME).tsv HOLD_ROWS=$(RUN_DIR)/hold_branches_$(HOLD_NAME)_rows.tsv \
+	    $(ROUTER) scripts/hold_branches > $(RUN_DIR)/hold_branches_$(HOLD_NAME)_$$corner.log 2>&1 \
+	    || { grep '^hold_branches:' $(RUN_DIR)/hold_branches_$(HOLD_NAME)_$$corner.log || tail -5 $(RUN_DIR)/hold_branches_$(HOLD_NAME)_$$corner.log; exit 1; }; \
+	done; grep '^hold_branches:' $(RUN_DIR)/hold_branches_$(HOLD_NAME)_SS.log
+
+.PHONY: power-groups hold-buffers hold-branches

@@ -28,7 +28,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer
+# The router's hook file adds its own options to the tree builder. Its skew bound (clock_max_skew) asks
+# for the tightest balance the builder reaches: left to its default of a tenth of the period it leaves
+# gated branches up to 10 ps apart from the registers that feed them, and short paths between them
+# then take hold buffers (run hold-2).
+set clock_tree_options {}
+if {[info exists ::env(ROUTER_HOOKS)]} {
+  source $::env(ROUTER_HOOKS)
+}
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer {*}$clock_tree_options
 report_cts -out_file $run_dir/9_clock_tree_cts.txt
 
 # Nets of a tree that reach registers, from its root net down through the tree's buffers
@@ -305,6 +313,207 @@ dict for {key members} $groups {
     set earliest_allowed [expr {$latest_register - $sram_skew_budget}]
   }
 }
+
+# Clock-gate taps for hold
+# A gate adds its own delay to its branch, so its registers can capture later than the registers that
+# feed them, and the long unshared clock path between two gated branches takes 5% of derate each
+# way. The finalize shadow registers, two gates deep, capture the register block's cost constants
+# on the divided clock over a single inverter, and took about 900 hold buffers so (run hold-2).
+# Where at least gate_tap_min_pins D pins behind one gate are under the hold margin at FF, the gate's
+# clock input climbs its branch like a macro above, one level at a time, or lands between two levels
+# through a delay buffer. A step is kept only where it lowers the gate's hold need (what the D pins
+# behind it and the ends that its registers launch into lack of gate_hold_target), keeps their setup
+# at SS above gate_setup_floor (or where it was, if lower), keeps them in the skew budget, and delays
+# the other sinks of the tapped net by no more than tap_load_limit. Gates with a macro behind them
+# are left to the macro plan.
+proc gate_registers {gate} {
+  set registers {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[$master isBlock]} {
+        return {}
+      } elseif {[string match ICG* [$master getName]]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {$pin eq "A" && [$inst findITerm Y] ne "NULL"} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {$pin eq "CLK"} {
+        lappend registers [$inst getName]
+      }
+    }
+  }
+  return $registers
+}
+
+# first clock gate above a register, or "" on the free clock
+proc register_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc worst_slack {args} {
+  set path [lindex [find_timing_paths {*}$args -sort_by_slack] 0]
+  if {$path eq ""} {
+    return 1e6
+  }
+  return [get_property $path slack]
+}
+
+# hold need (the sum of what the D pins behind the gate, and the ends that its registers launch
+# into, lack of gate_hold_target at FF), worst setup into the gate's registers at SS, and the arrival
+# at SS of the gate's clock pin
+proc deficit {paths} {
+  set sum 0.0
+  foreach path $paths {
+    set sum [expr {$sum + max(0.0, $::gate_hold_target - [get_property $path slack])}]
+  }
+  return $sum
+}
+
+proc gate_timing {gate data_pins clock_pins} {
+  estimate_parasitics -placement
+  set into [find_timing_paths -to $data_pins -path_delay min -corner fast -slack_max $::gate_hold_target \
+    -group_path_count 100000 -endpoint_path_count 1]
+  set out [find_timing_paths -from $clock_pins -path_delay min -corner fast -slack_max $::gate_hold_target \
+    -group_path_count 100000 -endpoint_path_count 1]
+  return [list [expr {[deficit $into] + [deficit $out]}] [llength $into] [llength $out] \
+    [worst_slack -to $data_pins -path_delay max -corner slow] [late_arrival [get_pins "[$gate getName]/CLK"] slow]]
+}
+
+proc connect_gate {gate net} {
+  set pin [$gate findITerm CLK]
+  $pin disconnect
+  $pin connect $net
+}
+
+set short_gates [dict create]
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 100000 \
+  -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "D"} {
+    continue
+  }
+  set gate [register_gate [$block findInst [get_full_name [get_cells -of_objects $pin]]]]
+  if {$gate ne "" && ![string match *u_clock_divider* [$gate getName]]} {
+    dict incr short_gates [$gate getName]
+  }
+}
+set gate_order [lsort -stride 2 -index 1 -integer -decreasing $short_gates]
+puts "gate taps: [dict size $short_gates] gates with D pins under $hold_margin ps of hold at FF"
+
+lassign [register_spread] earliest_register latest_register
+set earliest_allowed [expr {$latest_register - $sram_skew_budget}]
+set gate_delay_count 0
+foreach {name short} $gate_order {
+  if {$short < $gate_tap_min_pins} {
+    continue
+  }
+  set gate [$block findInst $name]
+  set registers [gate_registers $gate]
+  if {![llength $registers]} {
+    puts "gate taps: $name has a macro behind it, left to the macro plan"
+    continue
+  }
+  set data_pins [get_pins [lmap register $registers {string cat $register /D}]]
+  set clock_pins [get_pins [lmap register $registers {string cat $register /CLK}]]
+  set earliest_own [tcl::mathfunc::min {*}[lmap pin $clock_pins {late_arrival $pin slow}]]
+  lassign [gate_timing $gate $data_pins $clock_pins] need short_in short_out setup_in gate_arrival
+  set start [list $need $short_in $short_out $setup_in $gate_arrival]
+  set setup_floor [expr {min($setup_in, $gate_setup_floor)}]
+  set chosen [[$gate findITerm CLK] getNet]
+  set taken 0
+  while {$need > 0} {
+    set driver [[$chosen getFirstOutput] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]] || [$driver findITerm A] eq "NULL"} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    if {[llength [$net getBTerms]]} {
+      break
+    }
+    set before [sinks_latest $net NULL]
+    connect_gate $gate $net
+    lassign [gate_timing $gate $data_pins $clock_pins] new_need new_in new_out new_setup new_arrival
+    set after [sinks_latest $net [$gate findITerm CLK]]
+    set own [expr {$earliest_own + $new_arrival - $gate_arrival}]
+    set load_ok [expr {$after <= $before + $tap_load_limit}]
+    if {$new_need < $need && $new_setup >= $setup_floor && $load_ok && $own >= $earliest_allowed} {
+      set chosen $net
+      lassign [list $new_need $new_in $new_out $new_setup $new_arrival $own] need short_in short_out setup_in \
+        gate_arrival earliest_own
+      incr taken
+      continue
+    }
+    connect_gate $gate $chosen
+    puts [format "gate taps: %s refused %s, hold need %.0f ps (%d in, %d out), setup %.1f ps, SS %.1f ps,\
+      other sinks %.1f to %.1f ps" $name [$net getName] $new_need $new_in $new_out $new_setup $own $before $after]
+    if {!$load_ok} {
+      break
+    }
+
+    # between the two levels, through one delay buffer beside the gate
+    set delay [odb::dbInst_create $block $buffer_master clkbuf_gate_delay_$gate_delay_count]
+    $delay setLocation {*}[$gate getLocation]
+    $delay setPlacementStatus PLACED
+    set delay_net [odb::dbNet_create $block clknet_gate_delay_$gate_delay_count]
+    $delay_net setSigType CLOCK
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $delay_net
+    connect_gate $gate $delay_net
+    lassign [gate_timing $gate $data_pins $clock_pins] new_need new_in new_out new_setup new_arrival
+    set after [sinks_latest $net [$delay findITerm A]]
+    set own [expr {$earliest_own + $new_arrival - $gate_arrival}]
+    if {$new_need < $need && $new_setup >= $setup_floor && $after <= $before + $tap_load_limit
+        && $own >= $earliest_allowed} {
+      incr gate_delay_count
+      incr taken
+      set chosen $delay_net
+      lassign [list $new_need $new_in $new_out $new_setup $new_arrival $own] need short_in short_out setup_in \
+        gate_arrival earliest_own
+      puts [format "gate taps: %s through a delay buffer on %s" $name [$net getName]]
+    } else {
+      connect_gate $gate $chosen
+      [$delay findITerm A] disconnect
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delay_net
+      estimate_parasitics -placement
+      puts [format "gate taps: %s refused a delay buffer on %s, hold need %.0f ps (%d in, %d out), setup %.1f ps,\
+        SS %.1f ps" $name [$net getName] $new_need $new_in $new_out $new_setup $own]
+    }
+    break
+  }
+  puts [format "gate taps: %s, %d short D pins of %d, on %s, %d levels up, hold need %.0f to %.0f ps\
+    (%d to %d pins in, %d to %d ends out), setup in %.1f to %.1f ps, gate clock at SS %.1f to %.1f ps" \
+    $name $short [llength $registers] [$chosen getName] $taken [lindex $start 0] $need [lindex $start 1] $short_in \
+    [lindex $start 2] $short_out [lindex $start 3] $setup_in [lindex $start 4] $gate_arrival]
+  if {$taken} {
+    lassign [register_spread] earliest_register latest_register
+    set earliest_allowed [expr {$latest_register - $sram_skew_budget}]
+  }
+}
+estimate_parasitics -placement
+
 set earliest_macro ""
 foreach entry $macro_clocks {
   set pin [get_pins -of_objects [get_cells [[lindex $entry 0] getName]] -filter "name == clk"]

@@ -88,6 +88,12 @@ set clock_gate_master ICGx2_ASAP7_75t_L
 set sram_hold_target 15
 set sram_skew_budget 70
 set tap_load_limit 10
+# Skew asked of the tree builder (ps), and the clock-gate taps for hold (ps, and D pins short of the
+# hold margin behind one gate before it moves)
+set clock_max_skew 25
+set gate_hold_target 15
+set gate_tap_min_pins 8
+set gate_setup_floor 50
 set macro_gate_masters {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 
 # Timing repair after the tree
