@@ -3,7 +3,9 @@
 # Synthesis: gatesyn runs tools/synth.tcl with the output folder, file list, SDC and platform folder
 SYNTHESIS = gatesyn $(TOOLS_DIR)/synth.tcl
 
-# Router: laypnr runs one layout stage script and exits
+# Router: laypnr runs one layout stage script and exits; the stages read its own options from the hook
+# file
+export ROUTER_HOOKS := $(abspath $(TOOLS_DIR)/router_hooks.tcl)
 ROUTER = laypnr -threads 8 -no_splash -exit
 
 # Equivalence checker: tools/eqcheck.sh proves a placed database equal to the RTL with eqcheck
