@@ -533,12 +533,13 @@ ci:
 # SIGNOFF_FLAGS=--release runs the release bars.
 SIGNOFF_B0_CONFIG := signoff/javari_trb_b0.toml
 SIGNOFF_FLAGS ?=
-# Release 1.1 targets: standard-cell power on the workload at TT at least 20% below release 1.0
-# (13.12 mW A0, 13.61 mW B0), and the hold buffers on SRAM inputs at least halved (1,479 in the hold
-# study)
-POWER_A0_MAX_MW := 10.5
-POWER_B0_MAX_MW := 10.9
+# Release 2.0 targets: standard-cell power on the workload at TT at most 2% above release 1.1
+# (7.47 mW A0, 7.75 mW B0), the hold buffers on SRAM inputs as release 1.1 asked (half of the hold
+# study's 1,479), and all hold buffers no more than release 1.0's 2,163
+POWER_A0_MAX_MW := 7.62
+POWER_B0_MAX_MW := 7.90
 HOLD_SRAM_LIMIT := 740
+HOLD_TOTAL_LIMIT := 2163
 B0_CHECKS = RUN=$(B0_RUN) CHECK_STAGE=14_eco CLK_PERIOD_PS=$(B0_PERIOD_PS)
 
 signoff:
@@ -558,7 +559,7 @@ signoff:
 	echo "signoff: A0 power-groups"; \
 	$(MAKE) --no-print-directory power-groups POWER_MAX_MW=$(POWER_A0_MAX_MW) || { echo "signoff: FAIL A0 power-groups"; failed=1; }; \
 	echo "signoff: A0 hold-buffers"; \
-	$(MAKE) --no-print-directory hold-buffers HOLD_SRAM_MAX=$(HOLD_SRAM_LIMIT) || { echo "signoff: FAIL A0 hold-buffers"; failed=1; }; \
+	$(MAKE) --no-print-directory hold-buffers HOLD_SRAM_MAX=$(HOLD_SRAM_LIMIT) HOLD_TOTAL_MAX=$(HOLD_TOTAL_LIMIT) || { echo "signoff: FAIL A0 hold-buffers"; failed=1; }; \
 	echo "signoff: B0 check-floorplan"; \
 	$(PYTHON) scripts/check_floorplan $(B0_DIR)/14_eco.def --plan $(RUN_DIR)/1_floorplan_plan.txt --settings flow/settings.tcl || { echo "signoff: FAIL B0 check-floorplan"; failed=1; }; \
 	echo "signoff: B0 b0-check"; \
@@ -577,7 +578,7 @@ signoff:
 	$(MAKE) --no-print-directory power-groups $(B0_CHECKS) POWER_DIR=build/signoff/javari_trb_b0/power \
 	  POWER_MAX_MW=$(POWER_B0_MAX_MW) || { echo "signoff: FAIL B0 power-groups"; failed=1; }; \
 	echo "signoff: B0 hold-buffers"; \
-	$(MAKE) --no-print-directory hold-buffers RUN=$(B0_RUN) HOLD_DB=$(B0_DIR)/14_eco.odb HOLD_SRAM_MAX=$(HOLD_SRAM_LIMIT) \
+	$(MAKE) --no-print-directory hold-buffers RUN=$(B0_RUN) HOLD_DB=$(B0_DIR)/14_eco.odb HOLD_SRAM_MAX=$(HOLD_SRAM_LIMIT) HOLD_TOTAL_MAX=$(HOLD_TOTAL_LIMIT) \
 	  || { echo "signoff: FAIL B0 hold-buffers"; failed=1; }; \
 	echo "signoff: B0 equivalence-routed"; \
 	$(MAKE) --no-print-directory equivalence-routed ROUTED_DB=$(B0_DIR)/14_eco.odb ROUTED_EQUIVALENCE_DIR=$(B0_DIR)/equivalence \
@@ -688,12 +689,13 @@ reset-x-netlist:
 # power-groups splits the sign-off power of POWER_DIR by group of cells, with the registers of
 # synthesis and the run's DEF at CHECK_STAGE; POWER_MAX_MW, where set, limits the standard-cell
 # power. hold-buffers counts the hold buffers of HOLD_DB by the endpoints they serve; HOLD_SRAM_MAX,
-# where set, limits those on SRAM inputs. For B0: RUN=b0 CHECK_STAGE=14_eco with the B0 power folder
-# and database.
+# where set, limits those on SRAM inputs, and HOLD_TOTAL_MAX all of them. For B0: RUN=b0
+# CHECK_STAGE=14_eco with the B0 power folder and database.
 POWER_DIR ?= build/signoff/javari_trb/power
 POWER_MAX_MW ?=
 HOLD_DB ?= $(RUN_DIR)/13_final.odb
 HOLD_SRAM_MAX ?=
+HOLD_TOTAL_MAX ?=
 HOLD_NAME = $(basename $(notdir $(HOLD_DB)))
 
 power-groups:
@@ -703,7 +705,7 @@ power-groups:
 	  status=$$?; cat $(RUN_DIR)/power_groups_$(CHECK_STAGE).txt; exit $$status
 
 hold-buffers:
-	HOLD_DB=$(HOLD_DB) HOLD_SRAM_MAX=$(HOLD_SRAM_MAX) HOLD_TRACE=$(RUN_DIR)/hold_buffers_$(HOLD_NAME).tsv \
+	HOLD_DB=$(HOLD_DB) HOLD_SRAM_MAX=$(HOLD_SRAM_MAX) HOLD_TOTAL_MAX=$(HOLD_TOTAL_MAX) HOLD_TRACE=$(RUN_DIR)/hold_buffers_$(HOLD_NAME).tsv \
 	  $(ROUTER) scripts/hold_buffers > $(RUN_DIR)/hold_buffers_$(HOLD_NAME).log 2>&1; \
 	  status=$$?; grep '^hold_buffers:' $(RUN_DIR)/hold_buffers_$(HOLD_NAME).log \
 	  || tail -5 $(RUN_DIR)/hold_buffers_$(HOLD_NAME).log; exit $$status

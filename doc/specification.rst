@@ -564,9 +564,10 @@ outside AXI transfers. The busy-cycle counter counts in nearly every cycle.
 Floorplan
 =========
 
-The die is a 3:2 rectangle, wider than tall, with the core at 52% utilization (standard cells with
-taps, plus macros, over the core), from the first synthesis. Data flows from the north-west to the
-east in three columns:
+The die is a 3:2 rectangle, wider than tall, with the core at 52% utilization (standard cells at
+scan size with taps, plus macros, over the core), fixed from the frozen netlist: 210.168 x
+140.130 um with a core of 205.848 x 135.810 um (see RTL and netlist freeze). Data flows from the
+north-west to the east in three columns:
 
 * West: the leaf queue at the top near the treelet pins, the bounds unit, and the area table below.
 * Centre, the loop box: four lane tiles, each a pair of replicas standing upright with their pin
@@ -575,6 +576,15 @@ east in three columns:
 * East: the split store, the emitter and the node queue against the node pins.
 
 The register block, divider and reset synchronisers sit at the south-west, near the clock pin.
+The columns are shares of the core width, so they follow the outline: the west column takes 27%
+(55.6 um), the east column 22% (45.3 um), and the loop box the 105.0 um between. A lane tile is two
+replicas of 8.36 um with 12.96 um of lane logic between their pin edges, 29.7 um in all, and the
+two tiles of a row leave three gaps of 15.2 um. The replica rows stand against the top and bottom of
+the core, so the centre band is 51.8 um tall (47.5 um inside the 2.16 um halos). The area table
+stands 15.12 um above the bottom edge, leaving room under it for the register block's rows. The
+channel widths and the lane logic width were judged again at global route on this outline (run
+outline-2): no overflow, and the busiest spot, at 93% of what detailed routing can fill, is the node
+queue's pin edge, not a channel.
 Pins: ``trl_*`` on the west half of the north edge (M5), ``node_*`` on the east edge (M4), AXI,
 resets and test on the south edge (M5), ``clk`` at the south-west corner. Signals route on M1 to M7.
 The grid uses the M1 and M2 rails, M5 and M6 stripes, M7 straps as the block's supply pins, and M5
@@ -590,6 +600,26 @@ The tree is built over the registers and the clock-gate inputs. Every gate is up
 can sit two gates deep (a register group's gate behind its unit's gate). With the smallest gate the
 latest register came to 360 ps on the routed database; with ``ICGx2`` it is about 320 ps.
 
+The root buffer is ``BUFx12``, and the buffers below it are sized by their load from ``BUFx4``,
+``BUFx6f``, ``BUFx8`` and ``BUFx12``. The tree builder is asked for 30 ps of skew on its own
+estimate, against its default of a tenth of the period. With the default it reached 46.9 ps, and
+gated branches ended up to 10 ps later than the branches that feed them, which short paths between
+them paid for in hold buffers (run hold-2). With the bound it reaches 29.9 ps with 947 buffers.
+
+A gate can still make its registers capture later than the registers that launch into them. The
+finalize shadow registers, two gates deep, capture the register block's cost constants on
+``axil_clk`` through one inverter, and with the tree of release 1.1 they took about 800 hold
+buffers. So after the tree is built, a gate behind which at least 8 D pins miss 10 ps of hold at FF
+has its clock input moved up its branch like a macro below, one level at a time, or between two
+levels through a delay buffer. A step is kept only where the hold need of the gate falls (what the
+D pins behind it and the ends that its registers launch into lack of 15 ps at FF), the count of
+short pins and ends does not grow, the setup into its registers at SS stays above 50 ps (or where it
+was), the registers stay within the skew budget, and the other sinks of the tapped net are delayed by
+no more than 10 ps. On the A0 database the two shadow gates and one multiplier stage gate of the
+bounds unit move up one level each; the treelet input gate, the register block's gate and a skid
+gate of the leaf queue stay, because their registers launch into paths that would become short
+(the stage logs each gate as ``gate taps:``).
+
 The SRAMs are taken off the tree while it is built and then each gets a clock buffer beside its
 clock pin, so that its arrival is planned rather than balanced. An SRAM asks 50 ps of hold at every
 corner, and the registers that drive its pins launch within a few ps of its clock, so a macro
@@ -603,12 +633,13 @@ latest register, or when the buffer's wire would delay the other sinks of the ta
 than 10 ps. The 70 ps budget keeps 10 ps of the 80 ps skew limit for routing, and is taken again
 after each macro that moves, because a tap loads the tree above it. When a level is refused for
 arriving too early, the macro takes that level through one delay buffer beside its own, which lands
-it between the two levels. The two replicas of a lane tile move together where their buffers share
+it between the two levels. When it is refused for loading the tapped net, the delay buffer stands
+beside the net's driver instead, so that the net carries only the buffer's input pin. The two replicas of a lane tile move together where their buffers share
 a net, and never above their tile's gate, so they stay gated. A tile gate whose output takes their
 buffers would be upsized until its own registers are not delayed, but no lane needed that. The
 chosen taps are logged by the stage (``macro arrival:``).
 
-.. list-table:: SRAM clock arrival, A0 clock-tree stage of run clock-1 (placement estimates)
+.. list-table:: SRAM clock arrival, A0 clock-tree stage of release 2.0 (run hold-2, placement estimates)
    :header-rows: 1
 
    * - macros
@@ -616,38 +647,39 @@ chosen taps are logged by the stage (``macro arrival:``).
      - arrival at SS (ps)
      - worst hold at FF into the pins (ps)
    * - area table
-     - one level up, through a delay buffer
-     - 335 to 295
-     - -30 to -3
+     - one level up, through a delay buffer beside the net's driver
+     - 352 to 325
+     - -25 to -14
    * - leaf queue
-     - one level up
-     - 329 to 283
-     - -19 to +2
+     - one level up, through a delay buffer beside the net's driver
+     - 342 to 312
+     - -20 to -5
    * - node queue
-     - one level up
-     - 335 to 285
-     - -35 to -6
+     - three levels up, the last through a delay buffer beside the net's driver
+     - 349 to 295
+     - -28 to +2
    * - lane 0 replicas
+     - none (one level up delays the net's other sinks, also through a buffer)
+     - 351
+     - -13
+   * - lane 1 replicas
      - two levels up, below the tile gate
-     - 335 to 289
-     - -17 to +15
-   * - lane 1 replicas, each on its own
-     - two levels up, below the tile gate
-     - 341 to 291 and 295
-     - -14 to +19 and +14
+     - 353 to 301
+     - -17 to +14
    * - lane 2 replicas
      - one level up
-     - 332 to 303
-     - -18 to +2
+     - 348 to 304
+     - -11 to +15
    * - lane 3 replicas
-     - two levels up, through a delay buffer
-     - 336 to 292
-     - -20 to +11
+     - three levels up, the last through a delay buffer
+     - 370 to 296
+     - -35 to +13
 
-After the taps the registers arrive at SS from 301 to 347 ps and the macros from 283 ps, a spread
-of 64 ps. The remaining hold at the SRAM pins is repaired with buffers, 596 of them in run clock-1
-against 1,372 in release 1.0. An earlier tap for the queues would take them out of the skew
-budget.
+After the taps the registers arrive at SS from 301 to 362 ps on placement estimates and the macros
+from 295 ps, a spread of 68 ps. The remaining hold at the SRAM pins is repaired with buffers, 647 of
+them on the A0 database of release 2.0 against 596 in release 1.1 and 1,372 in release 1.0. On
+extracted wires ``clk`` reaches its latest register at 333 ps, with 65 ps of skew over registers
+and macros.
 
 RTL and netlist freeze
 ----------------------

@@ -29,14 +29,14 @@ foreach inst [$block getInsts] {
 }
 
 # The router's hook file adds its own options to the tree builder. Its skew bound (clock_max_skew) asks
-# for the tightest balance the builder reaches: left to its default of a tenth of the period it leaves
-# gated branches up to 10 ps apart from the registers that feed them, and short paths between them
-# then take hold buffers (run hold-2).
+# for a closer balance than the builder's default of a tenth of the period, which leaves gated
+# branches up to 10 ps apart from the registers that feed them, so that short paths between them
+# take hold buffers (run hold-2).
 set clock_tree_options {}
 if {[info exists ::env(ROUTER_HOOKS)]} {
   source $::env(ROUTER_HOOKS)
 }
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer {*}$clock_tree_options
+clock_tree_synthesis -buf_list $clock_tree_buffers -root_buf $clock_buffer {*}$clock_tree_options
 report_cts -out_file $run_dir/9_clock_tree_cts.txt
 
 # Nets of a tree that reach registers, from its root net down through the tree's buffers
@@ -52,7 +52,7 @@ proc leaf_nets {root} {
         continue
       }
       set master [[$pin getInst] getMaster]
-      if {[$master getName] eq $::clock_buffer && [string match clk* [[$pin getInst] getName]]} {
+      if {[$master getName] in $::clock_tree_buffers && [string match clk* [[$pin getInst] getName]]} {
         lappend pending [[[$pin getInst] findITerm Y] getNet]
       } elseif {[[$pin getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
         incr registers
@@ -259,8 +259,12 @@ dict for {key members} $groups {
         $names [$net getName] $arrival $before $after]
 
       # A level that is too early for the skew budget is tried once more through one delay buffer
-      # beside the macros' buffers, which lands the macros between the two levels.
-      if {$arrival < $earliest_allowed && $after <= $before + $tap_load_limit} {
+      # beside the macros' buffers, which lands the macros between the two levels. A level whose
+      # wire to the macros would load the tapped net too much is tried through a buffer beside the
+      # net's driver instead, so that the net carries only that buffer's pin.
+      set too_early [expr {$arrival < $earliest_allowed && $after <= $before + $tap_load_limit}]
+      set too_heavy [expr {$after > $before + $tap_load_limit}]
+      if {$too_early || $too_heavy} {
         set hold_before [group_hold $members]
         set x 0
         set y 0
@@ -269,8 +273,13 @@ dict for {key members} $groups {
           incr x $member_x
           incr y $member_y
         }
+        set x [expr {$x / [llength $members]}]
+        set y [expr {$y / [llength $members]}]
+        if {$too_heavy} {
+          lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        }
         set delay [odb::dbInst_create $block $buffer_master clkbuf_macro_delay_$delay_count]
-        $delay setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+        $delay setLocation $x $y
         $delay setPlacementStatus PLACED
         set delay_net [odb::dbNet_create $block clknet_macro_delay_$delay_count]
         $delay_net setSigType CLOCK
@@ -322,7 +331,8 @@ dict for {key members} $groups {
 # Where at least gate_tap_min_pins D pins behind one gate are under the hold margin at FF, the gate's
 # clock input climbs its branch like a macro above, one level at a time, or lands between two levels
 # through a delay buffer. A step is kept only where it lowers the gate's hold need (what the D pins
-# behind it and the ends that its registers launch into lack of gate_hold_target), keeps their setup
+# behind it and the ends that its registers launch into lack of gate_hold_target) without adding to
+# the count of those pins and ends that are short, keeps their setup
 # at SS above gate_setup_floor (or where it was, if lower), keeps them in the skew budget, and delays
 # the other sinks of the tapped net by no more than tap_load_limit. Gates with a macro behind them
 # are left to the macro plan.
@@ -458,7 +468,8 @@ foreach {name short} $gate_order {
     set after [sinks_latest $net [$gate findITerm CLK]]
     set own [expr {$earliest_own + $new_arrival - $gate_arrival}]
     set load_ok [expr {$after <= $before + $tap_load_limit}]
-    if {$new_need < $need && $new_setup >= $setup_floor && $load_ok && $own >= $earliest_allowed} {
+    if {$new_need < $need && $new_in + $new_out <= $short_in + $short_out && $new_setup >= $setup_floor
+        && $load_ok && $own >= $earliest_allowed} {
       set chosen $net
       lassign [list $new_need $new_in $new_out $new_setup $new_arrival $own] need short_in short_out setup_in \
         gate_arrival earliest_own
@@ -484,8 +495,8 @@ foreach {name short} $gate_order {
     lassign [gate_timing $gate $data_pins $clock_pins] new_need new_in new_out new_setup new_arrival
     set after [sinks_latest $net [$delay findITerm A]]
     set own [expr {$earliest_own + $new_arrival - $gate_arrival}]
-    if {$new_need < $need && $new_setup >= $setup_floor && $after <= $before + $tap_load_limit
-        && $own >= $earliest_allowed} {
+    if {$new_need < $need && $new_in + $new_out <= $short_in + $short_out && $new_setup >= $setup_floor
+        && $after <= $before + $tap_load_limit && $own >= $earliest_allowed} {
       incr gate_delay_count
       incr taken
       set chosen $delay_net

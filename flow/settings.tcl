@@ -73,10 +73,13 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Clock tree
-# BUFx12 throughout, with clock wires estimated on M5, which has about a third of the resistance
-# that the platform's default clock estimate takes. Clock nets above the leaves, the trunk from
-# the south-west corner to the loop band included, route on M5 and M6.
+# A BUFx12 root and buffers sized by load below it, with clock wires estimated on M5, which has about
+# a third of the resistance that the platform's default clock estimate takes. Clock nets above the
+# leaves, the trunk from the south-west corner to the loop band included, route on M5 and M6. With
+# BUFx12 alone the skew bound below doubled the tree to 1,527 buffers and took standard-cell power
+# from 7.30 to 8.17 mW; sized by load it takes 947 buffers and 7.19 mW (run hold-2).
 set clock_buffer BUFx12_ASAP7_75t_L
+set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_trunk_layers M5-M6
 set clock_gate_master ICGx2_ASAP7_75t_L
@@ -89,8 +92,9 @@ set sram_hold_target 15
 set sram_skew_budget 70
 set tap_load_limit 10
 # Skew asked of the tree builder (ps), and the clock-gate taps for hold (ps, and D pins short of the
-# hold margin behind one gate before it moves)
-set clock_max_skew 25
+# hold margin behind one gate before it moves). The builder reaches 29.9 ps on its own estimate at
+# 30 ps, against 46.9 ps without a bound; at 35 ps and above it leaves the tree as at 40.
+set clock_max_skew 30
 set gate_hold_target 15
 set gate_tap_min_pins 8
 set gate_setup_floor 50
