@@ -9,7 +9,11 @@ Rows R14 to R18 come from reading the first signed-off database and its records,
 the clock and reset design that R14 needed was reviewed again by working cases through it. Rows
 R19 to R21 come from the review of the register clock gating and the SRAM clock plan of release
 1.1, which timed the routed A0 and B0 databases at SS and FF in both modes and found no serious or
-moderate fault.
+moderate fault. Rows R22 to R27 come from the review of release 2.0's outline, floorplan, clock tree
+and hold change, given the specification's floorplan and clock sections and the flow scripts. It
+timed the routed A0 and B0 databases at SS and FF in both modes, one corner a session, and found no
+timing failure; A0 and B0 met setup and hold, the clock limits, the gating checks and the SRAM pins'
+hold, and the floorplan figures recomputed from the scripts agreed.
 
 .. list-table::
    :header-rows: 1
@@ -125,3 +129,33 @@ moderate fault.
      - Macros were grouped by the net that fed their buffers, so the area table and the leaf-queue SRAM, on one net, climbed as one, and the area table's early limit held the leaf queue at -30 ps of hold.
      - Only the two replicas of a lane tile move together.
      - clock-tree stage log, one ``macro arrival:`` line for each other macro; run clock-1
+   * - R22
+     - moderate
+     - When a lane tile's replicas are refused a direct tap on their tile gate's output, the stage judged the refusal on the figures of the largest gate tried (ICGx8DC) and then tried a delay buffer with the gate back at ``ICGx2``. Lanes 1 and 2 were refused that buffer for delaying the gate's other registers by 17.4 and 18.3 ps, and stayed at 13.6 and 14.6 ps of hold at FF against the 15 ps target.
+     - None in release 2.0. The fix (judge on the gate as it was, try the buffer with the gate sizes too) was built as run f6 of hold-2: lane 1 then took its level through a buffer (18.7 ps), but the hold buffers went from 2,139 to 2,231, over the 2,163 target, since every change of the tree moves the repair's padding by about a hundred buffers. The specification states the behaviour as built.
+     - run hold-2 (f5 adopted, f6 tried); clock-tree stage log (``macro arrival:``); ``make hold-buffers`` (647 SRAM-input buffers, limit 740)
+   * - R23
+     - moderate
+     - ``scripts/hold_buffers`` counted only instances named ``hold*``, but the B0 ECO names the hold buffers it inserts by hand ``eco_hold``. With 24 buffers left under the new limit on all hold buffers, an ECO round that pads by hand would pass that limit and the SRAM limit unseen.
+     - The script counts ``eco_hold*`` too, as does ``scripts/hold_branches``.
+     - a copy of the B0 database with one ``eco_hold`` buffer added: 2,140 counted, 2,139 by the old script; ``make hold-buffers`` on B0 in ``make signoff``
+   * - R24
+     - minor
+     - The specification's SRAM table put the leaf queue's and node queue's delay buffers beside the tapped net's driver. Both were refused for arriving too early, so their buffers stand beside the macro's buffer (``clkbuf_macro_delay_2`` at 38.556, 137.700 um, next to the leaf queue's buffer, and 17 um from the net's driver).
+     - Table corrected; only the area table's buffer stands beside the net's driver.
+     - clock-tree stage log and instance locations in the final database
+   * - R25
+     - minor
+     - The specification said the register block's gate stays because its registers would make other paths short. It stays because it hangs directly on the divider's gate, above which the climb stops before any trial.
+     - Text corrected.
+     - clock-tree stage log (``gate taps: u_axil_regs... 0 levels up``, no refusal line)
+   * - R26
+     - minor
+     - The clock plan gave 320 ps of insertion with ``ICGx2`` gates and 333 ps a page later, for two different trees.
+     - Each figure now names its release.
+     - ``make check-clock-tree`` (333.4 ps, limit 350)
+   * - R27
+     - minor
+     - The specification and the outline record said global route on the new outline ended with no overflow. Its last iteration leaves one track on one gcell edge at the node queue's pin edge (M6, 174.4, 7.4 um), as release 1.1's did; detailed routing clears it.
+     - Text and the runs table corrected.
+     - ``11_congestion.rpt`` of the A0 run; router violations 0 after detailed routing; sign-off ``routing``

@@ -46,10 +46,10 @@ which the cluster's tree builder can balance against.
 Outline and pins
 ================
 
-The outline was fixed at RTL freeze. The frozen netlist places 9,377.6 um2 of standard cells with
-taps beside 6,272.3 um2 of macros, and at 52% utilization that needs 30,096 um2 of core. As a 3:2
-rectangle of whole rows and sites this gives the core below, 2.16 um inside the die on every side.
-B0 keeps the outline and every pin.
+The outline is fixed at netlist freeze. The frozen netlist of release 1.1 and 2.0 places 8,115.9 um2
+of standard cells at scan size and about 139 um2 of taps beside 6,272.3 um2 of macros, and at 52%
+utilization that needs 27,938 um2 of core. As a 3:2 rectangle of whole rows and sites this gives the
+core below, 2.16 um inside the die on every side. B0 keeps the outline and every pin.
 
 .. list-table::
    :header-rows: 1
@@ -57,9 +57,9 @@ B0 keeps the outline and every pin.
    * - item
      - value
    * - die
-     - 217.890 x 145.260 um (31,651 um2), origin at its lower left corner
+     - 210.168 x 140.130 um (29,451 um2), origin at its lower left corner
    * - core
-     - 213.570 x 140.940 um, 522 rows of 0.270 um, 3,955 sites of 0.054 um
+     - 205.848 x 135.810 um, 503 rows of 0.270 um, 3,812 sites of 0.054 um
    * - routing inside the block
      - M1 to M7; the abstract blocks M1 to M7 over the whole outline
    * - routing over the block
@@ -67,8 +67,8 @@ B0 keeps the outline and every pin.
 
 The pins sit on the die edge, and the edges and positions below are for the block in its own
 orientation (R0). A pin is reached from outside the outline on its own layer. North and south pins are 0.024 x 0.084 um on M5, and east pins
-0.084 x 0.024 um on M4. The positions are the ranges of the pin centres on the database of signoff-3; B0's ``frozen``
-check holds every pin to A0's.
+0.084 x 0.024 um on M4. The positions are the ranges of the pin centres on the A0 database of release
+2.0 (signoff-5); B0's ``frozen`` check holds every pin to A0's.
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +83,7 @@ check holds every pin to A0's.
      - 259
      - north
      - M5
-     - x = 2.17 to 108.92
+     - x = 2.17 to 105.08
    * - ``node_valid``, ``node_data``, ``node_last``, ``node_ready``
      - 259
      - east
@@ -98,12 +98,12 @@ check holds every pin to A0's.
      - 109
      - south
      - M5
-     - x = 8.70 to 87.04
+     - x = 8.70 to 83.96
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - 18
      - south
      - M5
-     - x = 87.23 to 215.68
+     - x = 84.16 to 208.00
 
 Supply
 ======
@@ -125,12 +125,12 @@ SRAMs' M4 supply pins.
      - 10
      - 0.544 um
      - x = 4.888 + 21.6 k, k = 0 to 9
-     - y = 2.151 to 143.109
+     - y = 2.151 to 137.979
    * - ``VDD``
-     - 10
+     - 9
      - 0.544 um
-     - x = 15.688 + 21.6 k, k = 0 to 9
-     - y = 2.151 to 143.109
+     - x = 15.688 + 21.6 k, k = 0 to 8
+     - y = 2.151 to 137.979
 
 VDD and VSS straps alternate every 10.8 um. The static drop below is the block's own, with every
 M7 strap held at the supply (0.7 V). It is the block's share of the drop, and the specification

@@ -583,8 +583,9 @@ two tiles of a row leave three gaps of 15.2 um. The replica rows stand against t
 the core, so the centre band is 51.8 um tall (47.5 um inside the 2.16 um halos). The area table
 stands 15.12 um above the bottom edge, leaving room under it for the register block's rows. The
 channel widths and the lane logic width were judged again at global route on this outline (run
-outline-2): no overflow, and the busiest spot, at 93% of what detailed routing can fill, is the node
-queue's pin edge, not a channel.
+outline-2): one track of overflow was left on one gcell edge, at the node queue's pin edge, as in
+release 1.1, and detailed routing cleared it. That edge is also the busiest spot, at 93% to 94% of
+what detailed routing can fill, so no channel is the limit.
 Pins: ``trl_*`` on the west half of the north edge (M5), ``node_*`` on the east edge (M4), AXI,
 resets and test on the south edge (M5), ``clk`` at the south-west corner. Signals route on M1 to M7.
 The grid uses the M1 and M2 rails, M5 and M6 stripes, M7 straps as the block's supply pins, and M5
@@ -598,7 +599,8 @@ Clock plan
 The tree is built over the registers and the clock-gate inputs. Every gate is upsized to
 ``ICGx2_ASAP7_75t_L`` first, because the RTL's gate is the kit's smallest RVT cell and a register
 can sit two gates deep (a register group's gate behind its unit's gate). With the smallest gate the
-latest register came to 360 ps on the routed database; with ``ICGx2`` it is about 320 ps.
+latest register came to 360 ps on the routed database of release 1.1, and with ``ICGx2`` to
+320 ps. The skew bound below makes the tree of release 2.0 a little deeper, 333 ps.
 
 The root buffer is ``BUFx12``, and the buffers below it are sized by their load from ``BUFx4``,
 ``BUFx6f``, ``BUFx8`` and ``BUFx12``. The tree builder is asked for 30 ps of skew on its own
@@ -616,9 +618,10 @@ D pins behind it and the ends that its registers launch into lack of 15 ps at FF
 short pins and ends does not grow, the setup into its registers at SS stays above 50 ps (or where it
 was), the registers stay within the skew budget, and the other sinks of the tapped net are delayed by
 no more than 10 ps. On the A0 database the two shadow gates and one multiplier stage gate of the
-bounds unit move up one level each; the treelet input gate, the register block's gate and a skid
-gate of the leaf queue stay, because their registers launch into paths that would become short
-(the stage logs each gate as ``gate taps:``).
+bounds unit move up one level each. The treelet input gate and a skid gate of the leaf queue stay,
+because their registers launch into paths that would become short, and the register block's gate
+stays because it hangs directly on the divider's gate, above which no climb goes (the stage logs
+each gate as ``gate taps:``).
 
 The SRAMs are taken off the tree while it is built and then each gets a clock buffer beside its
 clock pin, so that its arrival is planned rather than balanced. An SRAM asks 50 ps of hold at every
@@ -634,10 +637,12 @@ than 10 ps. The 70 ps budget keeps 10 ps of the 80 ps skew limit for routing, an
 after each macro that moves, because a tap loads the tree above it. When a level is refused for
 arriving too early, the macro takes that level through one delay buffer beside its own, which lands
 it between the two levels. When it is refused for loading the tapped net, the delay buffer stands
-beside the net's driver instead, so that the net carries only the buffer's input pin. The two replicas of a lane tile move together where their buffers share
-a net, and never above their tile's gate, so they stay gated. A tile gate whose output takes their
-buffers would be upsized until its own registers are not delayed, but no lane needed that. The
-chosen taps are logged by the stage (``macro arrival:``).
+beside the net's driver instead, so that the net carries only the buffer's input pin. The two
+replicas of a lane tile move together where their buffers share a net, and never above their tile's
+gate, so they stay gated. A tile gate whose output takes their buffers directly is upsized until
+its own registers are not delayed. The delay buffer is tried with the tile gate as it was, so lanes
+1 and 2, whose direct tap on the gate's output was refused, stay one level lower (design review
+R22). The chosen taps are logged by the stage (``macro arrival:``).
 
 .. list-table:: SRAM clock arrival, A0 clock-tree stage of release 2.0 (run hold-2, placement estimates)
    :header-rows: 1
@@ -651,11 +656,11 @@ chosen taps are logged by the stage (``macro arrival:``).
      - 352 to 325
      - -25 to -14
    * - leaf queue
-     - one level up, through a delay buffer beside the net's driver
+     - one level up, through a delay buffer beside the macro's buffer
      - 342 to 312
      - -20 to -5
    * - node queue
-     - three levels up, the last through a delay buffer beside the net's driver
+     - three levels up, the last through a delay buffer beside the macro's buffer
      - 349 to 295
      - -28 to +2
    * - lane 0 replicas

@@ -159,3 +159,33 @@ uncertainty; before the clock tree the clocks are ideal. The run name is the fol
      - 0
      - 8,827 (54,193 cells), 50.6%
      - :doc:`release-1.1`
+   * - o2
+     - c3d841f
+     - GDS, new outline, release 1.1's clock-tree stage
+     - +38.5 (flow)
+     - 0
+     - +10.2 (FF, flow)
+     - 1 track at global route, 0 routed
+     - not run
+     - 15,222 with macros, 53.0% placed, 51.97% planned
+     - :doc:`outline-2`
+   * - c4
+     - 4475d6d
+     - GDS, skew bound 25 ps and clock-gate taps
+     - +41.4 (flow), +52.8 (sign-off slack step)
+     - 0
+     - +10.7 (FF, flow), +10.4 (sign-off)
+     - 1 track at global route, 0 routed
+     - not run
+     - 1,944 hold buffers, 8.165 mW standard cells
+     - :doc:`hold-2`
+   * - f5
+     - 8efd9e9
+     - GDS, skew bound 30 ps, tree buffers sized by load, gate and SRAM taps
+     - +38.2 (flow)
+     - 0
+     - +10.6 (FF, flow)
+     - 1 track at global route, 0 routed
+     - not run
+     - 2,139 hold buffers, 7.19 mW standard cells (f4's tree)
+     - :doc:`hold-2`
