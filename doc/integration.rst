@@ -7,8 +7,9 @@ in each graphics cluster as one macro and timed there through its Liberty models
 gives what the cluster needs to place, supply, clock, reset and time it. The ports and registers
 are described in *Javari-TRB interface*, and the design in *Javari-TRB specification*.
 
-Every figure names the run that made it: signoff-3 for A0 and b0-1 for B0, both at the netlist
-freeze (commit 347c7bc), repeated by the release run release-1.0.
+Every figure names the run that made it. Release 2.0's figures come from signoff-5 (commit
+8efd9e9, both revisions), and the sections on releases 1.1 and 2.0 say what changed since release
+1.0, whose figures came from signoff-3 and b0-1.
 
 Views
 =====
@@ -275,6 +276,51 @@ same testbench passes on it. Three things change for the cluster:
 
 Release 1.0 stays buildable from commit f6243b2, whose views are unchanged.
 
+Release 2.0
+===========
+
+Release 2.0 has the same function, netlist, macros, pin edges and port budgets as release 1.1. Its
+outline is fixed again for the netlist of release 1.1, at 52% planned utilization, so the block is
+7.7 um narrower and 5.1 um shorter (29,451 um2 against 31,651 um2, 7% less in each of the twelve
+clusters). For the cluster's floorplan this means:
+
+* The abstract is 210.168 x 140.130 um. The block's origin and its south-west corner, where
+  ``clk`` enters at x = 4.33 um, stay where they were, so a cluster that keeps the block's origin
+  keeps its clock spine.
+* The treelet pins span x = 2.17 to 105.08 um on the north edge (108.92 before), now at
+  y = 140.13 um. The node pins keep y = 51.13 to 100.67 um, on an east edge that moved to
+  x = 210.168 um. The AXI pins span x = 8.70 to 83.96 um and the test pins 84.16 to 208.00 um on the
+  south edge.
+* There are 19 supply straps on M7 (10 VSS, 9 VDD) at the same 21.6 um pitch and offsets,
+  reaching y = 137.979 um.
+* The tree inside is rebuilt, with buffers sized by load and a closer balance (hold-2), so the
+  ``clk`` pin of the models changes. The pin capacitance falls by about 2.3 fF, and both clock-tree
+  paths grow by about 20 ps at SS (8 to 13 ps at FF and TT).
+
+.. list-table:: ``clk`` pin of the A0 timing models (B0's are the same), release 1.1 against 2.0
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - capacitance (fF)
+     - 3.82 / 1.56
+     - 3.91 / 1.65
+     - 4.05 / 1.79
+   * - min clock-tree path over the slew table (ps)
+     - 220.0 to 265.8 / 240.1 to 285.8
+     - 166.0 to 198.7 / 178.7 to 211.1
+     - 135.5 to 159.0 / 143.7 to 166.9
+   * - max clock-tree path over the slew table (ps)
+     - 290.4 to 336.1 / 309.7 to 355.3
+     - 218.8 to 251.2 / 231.3 to 263.7
+     - 178.8 to 202.1 / 186.7 to 209.9
+
+The insertion delay measured from the pin at the nominal slew stays within the 350 ps limit
+(333.4 ps, ``make check-clock-tree``); the model's upper figure is taken at the largest input slew
+of its table. Release 1.1 stays buildable from commit 9b97c50 with its own views.
+
 Resets
 ======
 
@@ -314,7 +360,7 @@ both are low.
 Figures
 =======
 
-.. list-table:: Timing
+.. list-table:: Timing (release 2.0)
    :header-rows: 1
 
    * - figure
@@ -323,32 +369,32 @@ Figures
      - FF
      - run
    * - A0 setup slack, functional mode (ps)
-     - +50.2
-     - +259.2
-     - +332.7
-     - signoff-3
+     - +49.9
+     - +260.4
+     - +328.5
+     - signoff-5
    * - B0 setup slack, functional mode (ps)
-     - +18.3
-     - +237.6
-     - +311.4
-     - b0-1
+     - +19.4
+     - +238.9
+     - +307.4
+     - signoff-5
    * - hold slack, both modes, A0 and B0 (ps)
-     - +32.2
-     - +17.9
-     - +10.5
-     - signoff-3, b0-1
+     - +31.6
+     - +17.7
+     - +10.3
+     - signoff-5
    * - mean clock arrival at the registers, ``clk`` (ps)
-     - 279.7
-     - 208.9
-     - 168.7
-     - signoff-3
+     - 288.6
+     - 213.0
+     - 170.2
+     - signoff-5
    * - mean clock arrival at the registers, ``axil_clk`` (ps)
-     - 287.9
-     - 211.4
-     - 168.1
-     - signoff-3
+     - 291.4
+     - 216.4
+     - 174.1
+     - signoff-5
 
-.. list-table:: Clock tree, power and drop
+.. list-table:: Clock tree, power and drop (release 2.0)
    :header-rows: 1
 
    * - figure
@@ -356,41 +402,41 @@ Figures
      - B0
      - run
    * - insertion delay at SS, ``clk`` / ``axil_clk``, latest pin
-     - 313.9 / 312.1 ps
-     - 313.9 / 312.1 ps
-     - ``make check-clock-tree`` on signoff-3 and b0-1
+     - 333.4 / 329.1 ps
+     - 333.4 / 329.1 ps
+     - ``make check-clock-tree`` in signoff-5
    * - skew at SS, ``clk`` / ``axil_clk``
-     - 37.0 / 20.3 ps
-     - 37.0 / 20.3 ps
+     - 64.7 / 25.8 ps
+     - 64.7 / 25.8 ps
      - ``make check-clock-tree``
    * - clock skew and slew at TT (sign-off)
-     - 27.5 ps, 27.5 ps
-     - 27.5 ps, 27.5 ps
-     - signoff-3, b0-1
+     - 43.0 ps, 32.6 ps
+     - 43.0 ps, 32.6 ps
+     - signoff-5
    * - spread of the port registers' clock arrival about the mean
-     - 12.6 ps at most (``axil_clk``, SS)
-     - 12.6 ps
-     - signoff-3, b0-1
+     - 21.2 ps at most
+     - 21.2 ps
+     - signoff-5
    * - power on the workload, TT, 0.7 V (estimate)
-     - 56.8 mW at 820 MHz, 43.9 mW of it the SRAMs, 1.47 mW leakage
-     - 58.2 mW at 850 MHz, 44.7 mW of it the SRAMs
-     - signoff-3, b0-1
+     - 51.0 mW at 820 MHz, 43.9 mW of it the SRAMs, 1.48 mW leakage; standard cells 7.19 mW
+     - 52.2 mW at 850 MHz, 44.7 mW of it the SRAMs; standard cells 7.46 mW
+     - signoff-5, ``make power-groups``
    * - static drop on VDD (estimate)
-     - 2.43% (17.0 mV, at the area table)
-     - 2.48% (17.3 mV)
-     - signoff-3, b0-1
+     - 2.42% (17.0 mV)
+     - 2.47% (17.3 mV)
+     - signoff-5
    * - static drop on VSS (estimate)
-     - 2.06% (14.4 mV, at the leaf queue's clock buffer)
-     - 2.14% (15.0 mV)
-     - signoff-3, b0-1
+     - 1.42% (9.9 mV)
+     - 1.47% (10.3 mV)
+     - signoff-5
    * - utilization after routing
-     - 53.7% (cells, taps and macros over the core)
-     - 53.7%
-     - signoff-3, b0-1
+     - 54.2% (cells, taps and macros over the core)
+     - 54.2%
+     - signoff-5
    * - wire on M8 and M9
      - none
      - none
-     - signoff-3, b0-1
+     - signoff-5
 
 The block's static drop is its own share of the cluster's 3% per rail, taken with supplies ideal at
 its M7 straps, so the cluster's grid adds its own drop on top.
