@@ -719,6 +719,11 @@ the RTL, and the clock plan above changed the clock-tree stage. The netlist is f
 commit c15963d, from which ``make`` builds the A0 database of release 1.1, and B0 is again reached
 from it by the timing ECO alone. Release 1.0 stays buildable from commit f6243b2.
 
+Release 2.0 keeps that netlist and changes the layout: the outline above (fixed at commit c3d841f)
+and the clock plan's skew bound, buffer sizes and clock-gate taps (run hold-2). ``make`` builds its
+A0 database from commit 8efd9e9 on, and B0 is again reached from it by the timing ECO alone.
+Release 1.1 stays buildable from commit 9b97c50.
+
 B0 timing ECO
 -------------
 
