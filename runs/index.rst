@@ -199,3 +199,13 @@ uncertainty; before the clock tree the clocks are ideal. The run name is the fol
      - 0
      - 8,746 (53,828 cells), 54.2%
      - :doc:`signoff-5`
+   * - release-2.0
+     - 44fba8f (clean clone)
+     - both revisions to GDS and sign-off, SIGNOFF PASS on both with --release
+     - +49.9 (A0), +19.4 (B0)
+     - 0
+     - +10.3 (FF, both modes)
+     - 0
+     - 0
+     - 8,746 (53,828 cells), 54.2%
+     - :doc:`release-2.0`

@@ -23,8 +23,11 @@ planned utilization: 210.168 x 140.130 um against 217.890 x 145.260 um, 7% less 
 tree is balanced more closely with buffers sized by load, and clock gates whose registers miss hold
 are tapped higher up the tree, which takes the hold buffers back below release 1.0's count. The
 figures below come from the whole sign-off run signoff-5 of both revisions at commit 8efd9e9, with
-the records of [outline-2](runs/outline-2.rst) and [hold-2](runs/hold-2.rst). The release run is
-[release-2.0](runs/release-2.0.rst). `signoff/pending` is empty. Releases 1.0 (f6243b2) and 1.1
+the records of [outline-2](runs/outline-2.rst) and [hold-2](runs/hold-2.rst). The release run
+[release-2.0](runs/release-2.0.rst) (`make signoff SIGNOFF_FLAGS=--release` from a clean clone of
+44fba8f with an empty build folder, 74 minutes) rebuilt byte-identical databases, gave
+`SIGNOFF PASS` on both configurations with `--release` (29 and 30 passed, lock and record
+included), and every own script passed on both revisions. `signoff/pending` is empty. Releases 1.0 (f6243b2) and 1.1
 (9b97c50) stay buildable from their commits; judged by this release's locked limits their lock
 check and outline goal fail, since their die is the old one.
 
