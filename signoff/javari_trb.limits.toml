@@ -68,9 +68,9 @@ figure = "bench_treelet_cycles"
 max = 480
 
 # outline fixed at RTL freeze: a 3:2 die sized for 52% utilization of the frozen netlist
-# (8,115.9 um2 of standard cells at scan size, taps and 6,272.3 um2 of macros), about
-# 210.2 x 140.1 um; the band is 51.5% to 52.4% of planned utilization
+# (8,115.9 um2 of standard cells at scan size, taps and 6,272.3 um2 of macros), fixed at
+# 210.168 x 140.130 um (29,450.8 um2, 51.97% planned); held to that die within 1 um2
 [[goal]]
 figure = "die_area_um2"
-min = 29200.0
-max = 29700.0
+min = 29449.8
+max = 29451.8
