@@ -188,12 +188,12 @@ $(RUN_DIR)/gds.$(GDS_KEY).done: | $(RUN_DIR)/13_final.$(FINAL_KEY).done
 	grep '^gds:' $(RUN_DIR)/gds.log
 	touch $@
 
-# B0 timing ECO
-include flow/b0.mk
+# B0 and C0 timing ECOs
+include flow/eco.mk
 
 # Hand-off views
-# Each revision's views go to a folder of its own: A0 from the final stage of RUN_DIR, B0 from its
-# timing ECO. A hand-off reads the database files as they stand and never starts a layout stage, so
+# Each revision's views go to a folder of its own: A0 from the final stage of RUN_DIR, B0 and C0 from
+# their timing ECOs. A hand-off reads the database files as they stand and never starts a layout stage, so
 # its stamps key on the content of those files, and a missing file fails. The sessions run one after
 # another on HANDOFF_THREADS threads.
 HANDOFF_DIR ?= build/handoff
@@ -211,7 +211,12 @@ HANDOFF_B0_STAGE ?= 14_eco
 HANDOFF_B0_PERIOD_PS ?= $(if $(B0_PERIOD_PS),$(B0_PERIOD_PS),1176.5)
 HANDOFF_B0_DIR ?= $(HANDOFF_DIR)/b0
 HANDOFF_B0_MAKER := the B0 timing ECO
-# scan shift runs at 100 MHz in both revisions
+HANDOFF_C0_RUN_DIR ?= $(if $(C0_DIR),$(C0_DIR),build/c0)
+HANDOFF_C0_STAGE ?= 14_eco
+HANDOFF_C0_PERIOD_PS ?= $(if $(C0_PERIOD_PS),$(C0_PERIOD_PS),1111.1)
+HANDOFF_C0_DIR ?= $(HANDOFF_DIR)/c0
+HANDOFF_C0_MAKER := the C0 timing ECO
+# scan shift runs at 100 MHz in every revision
 HANDOFF_SHIFT_PERIOD_PS := 10000
 HANDOFF_FILES := javari_trb.gds javari_trb.lef $(foreach corner,$(HANDOFF_CORNERS),javari_trb_$(corner).lib) \
   javari_trb.v javari_trb_physical.v $(foreach corner,$(HANDOFF_CORNERS),javari_trb_$(corner).spef) \
@@ -220,7 +225,7 @@ HANDOFF_FILES := javari_trb.gds javari_trb.lef $(foreach corner,$(HANDOFF_CORNER
 # Stamps
 # The database files come to over 400 MB, so they are hashed only when a hand-off is asked for, and
 # their checksums stand in the keys.
-HANDOFF_GOALS := $(filter handoff handoff-a0 handoff-b0 handoff-faults,$(MAKECMDGOALS))
+HANDOFF_GOALS := $(filter handoff handoff-a0 handoff-b0 handoff-c0 handoff-faults,$(MAKECMDGOALS))
 HANDOFF_COMMON := flow/handoff_load.tcl flow/settings.tcl $(TOOLS_DIR)/tools.mk
 HANDOFF_CHECKS := flow/handoff_check_abstract.tcl flow/handoff_check_views.tcl flow/handoff_check_sdc.tcl \
   flow/handoff_check_netlist.tcl
@@ -241,9 +246,16 @@ HANDOFF_B0_TIMING := $(HANDOFF_B0_DIR)/timing.$(call handoff_timed_key,B0,flow/h
 HANDOFF_B0_SDC := $(HANDOFF_B0_DIR)/sdc.$(call handoff_timed_key,B0,flow/handoff_sdc.tcl).done
 HANDOFF_B0_CHECK := $(HANDOFF_B0_DIR)/check.$(call key,$(HANDOFF_B0_TIMING) $(HANDOFF_B0_SDC),$(HANDOFF_CHECKS)).done
 
-handoff: handoff-a0 handoff-b0
+HANDOFF_C0_SUMS := $(call handoff_sums,C0)
+HANDOFF_C0_VIEWS := $(HANDOFF_C0_DIR)/views.$(call handoff_views_key,C0).done
+HANDOFF_C0_TIMING := $(HANDOFF_C0_DIR)/timing.$(call handoff_timed_key,C0,flow/handoff_timing.tcl).done
+HANDOFF_C0_SDC := $(HANDOFF_C0_DIR)/sdc.$(call handoff_timed_key,C0,flow/handoff_sdc.tcl).done
+HANDOFF_C0_CHECK := $(HANDOFF_C0_DIR)/check.$(call key,$(HANDOFF_C0_TIMING) $(HANDOFF_C0_SDC),$(HANDOFF_CHECKS)).done
+
+handoff: handoff-a0 handoff-b0 handoff-c0
 handoff-a0: $(HANDOFF_A0_CHECK)
 handoff-b0: $(HANDOFF_B0_CHECK)
+handoff-c0: $(HANDOFF_C0_CHECK)
 
 $(HANDOFF_A0_VIEWS) $(HANDOFF_A0_TIMING) $(HANDOFF_A0_SDC) $(HANDOFF_A0_CHECK): handoff_revision := A0
 $(HANDOFF_A0_TIMING) $(HANDOFF_A0_SDC): | $(HANDOFF_A0_VIEWS)
@@ -251,6 +263,9 @@ $(HANDOFF_A0_CHECK): | $(HANDOFF_A0_TIMING) $(HANDOFF_A0_SDC)
 $(HANDOFF_B0_VIEWS) $(HANDOFF_B0_TIMING) $(HANDOFF_B0_SDC) $(HANDOFF_B0_CHECK): handoff_revision := B0
 $(HANDOFF_B0_TIMING) $(HANDOFF_B0_SDC): | $(HANDOFF_B0_VIEWS)
 $(HANDOFF_B0_CHECK): | $(HANDOFF_B0_TIMING) $(HANDOFF_B0_SDC)
+$(HANDOFF_C0_VIEWS) $(HANDOFF_C0_TIMING) $(HANDOFF_C0_SDC) $(HANDOFF_C0_CHECK): handoff_revision := C0
+$(HANDOFF_C0_TIMING) $(HANDOFF_C0_SDC): | $(HANDOFF_C0_VIEWS)
+$(HANDOFF_C0_CHECK): | $(HANDOFF_C0_TIMING) $(HANDOFF_C0_SDC)
 
 # The revision's settings, for the recipes
 handoff_run_dir = $(HANDOFF_$(handoff_revision)_RUN_DIR)
@@ -264,7 +279,7 @@ HANDOFF_ENV = HANDOFF_DIR=$(@D) HANDOFF_THREADS=$(HANDOFF_THREADS) RUN_DIR=$(han
 # GDS and SPEF copied, abstract and netlists written
 # ASAP7 has one extraction rule set, so the one SPEF serves every corner and is copied under each
 # corner's name.
-$(HANDOFF_A0_VIEWS) $(HANDOFF_B0_VIEWS):
+$(HANDOFF_A0_VIEWS) $(HANDOFF_B0_VIEWS) $(HANDOFF_C0_VIEWS):
 	@for file in $(call handoff_sources,$(handoff_revision)); do \
 	  test -s $$file || { echo "handoff: FAIL, no $$file ($(HANDOFF_$(handoff_revision)_MAKER) writes it)"; exit 1; }; \
 	done
@@ -285,7 +300,7 @@ $(HANDOFF_A0_VIEWS) $(HANDOFF_B0_VIEWS):
 # Timing models, one session a corner
 # The models are timed with a copy of the functional SDC made here without set_driving_cell, since
 # the model writer can add the clock port's driver to every arc.
-$(HANDOFF_A0_TIMING) $(HANDOFF_B0_TIMING):
+$(HANDOFF_A0_TIMING) $(HANDOFF_B0_TIMING) $(HANDOFF_C0_TIMING):
 	rm -f $(@D)/timing.*.done $(@D)/check.*.done
 	rm -rf $(@D)/model_sdc && mkdir -p $(@D)/model_sdc
 	for sdc in $(FUNC_SDC) constraints/javari_trb_common.sdc; do \
@@ -302,7 +317,7 @@ $(HANDOFF_A0_TIMING) $(HANDOFF_B0_TIMING):
 	touch $@
 
 # SDC of each mode, written back by the timer from the hand-off netlist
-$(HANDOFF_A0_SDC) $(HANDOFF_B0_SDC):
+$(HANDOFF_A0_SDC) $(HANDOFF_B0_SDC) $(HANDOFF_C0_SDC):
 	rm -f $(@D)/sdc.*.done $(@D)/check.*.done
 	@for mode in $(HANDOFF_MODES); do \
 	  log=$(@D)/sdc_$$mode.log; \
@@ -348,7 +363,7 @@ export HANDOFF_GDS_CHECK
 # netlist ports, the models, each mode's SDC (whose functional session lists the ports that the
 # block times), the SPEF and arcs against the netlist, and the GDS. Every part runs, and any failure
 # fails the target. The README and checksums are written once all pass.
-$(HANDOFF_A0_CHECK) $(HANDOFF_B0_CHECK):
+$(HANDOFF_A0_CHECK) $(HANDOFF_B0_CHECK) $(HANDOFF_C0_CHECK):
 	rm -f $(@D)/check.*.done $(@D)/README.txt $(@D)/javari_trb.sha256
 	rm -rf $(@D)/check && mkdir -p $(@D)/check
 	@export $(HANDOFF_ENV); failed=0; \
@@ -427,7 +442,7 @@ handoff-faults: $(HANDOFF_A0_CHECK)
 	  echo "handoff-faults: the read-back failed the $$fault fault, as it must"; \
 	done
 
-.PHONY: handoff handoff-a0 handoff-b0 handoff-faults
+.PHONY: handoff handoff-a0 handoff-b0 handoff-c0 handoff-faults
 
 # Clock tree and SLVT targets, on the final database unless CHECK_STAGE names another
 CHECK_STAGE ?= 13_final
@@ -527,63 +542,85 @@ ci:
 .PHONY: check-faults equivalence equivalence-routed ci
 
 # Whole sign-off
-# Rebuilds A0 to GDS and B0 by its ECO, runs the sign-off command on both configurations side by
-# side, then the project's own checks on each revision and the hand-off views with their
+# Rebuilds A0 to GDS, B0 by its ECO and C0 by its ECO on B0, runs the sign-off command on the three
+# configurations and the project's own checks on each revision, then the hand-off views with their
 # read-back. Each step is run even when one before it fails, and any failure fails the target.
 # SIGNOFF_FLAGS=--release runs the release bars.
+#
+# At most two sign-off runs go side by side: each peaks at about 17 GB, and three at once ran the
+# machine's 48 GB out of memory (signoff-6). A0's run and then its own checks take one lane, and
+# B0's and C0's runs the other, one after the other.
 SIGNOFF_B0_CONFIG := signoff/javari_trb_b0.toml
+SIGNOFF_C0_CONFIG := signoff/javari_trb_c0.toml
 SIGNOFF_FLAGS ?=
 # Release 2.0 targets: standard-cell power on the workload at TT at most 2% above release 1.1
 # (7.47 mW A0, 7.75 mW B0), the hold buffers on SRAM inputs as release 1.1 asked (half of the hold
-# study's 1,479), and all hold buffers no more than release 1.0's 2,163
+# study's 1,479), and all hold buffers no more than release 1.0's 2,163. Release 3.0 adds C0's
+# power target: B0's 7.46 mW scaled to 900 MHz (7.90 mW) and at most 5% more for the ECO's
+# leakage and sizing.
 POWER_A0_MAX_MW := 7.62
 POWER_B0_MAX_MW := 7.90
+POWER_C0_MAX_MW := 8.30
 HOLD_SRAM_LIMIT := 740
 HOLD_TOTAL_LIMIT := 2163
-B0_CHECKS = RUN=$(B0_RUN) CHECK_STAGE=14_eco CLK_PERIOD_PS=$(B0_PERIOD_PS)
+
+# eco_signoff_checks,REV,rev: the own checks of an ECO revision, a part of the recipe below
+eco_signoff_checks = \
+	echo "signoff: $(1) check-floorplan"; \
+	$(PYTHON) scripts/check_floorplan $($(1)_DIR)/14_eco.def --plan $(RUN_DIR)/1_floorplan_plan.txt --settings flow/settings.tcl \
+	  || { echo "signoff: FAIL $(1) check-floorplan"; failed=1; }; \
+	echo "signoff: $(1) $(2)-check"; \
+	$(MAKE) --no-print-directory $(2)-check || { echo "signoff: FAIL $(1) $(2)-check"; failed=1; }; \
+	for check in check-clock-tree check-slvt; do \
+	  echo "signoff: $(1) $$check"; \
+	  $(MAKE) --no-print-directory $$check RUN=$($(1)_RUN) CHECK_STAGE=14_eco CLK_PERIOD_PS=$($(1)_PERIOD_PS) \
+	    || { echo "signoff: FAIL $(1) $$check"; failed=1; }; \
+	done; \
+	echo "signoff: $(1) scan-sim"; \
+	$(MAKE) --no-print-directory scan-sim PLACE_DB=$($(1)_DIR)/14_eco.odb SCAN_CHAINS=$(RUN_DIR)/9_clock_tree_scan_chains.txt \
+	  SCAN_RUN=scan_sim_$(2) || { echo "signoff: FAIL $(1) scan-sim"; failed=1; }; \
+	echo "signoff: $(1) reset-x-netlist"; \
+	$(MAKE) --no-print-directory reset-x-netlist RESET_NETLIST=$($(1)_DIR)/14_eco.v RESET_RUN=reset_x_$(2) \
+	  || { echo "signoff: FAIL $(1) reset-x-netlist"; failed=1; }; \
+	echo "signoff: $(1) power-groups"; \
+	$(MAKE) --no-print-directory power-groups RUN=$($(1)_RUN) CHECK_STAGE=14_eco POWER_DIR=build/signoff/javari_trb_$(2)/power \
+	  POWER_MAX_MW=$(POWER_$(1)_MAX_MW) || { echo "signoff: FAIL $(1) power-groups"; failed=1; }; \
+	echo "signoff: $(1) hold-buffers"; \
+	$(MAKE) --no-print-directory hold-buffers RUN=$($(1)_RUN) HOLD_DB=$($(1)_DIR)/14_eco.odb HOLD_SRAM_MAX=$(HOLD_SRAM_LIMIT) \
+	  HOLD_TOTAL_MAX=$(HOLD_TOTAL_LIMIT) || { echo "signoff: FAIL $(1) hold-buffers"; failed=1; }; \
+	echo "signoff: $(1) equivalence-routed"; \
+	$(MAKE) --no-print-directory equivalence-routed ROUTED_DB=$($(1)_DIR)/14_eco.odb ROUTED_EQUIVALENCE_DIR=$($(1)_DIR)/equivalence \
+	  || { echo "signoff: FAIL $(1) equivalence-routed"; failed=1; }
 
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory final gds || failed=1; \
 	$(MAKE) --no-print-directory b0 || failed=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_a0.log 2>&1 & a0=$$!; \
-	signoff run $(SIGNOFF_B0_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_b0.log 2>&1 & b0=$$!; \
-	wait $$a0 || failed=1; wait $$b0 || failed=1; \
-	for log in build/signoff_a0.log build/signoff_b0.log; do \
+	$(MAKE) --no-print-directory c0 || failed=1; \
+	( failed=0; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_a0.log 2>&1 || failed=1; \
+	  for check in check-floorplan check-clock-tree check-slvt scan-sim reset-x reset-x-netlist equivalence-routed; do \
+	    echo "signoff: A0 $$check"; \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: FAIL A0 $$check"; failed=1; }; \
+	  done; \
+	  echo "signoff: A0 power-groups"; \
+	  $(MAKE) --no-print-directory power-groups POWER_MAX_MW=$(POWER_A0_MAX_MW) || { echo "signoff: FAIL A0 power-groups"; failed=1; }; \
+	  echo "signoff: A0 hold-buffers"; \
+	  $(MAKE) --no-print-directory hold-buffers HOLD_SRAM_MAX=$(HOLD_SRAM_LIMIT) HOLD_TOTAL_MAX=$(HOLD_TOTAL_LIMIT) \
+	    || { echo "signoff: FAIL A0 hold-buffers"; failed=1; }; \
+	  exit $$failed ) > build/signoff_a0_checks.log 2>&1 & a0=$$!; \
+	( failed=0; \
+	  signoff run $(SIGNOFF_B0_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_b0.log 2>&1 || failed=1; \
+	  signoff run $(SIGNOFF_C0_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_c0.log 2>&1 || failed=1; \
+	  exit $$failed ) & eco=$$!; \
+	wait $$a0 || failed=1; wait $$eco || failed=1; \
+	for log in build/signoff_a0.log build/signoff_b0.log build/signoff_c0.log; do \
 	  grep -E '^(PASS|FAIL|N/A|OPEN) |^SIGNOFF' $$log || { echo "signoff: no verdict in $$log"; failed=1; }; \
 	done; \
-	for check in check-floorplan check-clock-tree check-slvt scan-sim reset-x reset-x-netlist equivalence-routed; do \
-	  echo "signoff: A0 $$check"; \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: FAIL A0 $$check"; failed=1; }; \
-	done; \
-	echo "signoff: A0 power-groups"; \
-	$(MAKE) --no-print-directory power-groups POWER_MAX_MW=$(POWER_A0_MAX_MW) || { echo "signoff: FAIL A0 power-groups"; failed=1; }; \
-	echo "signoff: A0 hold-buffers"; \
-	$(MAKE) --no-print-directory hold-buffers HOLD_SRAM_MAX=$(HOLD_SRAM_LIMIT) HOLD_TOTAL_MAX=$(HOLD_TOTAL_LIMIT) || { echo "signoff: FAIL A0 hold-buffers"; failed=1; }; \
-	echo "signoff: B0 check-floorplan"; \
-	$(PYTHON) scripts/check_floorplan $(B0_DIR)/14_eco.def --plan $(RUN_DIR)/1_floorplan_plan.txt --settings flow/settings.tcl || { echo "signoff: FAIL B0 check-floorplan"; failed=1; }; \
-	echo "signoff: B0 b0-check"; \
-	$(MAKE) --no-print-directory b0-check || { echo "signoff: FAIL B0 b0-check"; failed=1; }; \
-	for check in check-clock-tree check-slvt; do \
-	  echo "signoff: B0 $$check"; \
-	  $(MAKE) --no-print-directory $$check $(B0_CHECKS) || { echo "signoff: FAIL B0 $$check"; failed=1; }; \
-	done; \
-	echo "signoff: B0 scan-sim"; \
-	$(MAKE) --no-print-directory scan-sim PLACE_DB=$(B0_DIR)/14_eco.odb SCAN_CHAINS=$(RUN_DIR)/9_clock_tree_scan_chains.txt \
-	  SCAN_RUN=scan_sim_b0 || { echo "signoff: FAIL B0 scan-sim"; failed=1; }; \
-	echo "signoff: B0 reset-x-netlist"; \
-	$(MAKE) --no-print-directory reset-x-netlist RESET_NETLIST=$(B0_DIR)/14_eco.v RESET_RUN=reset_x_b0 \
-	  || { echo "signoff: FAIL B0 reset-x-netlist"; failed=1; }; \
-	echo "signoff: B0 power-groups"; \
-	$(MAKE) --no-print-directory power-groups $(B0_CHECKS) POWER_DIR=build/signoff/javari_trb_b0/power \
-	  POWER_MAX_MW=$(POWER_B0_MAX_MW) || { echo "signoff: FAIL B0 power-groups"; failed=1; }; \
-	echo "signoff: B0 hold-buffers"; \
-	$(MAKE) --no-print-directory hold-buffers RUN=$(B0_RUN) HOLD_DB=$(B0_DIR)/14_eco.odb HOLD_SRAM_MAX=$(HOLD_SRAM_LIMIT) HOLD_TOTAL_MAX=$(HOLD_TOTAL_LIMIT) \
-	  || { echo "signoff: FAIL B0 hold-buffers"; failed=1; }; \
-	echo "signoff: B0 equivalence-routed"; \
-	$(MAKE) --no-print-directory equivalence-routed ROUTED_DB=$(B0_DIR)/14_eco.odb ROUTED_EQUIVALENCE_DIR=$(B0_DIR)/equivalence \
-	  || { echo "signoff: FAIL B0 equivalence-routed"; failed=1; }; \
-	echo "signoff: hand-off views of A0 and B0"; \
+	cat build/signoff_a0_checks.log; \
+	$(call eco_signoff_checks,B0,b0); \
+	$(call eco_signoff_checks,C0,c0); \
+	echo "signoff: hand-off views of A0, B0 and C0"; \
 	$(MAKE) --no-print-directory handoff || { echo "signoff: FAIL handoff"; failed=1; }; \
 	[ $$failed -eq 0 ] && echo "signoff: every step passed" || echo "signoff: FAIL"; \
 	[ $$failed -eq 0 ]
@@ -690,7 +727,7 @@ reset-x-netlist:
 # synthesis and the run's DEF at CHECK_STAGE; POWER_MAX_MW, where set, limits the standard-cell
 # power. hold-buffers counts the hold buffers of HOLD_DB by the endpoints they serve; HOLD_SRAM_MAX,
 # where set, limits those on SRAM inputs, and HOLD_TOTAL_MAX all of them. For B0: RUN=b0
-# CHECK_STAGE=14_eco with the B0 power folder and database.
+# CHECK_STAGE=14_eco with the B0 power folder and database; for C0 the same with c0.
 POWER_DIR ?= build/signoff/javari_trb/power
 POWER_MAX_MW ?=
 HOLD_DB ?= $(RUN_DIR)/13_final.odb

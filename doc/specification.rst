@@ -10,7 +10,8 @@ sizes and margins that follow. The ports, registers and formats are in *Javari-T
 
 The block is one flat level (``javari_trb``) in ASAP7. It is closed at 820 MHz for the A0 stepping
 and taken to 850 MHz for B0 by a timing ECO, so the RTL is pipelined for 850 MHz (1.1765 ns) from
-the start.
+the start. Release 3.0 adds a third speed grade, C0 at 900 MHz (1.1111 ns), by a timing ECO on
+B0's database.
 
 How it works
 ============
@@ -724,6 +725,10 @@ and the clock plan's skew bound, buffer sizes and clock-gate taps (run hold-2). 
 A0 database from commit 8efd9e9 on, and B0 is again reached from it by the timing ECO alone.
 Release 1.1 stays buildable from commit 9b97c50.
 
+Release 3.0 changes neither the netlist nor the A0 and B0 databases: ``make`` rebuilds them
+byte for byte as release 2.0 built them, and C0 is reached from B0 by the timing ECO alone.
+Release 2.0 stays buildable from commit 44fba8f, and its die is the one that the limits now fix.
+
 B0 timing ECO
 -------------
 
@@ -739,6 +744,28 @@ Vt-swapped or moved standard cell once against the A0 database and fails above 5
 cells (fill and taps left out) or above 35% SLVT. The sign-off configuration
 ``signoff/javari_trb_b0.toml`` proves the B0 netlist equal to the frozen one and holds logic,
 ports, pins, outline and clock tree to the A0 database.
+
+C0 timing ECO
+-------------
+
+C0 runs ``clk`` at 1.1111 ns (900 MHz) and ``axil_clk`` at 2.2222 ns, divided inside the block as
+before. The port budgets keep their shares of the shorter period (treelet ports 444 ps, node
+ports 556 ps, AXI ports 1,000 ps), scan shift stays at 100 MHz, and every other limit is A0's and
+B0's: setup at SS with 5% OCV and 35 ps of uncertainty, hold at SS and FF with 8 ps in both modes,
+insertion delay 350 ps on ``clk`` and 420 ps on ``axil_clk``, skew 80 ps, SLVT at most 35% of
+cells, signals on M1 to M7, static IR drop at most 3% per rail, and DRC, LVS and routing clean.
+
+C0 starts from B0's final database under B0's rules. Logic, floorplan, pins, macros and the clock
+tree (its cells, places and sinks) stay as built. Rounds may change a cell's Vt or size, add
+buffers and move standard cells, up to 5% of A0's standard cells for B0 and C0 together, so
+``scripts/check_eco`` counts C0 against the A0 database, not against B0's. The stage is the same
+``flow/14_eco.tcl`` with C0's period, start database and run folder (``flow/eco.mk``), and it
+runs its moves as phases in a fixed order: Vt swaps first, since they keep every footprint and pin
+shape, then sizing, then buffers. Run c0-1 gives the reasons. The standard-cell power on the
+workload at TT may be at most 8.30 mW: B0's 7.46 mW scaled to 900 MHz is 7.90 mW, and the ECO's
+SLVT leakage and sizing may add 5% to that. ``signoff/javari_trb_c0.toml`` proves the C0 netlist
+equal to the frozen one and holds logic, ports, pins, outline and clock tree to the A0 database,
+with the same keep list as B0.
 
 Sizes and margins
 =================

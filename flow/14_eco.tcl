@@ -1,17 +1,20 @@
-# B0 timing ECO: rounds of sizing, Vt swaps and buffers on the routed A0 database
+# Timing ECO: rounds of sizing, Vt swaps and buffers on a routed database
+# B0 starts from A0's final database (13_final), C0 from B0's (14_eco). The start folder, its stage,
+# the period and the setup target are parameters of the stage, given by each revision's make include.
 set eco_dir $::env(RUN_DIR)
 set start_dir $::env(ECO_START_DIR)
+set start_stage [expr {[info exists ::env(ECO_START_STAGE)] ? $::env(ECO_START_STAGE) : "13_final"}]
 if {![info exists ::env(CLK_PERIOD_PS)]} {
   error "eco: CLK_PERIOD_PS is not set, so the constraints would give A0's period"
 }
 
-# A0 final database at the B0 period
+# Start database at the revision's period
 # load.tcl reads its database from RUN_DIR, so RUN_DIR names the start folder while it loads. The
 # router's thread count is kept, since the settings give every stage 8. The functional mode is
 # named before anything is read, so that the shift constraints can join it as a second mode.
 set threads [ord::thread_count]
 set_mode func
-set from_stage 13_final
+set from_stage $start_stage
 set fast_corner 1
 set ::clock_tree_built 1
 set ::env(RUN_DIR) $start_dir
@@ -30,9 +33,10 @@ puts [format "eco: start %s, clk %.1f ps, axil_clk %.1f ps" $start_dir $period \
 # Targets
 # The worst endpoints are held to the routed margins of the settings, because the sign-off
 # extracts and times each corner in a session of its own and reads a few ps away from this one.
-set setup_target $routed_setup_margin
+set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET_PS)] ? $::env(ECO_SETUP_TARGET_PS) : $routed_setup_margin}]
 set hold_target $routed_hold_margin
-set round_limit 3
+set round_limit [expr {[info exists ::env(ECO_ROUND_LIMIT)] ? $::env(ECO_ROUND_LIMIT) : 3}]
+set eco_sequence [expr {[info exists ::env(ECO_SEQUENCE)] ? $::env(ECO_SEQUENCE) : ""}]
 set hold_buffer BUFx2_ASAP7_75t_R
 set hold_buffer_room 50
 
@@ -74,7 +78,7 @@ proc write_path_report {file} {
 # The shift constraints join as a second mode with scenes of their own. They are read after the
 # parasitics, as in the sign-off, since their port delays count from a register chosen by its clock
 # arrival, and the parasitics are read again for every scene.
-read_spef $start_dir/13_final.spef
+read_spef $start_dir/$start_stage.spef
 set slow_libs {}
 set fast_libs {}
 foreach lib [get_libs *] {
@@ -92,13 +96,68 @@ read_sdc -mode shift $::env(SHIFT_SDC_FILE)
 define_scene shift_slow -mode shift -liberty [lsort -unique $slow_libs]
 define_scene shift_fast -mode shift -liberty [lsort -unique $fast_libs]
 set_mode func
-read_spef $start_dir/13_final.spef
+read_spef $start_dir/$start_stage.spef
 set corners {slow SS fast FF shift_slow SS shift_fast FF}
 set scenes [dict keys $corners]
 
-# Worst paths of A0 at the B0 period
+# Endpoint table: the setup slack of every endpoint at SS and its hold slack at FF, in the functional
+# mode, each with the startpoint of its worst path, the cells on the worst path of each endpoint
+# under the setup target with their masters, and the worst setup paths of SRAMs and ports.
+# scripts/eco_paths reads it into slack histograms by unit and counts of the cells that an ECO may
+# have to touch.
+proc write_endpoint_table {file} {
+  set out [open $file w]
+  puts $out "# endpoint table: setup at slow, hold at fast, cells on paths under $::setup_target ps"
+  foreach {scene delay check} {slow max setup fast min hold} {
+    foreach path [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1000000 \
+        -endpoint_path_count 1 -slack_max 1e9] {
+      set slack [get_property $path slack]
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      puts $out [format "%s %s %.2f %s" $check $name $slack [get_full_name [get_property $path startpoint]]]
+      if {$check eq "setup" && $slack < $::setup_target} {
+        set cells {}
+        foreach point [get_property $path points] {
+          set point_pin [get_property $point pin]
+          if {[get_property $point_pin is_port]} {
+            continue
+          }
+          set inst [[sta::sta_to_db_pin $point_pin] getInst]
+          dict set cells [$inst getName] [[$inst getMaster] getName]
+        }
+        dict for {cell master} $cells {
+          puts $out "cell $name $cell $master"
+        }
+      }
+    }
+  }
+
+  # SRAM and port paths
+  # Setup slack at SS of the worst path out of and into each macro, and from each input and to each
+  # output port, since an endpoint's worst path can hide them.
+  foreach cell [get_cells -filter "ref_name =~ fakeram7_*" *] {
+    foreach {kind direction} {sram_read -from sram_write -to} {
+      set path [lindex [find_timing_paths -scenes slow -path_delay max $direction $cell -sort_by_slack] 0]
+      if {$path ne ""} {
+        puts $out [format "%s %s %.2f" $kind [get_full_name $cell] [get_property $path slack]]
+      }
+    }
+  }
+  foreach {kind direction ports} [list input -from [all_inputs] output -to [all_outputs]] {
+    foreach port $ports {
+      set path [lindex [find_timing_paths -scenes slow -path_delay max $direction $port -sort_by_slack] 0]
+      if {$path ne "" && [get_full_name $port] ne "clk"} {
+        puts $out [format "%s %s %.2f" $kind [get_full_name $port] [get_property $path slack]]
+      }
+    }
+  }
+  close $out
+}
+
+# Worst paths at the start, at the revision's period
 report_corners start
 write_path_report $run_dir/14_eco_start.rpt
+write_endpoint_table $run_dir/14_eco_start_endpoints.txt
 foreach scene $scenes {
   puts [format "eco: start, %s: %d setup endpoints under %+.1f ps, %d hold endpoints under %+.1f ps" \
     $scene [endpoints_under $scene max $setup_target] $setup_target \
@@ -186,11 +245,30 @@ while 1 {
   # Edits on the failing paths
   # Setup repair only sizes, swaps Vt and adds buffers: no pin swaps, clones, removed buffers or
   # moved cells, and the die is not placed again.
+  # With ECO_SEQUENCE set, the moves run as phases in its order, each on what the one before left:
+  # for C0 Vt swaps first, since they keep every footprint and pin shape, then sizing, then buffers.
+  # Without it, one repair chooses among all three, as B0 was closed.
   remove_fillers
   set before [cell_table]
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_target -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
-    -skip_buffer_removal -skip_last_gasp -skip_cell_moves -skip_placing_again
+  set repair_options [list -setup -setup_margin $setup_target -repair_tns 100 -skip_pin_swap \
+    -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -skip_cell_moves -skip_placing_again]
+  if {$eco_sequence eq ""} {
+    repair_timing {*}$repair_options
+  } else {
+    foreach moves $eco_sequence {
+      set phase_before [cell_table]
+      repair_timing {*}$repair_options -sequence $moves
+      set changed 0
+      dict for {name entry} [cell_table] {
+        if {![dict exists $phase_before $name] || [lindex [dict get $phase_before $name] 0] ne [lindex $entry 0]} {
+          incr changed
+        }
+      }
+      puts [format "eco: round %d, phase %s: %d cells changed or added, setup WNS %.1f ps at slow, %d endpoints under %+.1f ps" \
+        $rounds $moves $changed [worst_slack slow max] [endpoints_under slow max $setup_target] $setup_target]
+    }
+  }
 
   # Hold is repaired only where an endpoint is under its target, since the repair otherwise pads
   # endpoints that already meet it.
@@ -222,6 +300,17 @@ while 1 {
       $load setDoNotTouch $held
       dict set padded [get_full_name $pin] 1
     }
+  }
+
+  # A round whose repairs changed no cell ends the rounds before any routing: it is not counted, and
+  # the fillers go back as they were placed.
+  if {[cell_table] eq $before} {
+    global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
+    set reason "round $rounds found no edit, so it was not routed or counted"
+    incr rounds -1
+    break
   }
 
   # New and resized cells legalized, every other cell locked where it stands
@@ -324,6 +413,7 @@ puts "eco: $rounds rounds ran; stopped because $reason"
 report_corners final
 
 write_path_report $run_dir/14_eco_final.rpt
+write_endpoint_table $run_dir/14_eco_final_endpoints.txt
 report_design_area
 report_clock_latency -corner slow
 report_clock_latency -corner fast
