@@ -34,7 +34,7 @@ puts [format "eco: start %s, clk %.1f ps, axil_clk %.1f ps" $start_dir $period \
 # The worst endpoints are held to the routed margins of the settings, because the sign-off
 # extracts and times each corner in a session of its own and reads a few ps away from this one.
 set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET_PS)] ? $::env(ECO_SETUP_TARGET_PS) : $routed_setup_margin}]
-set hold_target $routed_hold_margin
+set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET_PS)] ? $::env(ECO_HOLD_TARGET_PS) : $routed_hold_margin}]
 set round_limit [expr {[info exists ::env(ECO_ROUND_LIMIT)] ? $::env(ECO_ROUND_LIMIT) : 3}]
 set eco_sequence [expr {[info exists ::env(ECO_SEQUENCE)] ? $::env(ECO_SEQUENCE) : ""}]
 set hold_buffer BUFx2_ASAP7_75t_R

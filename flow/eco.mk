@@ -6,6 +6,11 @@
 
 SHIFT_SDC := constraints/javari_trb_shift.sdc
 
+# Hold target of both revisions' rounds
+# The router's hold at FF read up to 5.6 ps better than the sign-off's on SRAM inputs of C0, more
+# than the 5 ps margin of the layout stages, so the ECO rounds aim at 8 ps (design review R28).
+ECO_HOLD_TARGET_PS := 8
+
 # B0: 850 MHz from A0's final database, one repair choosing among Vt swaps, sizes and buffers
 B0_PERIOD_PS := 1176.5
 B0_RUN ?= b0
@@ -15,6 +20,7 @@ B0_START_STAGE := 13_final
 B0_DEFAULT_START := $(RUN_DIR)/13_final.$(FINAL_KEY).done
 B0_SETUP_TARGET_PS :=
 B0_SEQUENCE :=
+B0_VIA_DEFS :=
 
 # C0: 900 MHz from B0's database, with Vt swaps first, then sizes, then buffers (run c0-1)
 C0_PERIOD_PS := 1111.1
@@ -25,9 +31,11 @@ C0_START_STAGE := 14_eco
 C0_DEFAULT_START = $(B0_DIR)/14_eco.$(B0_ECO_KEY).done
 C0_SETUP_TARGET_PS :=
 C0_SEQUENCE := vt_swap sizeup buffer
+C0_VIA_DEFS = $(B0_DIR)/14_eco.def
 
 # Cells touched are counted against A0's final database for both revisions, so that C0's count
-# holds B0's edits and its own together.
+# holds B0's edits and its own together. C0's count also goes through B0's DEF, so that a cell that
+# B0 changed and C0 put back still counts (design review R29).
 ECO_BASE_DEF = $(B0_START_DIR)/13_final.def
 
 # eco_revision,REV: the rules of one revision
@@ -41,7 +49,7 @@ $(1)_START := $$($(1)_DEFAULT_START)
 else
 $(1)_START := $$(firstword $$(wildcard $$($(1)_START_DIR)/$$($(1)_START_STAGE).*.done))
 endif
-$(1)_ECO_KEY := $$(call key,$$(notdir $$($(1)_START)) $$($(1)_PERIOD_PS) $$($(1)_SETUP_TARGET_PS) $$($(1)_SEQUENCE),flow/14_eco.tcl $$(LAYOUT_COMMON))
+$(1)_ECO_KEY := $$(call key,$$(notdir $$($(1)_START)) $$($(1)_PERIOD_PS) $$($(1)_SETUP_TARGET_PS) $$(ECO_HOLD_TARGET_PS) $$($(1)_SEQUENCE),flow/14_eco.tcl $$(LAYOUT_COMMON))
 $(1)_GDS_KEY := $$(call key,$$($(1)_ECO_KEY),flow/gds.py)
 $(1)_CHECK_KEY := $$(call key,$$($(1)_GDS_KEY),scripts/check_eco)
 
@@ -53,6 +61,7 @@ $$($(1)_DIR)/14_eco.$$($(1)_ECO_KEY).done: | $$($(1)_START)
 	mkdir -p $$($(1)_DIR)
 	RUN_DIR=$$($(1)_DIR) ECO_START_DIR=$$($(1)_START_DIR) ECO_START_STAGE=$$($(1)_START_STAGE) \
 	  CLK_PERIOD_PS=$$($(1)_PERIOD_PS) $$(if $$($(1)_SETUP_TARGET_PS),ECO_SETUP_TARGET_PS=$$($(1)_SETUP_TARGET_PS)) \
+	  ECO_HOLD_TARGET_PS=$$(ECO_HOLD_TARGET_PS) \
 	  $$(if $$($(1)_SEQUENCE),ECO_SEQUENCE="$$($(1)_SEQUENCE)") SDC_FILE=$$(FUNC_SDC) \
 	  SHIFT_SDC_FILE=$$(SHIFT_SDC) FLOW_HOME=$$(FLOW_HOME) \
 	  $$(ROUTER) flow/14_eco.tcl > $$($(1)_DIR)/14_eco.log 2>&1 || { tail -20 $$($(1)_DIR)/14_eco.log; exit 1; }
@@ -71,7 +80,7 @@ $$($(1)_DIR)/gds.$$($(1)_GDS_KEY).done: | $$($(1)_DIR)/14_eco.$$($(1)_ECO_KEY).d
 # Cells touched and SLVT share against A0's final database
 $$($(1)_DIR)/check_eco.$$($(1)_CHECK_KEY).done: | $$($(1)_DIR)/gds.$$($(1)_GDS_KEY).done
 	rm -f $$($(1)_DIR)/check_eco.*.done
-	$$(PYTHON) scripts/check_eco $$(ECO_BASE_DEF) $$($(1)_DIR)/14_eco.def
+	$$(PYTHON) scripts/check_eco $$(ECO_BASE_DEF) $$($(1)_DIR)/14_eco.def $$(addprefix --via ,$$($(1)_VIA_DEFS))
 	touch $$@
 endef
 
@@ -87,7 +96,7 @@ b0-check:
 	$(PYTHON) scripts/check_eco $(ECO_BASE_DEF) $(B0_DIR)/14_eco.def
 
 c0-check:
-	$(PYTHON) scripts/check_eco $(ECO_BASE_DEF) $(C0_DIR)/14_eco.def
+	$(PYTHON) scripts/check_eco $(ECO_BASE_DEF) $(C0_DIR)/14_eco.def $(addprefix --via ,$(C0_VIA_DEFS))
 
 # Endpoint slack by unit, path classes and cells on the paths under the target, at the start and
 # end of a revision's ECO (ECO_REVISION=B0 or C0), against the touch budget of 5% of A0's cells
