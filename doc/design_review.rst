@@ -14,6 +14,12 @@ and hold change, given the specification's floorplan and clock sections and the 
 timed the routed A0 and B0 databases at SS and FF in both modes, one corner a session, and found no
 timing failure; A0 and B0 met setup and hold, the clock limits, the gating checks and the SRAM pins'
 hold, and the floorplan figures recomputed from the scripts agreed.
+Rows R28 to R33 come from the review of the C0 timing ECO of release 3.0, given the specification's
+ECO and clocking sections, the ECO stage and C0's sign-off configuration, by a reviewer who had no
+part in the ECO. It timed B0 and C0 at the C0 period at SS and FF in both modes, traced every path
+through the 529 swapped cells, compared the A0, B0 and C0 DEFs, and read C0's sign-off reports. It
+found no timing failure and two minor faults in the stage (R28, R29). R30 to R33 record what it
+checked and found clean.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +165,33 @@ hold, and the floorplan figures recomputed from the scripts agreed.
      - The specification and the outline record said global route on the new outline ended with no overflow. Its last iteration leaves one track on one gcell edge at the node queue's pin edge (M6, 174.4, 7.4 um), as release 1.1's did; detailed routing clears it.
      - Text and the runs table corrected.
      - ``11_congestion.rpt`` of the A0 run; router violations 0 after detailed routing; sign-off ``routing``
+   * - R28
+     - minor
+     - The ECO rounds aimed hold at 5 ps, the layout stages' margin, which rests on a router-to-sign-off gap of at most 4.8 ps (hold-1). On C0 the sign-off reads two node-queue SRAM inputs 5.6 and 5.3 ps worse than the router at FF (``wd_in[124]``: +36.7 ps against +31.2 ps), so an SRAM input that a round left at +5 ps would read about -0.6 ps at sign-off. Nothing fails, since no endpoint came near the target.
+     - Both ECO revisions aim hold at 8 ps (``ECO_HOLD_TARGET_PS`` in ``flow/eco.mk``). B0 and C0 rebuilt byte for byte, since neither added a hold buffer.
+     - signoff-6 hold +10.3 ps at FF on C0; the B0 and C0 DEFs of release-3.0 against signoff-6
+   * - R29
+     - minor
+     - ``scripts/check_eco`` compared only A0's DEF with the ECO's, so a cell that B0 changed and C0 set back to its A0 master was not counted, though both revisions touched it. A copy of C0's DEF with B0's swap of ``rebuffer3780`` undone gave 572 touched instead of 573.
+     - C0's count goes through B0's DEF as well (``--via``), and counts such a cell once. C0 has no such cell, so its count stays 573.
+     - ``make c0-check`` (573 touched, 0 put back); the copy with ``rebuffer3780`` undone counts 573 through B0
+   * - R30
+     - none
+     - Hold after the Vt swaps: paths through the 529 swapped cells reach only register D pins (544 endpoints), none an SRAM, scan, clock-gate, lockup-latch pin or port. The worst sign-off hold at FF on them is +29.3 ps, and the largest loss from B0 is 8.8 ps on endpoints with over 95 ps.
+     - None needed.
+     - signoff-6 ``slack`` at FF in both modes
+   * - R31
+     - none
+     - Scan in shift: no net changed its connections and the 378 lockup latches are unchanged. 70 nets with an SI pin and 3 at lockup-latch D pins were routed again; their worst shift hold at FF is +17.6 ps, and the worst SI hold stays +10.3 ps as in B0.
+     - None needed.
+     - ``make scan-sim`` on C0 (8 of 8 chains); signoff-6 shift-mode hold
+   * - R32
+     - none
+     - SRAM hold plan and drop: no swapped cell lies on an SRAM input path and none of the 2,139 hold buffers was touched; the worst SRAM-input hold at FF is +14.2 ps. The added SLVT leakage is small: static drop 2.56% on VDD and 1.55% on VSS against 3%.
+     - None needed.
+     - ``make hold-buffers`` on C0; signoff-6 ``ir``
+   * - R33
+     - none
+     - Touched count and its denominator: 53,828 standard cells of A0 (fill, taps and macros left out), so the budget is 2,691. B0 changed 49 cells and C0 529, five of them the same cells, which gives 573 (1.06%). Between B0 and C0 the pins, supply nets, outline, rows, tracks and the routing of all 1,341 clock nets are identical, and no cell moved.
+     - None needed.
+     - ``make c0-check``; signoff-6 ``frozen`` (logic, ports, pins, pin order, outline, clock tree unchanged)

@@ -9,13 +9,15 @@ are described in *Javari-TRB interface*, and the design in *Javari-TRB specifica
 
 Every figure names the run that made it. Release 2.0's figures come from signoff-5 (commit
 8efd9e9, both revisions), and the sections on releases 1.1 and 2.0 say what changed since release
-1.0, whose figures came from signoff-3 and b0-1.
+1.0, whose figures came from signoff-3 and b0-1. Release 3.0 keeps release 2.0's A0 and B0
+databases byte for byte and adds C0 at 900 MHz, whose figures come from signoff-6.
 
 Views
 =====
 
 ``make handoff`` writes the views of each revision to a folder of its own, ``build/handoff/a0``
-from the final A0 database and ``build/handoff/b0`` from the B0 timing ECO. Every view is read
+from the final A0 database, ``build/handoff/b0`` from the B0 timing ECO and ``build/handoff/c0``
+from the C0 timing ECO. Every view is read
 back against the database, the netlist or the kit before the folder is complete, and each folder
 has a README and checksums.
 
@@ -50,7 +52,7 @@ Outline and pins
 The outline is fixed at netlist freeze. The frozen netlist of release 1.1 and 2.0 places 8,115.9 um2
 of standard cells at scan size and about 139 um2 of taps beside 6,272.3 um2 of macros, and at 52%
 utilization that needs 27,938 um2 of core. As a 3:2 rectangle of whole rows and sites this gives the
-core below, 2.16 um inside the die on every side. B0 keeps the outline and every pin.
+core below, 2.16 um inside the die on every side. B0 and C0 keep the outline and every pin.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +71,7 @@ core below, 2.16 um inside the die on every side. B0 keeps the outline and every
 The pins sit on the die edge, and the edges and positions below are for the block in its own
 orientation (R0). A pin is reached from outside the outline on its own layer. North and south pins are 0.024 x 0.084 um on M5, and east pins
 0.084 x 0.024 um on M4. The positions are the ranges of the pin centres on the A0 database of release
-2.0 (signoff-5); B0's ``frozen`` check holds every pin to A0's.
+2.0 (signoff-5); B0's and C0's ``frozen`` checks hold every pin to A0's.
 
 .. list-table::
    :header-rows: 1
@@ -451,13 +453,14 @@ output is registered beside its macro. The SRAMs' power is their stated 1.5 mW (
 (64x256) each, which makes the power and the static drop above estimates. The GDS has no layout for
 the SRAM cells, and the block's DRC and LVS took them as black boxes.
 
-A0 and B0
+Revisions
 =========
 
-B0 is made from the final A0 database by a timing ECO alone, which changes only cell sizes,
-threshold voltages and buffers, on at most 5% of the instances. Logic, outline, pins, macros, supply
-straps and the clock-tree topology stay as in A0, so the abstract keeps its pins and outline. The timing models, netlists, SPEF, GDS and
-SDC are B0's own and replace A0's.
+B0 is made from the final A0 database by a timing ECO alone, and C0 from B0's by a second one. Each
+changes only threshold voltages, cell sizes and buffers, on at most 5% of the instances for both
+ECOs together. Logic, outline, pins, macros, supply straps and the clock-tree topology stay as in
+A0, so the three abstracts are the same file. The timing models, netlists, SPEF, GDS and SDC are
+each revision's own and replace A0's.
 
 .. list-table::
    :header-rows: 1
@@ -465,18 +468,109 @@ SDC are B0's own and replace A0's.
    * - item
      - A0
      - B0
+     - C0
    * - ``clk``
      - 820 MHz, 1.2195 ns
      - 850 MHz, 1.1765 ns
+     - 900 MHz, 1.1111 ns
    * - ``axil_clk``
      - 410 MHz, 2.439 ns
      - 425 MHz, 2.353 ns
+     - 450 MHz, 2.222 ns
    * - port budgets
      - 40%, 50% and 45% of the periods above
      - the same shares of the shorter periods
+     - the same shares of the shorter periods
    * - shift clock
+     - 100 MHz
      - 100 MHz
      - 100 MHz
    * - views
      - ``build/handoff/a0``
      - ``build/handoff/b0``
+     - ``build/handoff/c0``
+
+C0 at 900 MHz
+-------------
+
+C0 has the function, outline, pins and clock tree of B0. Its ECO changed the threshold voltage of
+529 cells on the FP32 stages, the emitter's box loads and the enumerator (runs c0-1 and signoff-6),
+and no cell moved, so for the cluster only the period and the views change.
+
+.. list-table:: Port budgets at 900 MHz
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - C0 (ps)
+   * - ``trl_*`` (both ways)
+     - 40% of the ``clk`` period
+     - 444.4
+   * - ``node_*`` (both ways)
+     - 50% of the ``clk`` period
+     - 555.6
+   * - AXI4-Lite ``s_axil_*``
+     - 45% of the ``axil_clk`` period
+     - 1,000.0
+   * - ``s_axil_phase``
+     - 45% of the ``clk`` period
+     - 500.0
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 40% of the ``clk`` period
+     - 444.4
+   * - ``rst_n``, ``axil_rst_n``
+     - at most half the ``clk`` period
+     - 555.6
+   * - every port in scan shift
+     - 40% of the 10 ns shift period
+     - 4,000
+
+A reset must last at least 8 ``clk`` cycles, which is 8.89 ns for C0.
+
+The ``clk`` pin of C0's models is B0's. The capacitance is the same (1.56, 1.65 and 1.79 fF at SS,
+TT and FF), and both clock-tree paths are within 0.05 ps of B0's over the whole slew table, because
+the tree was not touched. The small difference comes from the coupling of the nets that the ECO
+routed again. The sessions that wrote the models timed the block at the C0 period as follows
+(router's timing, ``make handoff-c0``):
+
+.. list-table:: Block timing in the model sessions, C0 at 1111.1 ps
+   :header-rows: 1
+
+   * - corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - SS
+     - +10.0
+     - +32.1
+   * - TT
+     - +209.7
+     - +18.1
+   * - FF
+     - +276.8
+     - +10.6
+
+.. list-table:: Which hand-off views differ between the revisions
+   :header-rows: 1
+
+   * - view
+     - A0 to B0
+     - B0 to C0
+   * - ``javari_trb.lef``
+     - same file
+     - same file
+   * - ``javari_trb.gds``, ``javari_trb.v``, ``javari_trb_physical.v``, SPEF
+     - differ (B0's 49 cells and their nets)
+     - differ (C0's 529 cells and their nets)
+   * - ``javari_trb_*.lib``
+     - differ (period and arcs)
+     - differ (period and arcs); the ``clk`` pin is the same within 0.05 ps
+   * - ``javari_trb_func.sdc``
+     - differ (period and budgets)
+     - differ (period and budgets)
+   * - ``javari_trb_shift.sdc``
+     - same file
+     - differ only in the register chosen as the reference pin for the mean clock arrival
+
+The sign-off figures of C0 are in the README's table and in signoff-6: setup +19.0 ps at SS, hold
++10.3 ps at FF, static drop 2.56% on VDD and 1.55% on VSS (estimates), and 54.0 mW on the workload
+at TT (estimate), of which the SRAMs take 46.1 mW.

@@ -209,3 +209,23 @@ uncertainty; before the clock tree the clocks are ideal. The run name is the fol
      - 0
      - 8,746 (53,828 cells), 54.2%
      - :doc:`release-2.0`
+   * - c0-1
+     - b075b09, C0 ECO on B0
+     - C0 timing ECO, 2 rounds of Vt swaps (529 cells), routed
+     - -55.2 before, +10.0 after (router)
+     - -4,798 before, 0 after
+     - +10.6 (FF, router)
+     - --
+     - 0 router violations
+     - 573 cells touched since A0 (1.06%)
+     - :doc:`c0-1`
+   * - signoff-6
+     - b075b09 and 9f7236f, A0 and C0 (B0 ran out of memory)
+     - whole sign-off of A0 and C0, SIGNOFF PASS on both
+     - +49.9 (A0), +19.0 (C0)
+     - 0
+     - +10.3 (FF, both modes)
+     - 0
+     - 0
+     - 8,746 (53,828 cells), 54.2%
+     - :doc:`signoff-6`

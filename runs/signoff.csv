@@ -27,3 +27,17 @@ javari_trb_b0,setup_slack_ns,0.019422
 javari_trb_b0,synth_cells,47853
 javari_trb_b0,timed_endpoints,61678
 javari_trb_b0,wire_length_um,351414
+javari_trb_c0,bench_treelet_cycles,421
+javari_trb_c0,cell_area_um2,8745.89
+javari_trb_c0,core_area_um2,27956.2
+javari_trb_c0,die_area_um2,29450.8
+javari_trb_c0,excepted_endpoints,1154
+javari_trb_c0,exceptions,5
+javari_trb_c0,hold_slack_ns,0.010304
+javari_trb_c0,max_delays_ns,5.55555
+javari_trb_c0,period_ns,1.1111
+javari_trb_c0,power_mw,53.9756
+javari_trb_c0,setup_slack_ns,0.019005
+javari_trb_c0,synth_cells,47853
+javari_trb_c0,timed_endpoints,61678
+javari_trb_c0,wire_length_um,351457
