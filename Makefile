@@ -547,9 +547,10 @@ ci:
 # read-back. Each step is run even when one before it fails, and any failure fails the target.
 # SIGNOFF_FLAGS=--release runs the release bars.
 #
-# At most two sign-off runs go side by side: each peaks at about 17 GB, and three at once ran the
-# machine's 48 GB out of memory (signoff-6). A0's run and then its own checks take one lane, and
-# B0's and C0's runs the other, one after the other.
+# At most two sign-off runs go side by side: two peaked at 31.5 GB, and three at once ran the
+# machine's 48 GB out of memory (signoff-6). A0's run, its own checks and the hand-off views of A0
+# and B0 take one lane, and B0's and C0's runs the other, one after the other. The last hand-off
+# step then builds only C0's views.
 SIGNOFF_B0_CONFIG := signoff/javari_trb_b0.toml
 SIGNOFF_C0_CONFIG := signoff/javari_trb_c0.toml
 SIGNOFF_FLAGS ?=
@@ -608,6 +609,8 @@ signoff:
 	  echo "signoff: A0 hold-buffers"; \
 	  $(MAKE) --no-print-directory hold-buffers HOLD_SRAM_MAX=$(HOLD_SRAM_LIMIT) HOLD_TOTAL_MAX=$(HOLD_TOTAL_LIMIT) \
 	    || { echo "signoff: FAIL A0 hold-buffers"; failed=1; }; \
+	  echo "signoff: hand-off views of A0 and B0"; \
+	  $(MAKE) --no-print-directory handoff-a0 handoff-b0 || { echo "signoff: FAIL handoff of A0 and B0"; failed=1; }; \
 	  exit $$failed ) > build/signoff_a0_checks.log 2>&1 & a0=$$!; \
 	( failed=0; \
 	  signoff run $(SIGNOFF_B0_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_b0.log 2>&1 || failed=1; \
