@@ -25,9 +25,11 @@ of threshold-voltage swaps on 529 cells closed it, with no cell moved or resized
 together touch 573 of A0's 53,828 cells (1.06%). The figures below come from the whole sign-off run
 [signoff-6](runs/signoff-6.rst) (flow of commit b075b09, rebuilt byte for byte by 9f7236f), whose A0 and B0 databases equal
 release 2.0's (signoff-5). `signoff/pending` is empty. Releases 1.0 (f6243b2), 1.1 (9b97c50) and
-2.0 (44fba8f) stay buildable from their commits. Release 2.0's die is the fixed one, so it passes
-this release's lock; releases 1.0 and 1.1 keep their old die, so their lock check and outline goal
-fail against these limits.
+2.0 (44fba8f) stay buildable from their commits. Release 2.0's die (29,450.8 um2) lies within this
+release's die limit, so its outline goal passes; its own copy of the limits file is the older one,
+so `signoff lock` in a checkout of 44fba8f reports that file as changed until the current copy is
+put in, as this release's first commit did. Releases 1.0 and 1.1 keep their old die, so their lock
+check and outline goal fail against these limits.
 
 | target | limit | A0, 820 MHz | B0, 850 MHz | C0, 900 MHz | run |
 |---|---|---|---|---|---|
