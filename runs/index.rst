@@ -220,9 +220,9 @@ uncertainty; before the clock tree the clocks are ideal. The run name is the fol
      - 573 cells touched since A0 (1.06%)
      - :doc:`c0-1`
    * - signoff-6
-     - b075b09 and 9f7236f, A0 and C0 (B0 ran out of memory)
-     - whole sign-off of A0 and C0, SIGNOFF PASS on both
-     - +49.9 (A0), +19.0 (C0)
+     - b075b09 and 9f7236f, A0, B0 and C0
+     - whole sign-off of the three revisions, SIGNOFF PASS on each (B0 run again alone after running out of memory)
+     - +49.9 (A0), +19.4 (B0), +19.0 (C0)
      - 0
      - +10.3 (FF, both modes)
      - 0

@@ -1,6 +1,6 @@
-=========================================
-signoff-6: A0 and C0 of release 3.0
-=========================================
+===============================================
+signoff-6: A0, B0 and C0 of release 3.0
+===============================================
 
 The whole sign-off of the A0 and C0 configurations on the databases that ``make final gds``,
 ``make b0`` and ``make c0`` built with the flow of commit b075b09, C0 with ``--record``, and the own
@@ -12,7 +12,9 @@ database of run c0-1. The C0 rows of ``runs/signoff.csv`` come from this run.
 ``SIGNOFF PASS javari_trb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` and
 ``SIGNOFF PASS javari_trb_c0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``.
 The record check is not applicable in the run that writes the record; A0's passed against the rows
-of signoff-5.
+of signoff-5. B0's run ran out of memory beside the other two (below) and was run again alone once
+they had ended: ``SIGNOFF PASS javari_trb_b0: 30 passed; not applicable: antenna, rebuilt, levels,
+faults``, with every figure equal to signoff-5's and the record check passing against its rows.
 
 Memory
 ======
@@ -25,8 +27,7 @@ side by side. Sampled every 5 s, the machine's used memory peaked at 48.2 GB wit
 at 31.5 GB with two; the largest process, the sign-off command's own, reached 8.3 GB. Each run's
 main process holds 5.6 to 7.4 GB and each of its timing sessions 2.4 GB. ``make signoff`` now
 runs at most two sign-off runs at a time: A0 and then A0's own scripts in one lane, B0 and then
-C0 in the other. B0's database is release 2.0's, whose sign-off is signoff-5 and the release run
-release-2.0; the release run of release 3.0 judges it again.
+C0 in the other.
 
 C0's own scripts
 ================
@@ -61,7 +62,7 @@ Figures
 
    * - figure
      - signoff-6, A0
-     - signoff-5, B0
+     - signoff-6, B0
      - signoff-6, C0
    * - setup slack func SS / TT / FF (ps)
      - +49.9 / +260.4 / +328.5
@@ -119,5 +120,4 @@ power of C0 is 7.90 mW, which is B0's 7.46 mW scaled to 900 MHz: the workload ta
 900 MHz against 24.4 us at 850 MHz, and the 216 new SLVT cells add 0.0017 mW of leakage at TT.
 The drop on VDD rose from 2.47% to 2.56% with the higher clock rate, within the 3% limit.
 
-Not run here: B0's sign-off, which ran out of memory beside the other two (above), and the release
-bars (``--release``), which the release run applies.
+Not run here: the release bars (``--release``), which the release run applies.

@@ -33,7 +33,7 @@ check and outline goal fail against these limits.
 
 | target | limit | A0, 820 MHz | B0, 850 MHz | C0, 900 MHz | run |
 |---|---|---|---|---|---|
-| verdict | SIGNOFF PASS | PASS, 29 passed | PASS, 29 passed | PASS, 29 passed | signoff-6 |
+| verdict | SIGNOFF PASS | PASS, 29 passed | PASS, 30 passed | PASS, 29 passed (record written) | signoff-6 |
 | clock period, SS | 1.2195 / 1.1765 / 1.1111 ns | setup +49.9 ps (func SS), TNS 0 | setup +19.4 ps, TNS 0 | setup +19.0 ps, TNS 0 | signoff-6 |
 | hold, SS and FF, both modes | >= 0 | +10.3 ps worst (FF) | +10.3 ps | +10.3 ps | signoff-6 |
 | scan shift, 100 MHz | timed, `scan_en` at 40% | setup +1.64 ns, hold +10.3 ps | the same | the same | signoff-6 |
