@@ -736,10 +736,12 @@ B0 runs ``clk`` at 1.1765 ns (850 MHz) and ``axil_clk`` at 2.353 ns. The port bu
 the period, so they follow it, and every other limit is that of A0, insertion delay and skew
 included. B0 is reached by ``flow/14_eco.tcl`` on the frozen A0 database alone. It first reports
 the worst paths at the B0 period, then runs rounds: each times SS and FF on extracted wires in
-both modes, and changes the cells on the paths under the targets (10 ps of setup, 5 ps of hold)
+both modes, and changes the cells on the paths under the targets (10 ps of setup, 8 ps of hold)
 by Vt, size or an added buffer. Registers, latches, clock gates, macros and clock nets are never
 touched, unchanged cells stay where they are, and only touched nets are routed again. The rounds
-stop when the targets are met or after three. ``scripts/check_eco`` counts each added, resized,
+stop when the targets are met or after three, and a round whose repair finds no edit is neither
+routed nor counted. The hold target is above the layout stages' 5 ps because the router reads some
+SRAM inputs up to 5.6 ps better than the sign-off (design review R28). ``scripts/check_eco`` counts each added, resized,
 Vt-swapped or moved standard cell once against the A0 database and fails above 5% of its standard
 cells (fill and taps left out) or above 35% SLVT. The sign-off configuration
 ``signoff/javari_trb_b0.toml`` proves the B0 netlist equal to the frozen one and holds logic,
