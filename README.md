@@ -24,7 +24,12 @@ missed by 55 ps on FP32 first stages and a few control paths (run [c0-1](runs/c0
 of threshold-voltage swaps on 529 cells closed it, with no cell moved or resized, so B0 and C0
 together touch 573 of A0's 53,828 cells (1.06%). The figures below come from the whole sign-off run
 [signoff-6](runs/signoff-6.rst) (flow of commit b075b09, rebuilt byte for byte by 9f7236f), whose A0 and B0 databases equal
-release 2.0's (signoff-5). `signoff/pending` is empty. Releases 1.0 (f6243b2), 1.1 (9b97c50) and
+release 2.0's (signoff-5). The release run [release-3.0](runs/release-3.0.rst)
+(`make signoff SIGNOFF_FLAGS=--release` from a clean clone of 7fa19f3 with an empty build folder,
+114 minutes, 29.8 GB of memory at its peak) rebuilt the three databases byte for byte, gave
+`SIGNOFF PASS` on all three configurations with `--release` (29, 30 and 30 passed, lock, goals and
+record included), every own script passed on each revision, and every figure below equals it.
+`signoff/pending` is empty. Releases 1.0 (f6243b2), 1.1 (9b97c50) and
 2.0 (44fba8f) stay buildable from their commits. Release 2.0's die (29,450.8 um2) lies within this
 release's die limit, so its outline goal passes; its own copy of the limits file is the older one,
 so `signoff lock` in a checkout of 44fba8f reports that file as changed until the current copy is
