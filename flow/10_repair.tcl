@@ -3,6 +3,7 @@ set from_stage 9_clock_tree
 set fast_corner 1
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
@@ -20,6 +21,20 @@ report_corners repaired
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Spares stay where they were legalized: later legalizations place around them, and the map of
+# cluster, cell, master and place goes to the spare check and the hand-off.
+set handle [open $run_dir/10_repair_spares.txt w]
+puts $handle "# cluster cell master x_um y_um orient"
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_} [$inst getName] -> cluster_index]} {
+    $inst setPlacementStatus FIRM
+    lassign [$inst getLocation] x y
+    puts $handle [format "%d %s %s %.3f %.3f %s" $cluster_index [$inst getName] [[$inst getMaster] getName] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient]]
+  }
+}
+close $handle
 
 estimate_parasitics -placement
 report_corners placed

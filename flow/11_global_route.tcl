@@ -30,5 +30,8 @@ report_clock_latency -corner fast
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1
 
+source [file join [file dirname [info script]] decaps.tcl]
+check_placement -verbose
+
 write_db $run_dir/11_global_route.odb
 write_def $run_dir/11_global_route.def

@@ -248,7 +248,13 @@ while 1 {
   # With ECO_SEQUENCE set, the moves run as phases in its order, each on what the one before left:
   # for C0 Vt swaps first, since they keep every footprint and pin shape, then sizing, then buffers.
   # Without it, one repair chooses among all three, as B0 was closed.
-  remove_fillers
+  # Only the plain fillers come out: the decaps are FIRM and stay where they stand, so the edits
+  # are legalized around them.
+  foreach inst [$block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
   set before [cell_table]
   global_route -start_incremental
   set repair_options [list -setup -setup_margin $setup_target -repair_tns 100 -skip_pin_swap \
@@ -323,6 +329,9 @@ while 1 {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
     if {![dict exists $before $name]} {
       incr added
       dict set edited $name $inst

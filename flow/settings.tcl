@@ -125,3 +125,27 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
 # Cells barred from the layout's own repairs
 # SLVT stays out unless timing repair needs it, which keeps it far below the specification's share.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
+
+# Spare cells
+# Each cluster holds the gates that a late fix in control logic draws on, and one scan flop. The
+# kit has no two-input multiplexer, so an AO22 or AOI22 with an inverter stands in for one. The
+# spares take the LVT flavour of most of the logic around them, since a Vt change after tape-out
+# would be a base-layer change. Clusters stand on a grid over the core, pulled out of macro halos,
+# and extra ones stand among the cells of the control units (specification, Spare cells).
+set spare_cells {INVx2 2 BUFx2 1 NAND2x1 2 NOR2x1 2 AOI21x1 1 OAI21x1 1 AOI22x1 1 AO22x1 1 XOR2x1 1
+  XNOR2x1 1 SDFHx1 1}
+set spare_vt L
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_grid_columns 7
+set spare_grid_rows 5
+set spare_unit_clusters {u_axil_regs 4 u_counters 2 u_cost_loop.u_partition_enum 3 u_topology_emitter 3
+  u_cost_loop.u_split_store 1}
+
+# Decap cells
+# Placed before detailed routing, first beside every clock buffer and clock gate, then in the
+# densest flop tiles, and fill takes the rest (specification, Decap cells). Widths are in sites.
+set decap_cells {DECAPx10 22 DECAPx6 14 DECAPx4 10 DECAPx2 6 DECAPx1 4}
+set decap_clock_sites 22
+set decap_tile 10.8
+set decap_flop_tile_share 0.25
+set decap_tile_free_share 0.5
