@@ -66,7 +66,7 @@ gatesyn ref --top "$top" $(printf -- '--lib %s ' "${libraries[@]}") --remove-por
   || { tail -5 "$run/ref.log"; fail "gatesyn ref did not write the reference"; }
 
 # Netlist of the database, without the scan outputs
-DATABASE=$database NETLIST=$run/in/net.v SCAN_OUTPUTS=$scan_outputs \
+DATABASE=$database NETLIST=$run/in/net.v SCAN_OUTPUTS=$scan_outputs EQUIVALENCE_RENAME=${EQUIVALENCE_RENAME:-} \
   laypnr -threads 4 -no_splash -exit "$tools_dir/eqcheck_netlist.tcl" > "$run/netlist.log" 2>&1 \
   || { tail -5 "$run/netlist.log"; fail "laypnr did not write the netlist of $database"; }
 

@@ -10,4 +10,21 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# A metal fix's spare flop takes the name of the register it stands for, from the stage's table, so
+# that the checker pairs the two
+if {[info exists ::env(EQUIVALENCE_RENAME)] && $::env(EQUIVALENCE_RENAME) ne ""} {
+  set handle [open $::env(EQUIVALENCE_RENAME)]
+  foreach line [split [read $handle] "\n"] {
+    if {[llength $line] == 2} {
+      lassign $line old new
+      set inst [$block findInst $old]
+      if {$inst eq "NULL" || ![$inst rename $new]} {
+        error "no instance $old to rename $new"
+      }
+      puts "renamed $old $new"
+    }
+  }
+  close $handle
+}
+
 write_verilog $::env(NETLIST)

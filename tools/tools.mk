@@ -34,3 +34,7 @@ tools-present:
 # This file is read first, so clearing the default goal hands it to the next target that the
 # Makefile names.
 .DEFAULT_GOAL :=
+
+# Synthesis of a metal fix: gatesyn runs tools/fix_synth.tcl with the output netlist, the fix's source,
+# its top module, the platform folder and the masters it may use
+FIX_SYNTHESIS = gatesyn $(TOOLS_DIR)/fix_synth.tcl
