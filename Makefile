@@ -191,6 +191,9 @@ $(RUN_DIR)/gds.$(GDS_KEY).done: | $(RUN_DIR)/13_final.$(FINAL_KEY).done
 # B0 and C0 timing ECOs
 include flow/eco.mk
 
+# Metal-only ECO drill
+include flow/drill.mk
+
 # Hand-off views
 # Each revision's views go to a folder of its own: A0 from the final stage of RUN_DIR, B0 and C0 from
 # their timing ECOs. A hand-off reads the database files as they stand and never starts a layout stage, so
@@ -220,7 +223,7 @@ HANDOFF_C0_MAKER := the C0 timing ECO
 HANDOFF_SHIFT_PERIOD_PS := 10000
 HANDOFF_FILES := javari_trb.gds javari_trb.lef $(foreach corner,$(HANDOFF_CORNERS),javari_trb_$(corner).lib) \
   javari_trb.v javari_trb_physical.v $(foreach corner,$(HANDOFF_CORNERS),javari_trb_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),javari_trb_$(mode).sdc)
+  $(foreach mode,$(HANDOFF_MODES),javari_trb_$(mode).sdc) javari_trb_spares.tsv
 
 # Stamps
 # The database files come to over 400 MB, so they are hashed only when a hand-off is asked for, and
@@ -292,6 +295,8 @@ $(HANDOFF_A0_VIEWS) $(HANDOFF_B0_VIEWS) $(HANDOFF_C0_VIEWS):
 	  cp $(handoff_run_dir)/$(handoff_stage).spef $(@D)/javari_trb_$$corner.spef && \
 	    cmp $(handoff_run_dir)/$(handoff_stage).spef $(@D)/javari_trb_$$corner.spef || exit 1; \
 	done
+	$(PYTHON) scripts/check_spares $(SPARE_MAP) $(handoff_run_dir)/$(handoff_stage).def \
+	  --write-map $(@D)/javari_trb_spares.tsv > $(@D)/spares.log 2>&1 || { tail -20 $(@D)/spares.log; exit 1; }
 	$(HANDOFF_ENV) $(ROUTER) flow/handoff_abstract.tcl > $(@D)/abstract.log 2>&1 \
 	  || { tail -20 $(@D)/abstract.log; exit 1; }
 	grep '^handoff:' $(@D)/abstract.log
@@ -413,6 +418,8 @@ $(HANDOFF_A0_CHECK) $(HANDOFF_B0_CHECK) $(HANDOFF_C0_CHECK):
 	  "javari_trb_ff.spef      each corner's name" \
 	  "javari_trb_func.sdc     constraints of the functional and scan shift modes, written back by" \
 	  "javari_trb_shift.sdc    the timer from the project's constraints on this netlist" \
+	  "javari_trb_spares.tsv   spare cells: cluster, cell, function, master, place, tie net and clock" \
+	  "                        net, for a metal-only fix (written by scripts/check_spares)" \
 	  "javari_trb.sha256       checksums of these files" > $(@D)/README.txt
 	cd $(@D) && sha256sum README.txt $(HANDOFF_FILES) > javari_trb.sha256
 	cd $(@D) && ls -l $(HANDOFF_FILES)
@@ -589,12 +596,14 @@ eco_signoff_checks = \
 	echo "signoff: $(1) hold-buffers"; \
 	$(MAKE) --no-print-directory hold-buffers RUN=$($(1)_RUN) HOLD_DB=$($(1)_DIR)/14_eco.odb HOLD_SRAM_MAX=$(HOLD_SRAM_LIMIT) \
 	  HOLD_TOTAL_MAX=$(HOLD_TOTAL_LIMIT) || { echo "signoff: FAIL $(1) hold-buffers"; failed=1; }; \
+	echo "signoff: $(1) check-spares"; \
+	$(MAKE) --no-print-directory check-spares SPARE_DEFS=$($(1)_DIR)/14_eco.def || { echo "signoff: FAIL $(1) check-spares"; failed=1; }; \
 	echo "signoff: $(1) equivalence-routed"; \
 	$(MAKE) --no-print-directory equivalence-routed ROUTED_DB=$($(1)_DIR)/14_eco.odb ROUTED_EQUIVALENCE_DIR=$($(1)_DIR)/equivalence \
 	  || { echo "signoff: FAIL $(1) equivalence-routed"; failed=1; }
 
 signoff:
-	@failed=0; \
+	@failed=0; open=0; \
 	$(MAKE) --no-print-directory final gds || failed=1; \
 	$(MAKE) --no-print-directory b0 || failed=1; \
 	$(MAKE) --no-print-directory c0 || failed=1; \
@@ -609,6 +618,8 @@ signoff:
 	  echo "signoff: A0 hold-buffers"; \
 	  $(MAKE) --no-print-directory hold-buffers HOLD_SRAM_MAX=$(HOLD_SRAM_LIMIT) HOLD_TOTAL_MAX=$(HOLD_TOTAL_LIMIT) \
 	    || { echo "signoff: FAIL A0 hold-buffers"; failed=1; }; \
+	  echo "signoff: A0 check-spares"; \
+	  $(MAKE) --no-print-directory check-spares || { echo "signoff: FAIL A0 check-spares"; failed=1; }; \
 	  echo "signoff: hand-off views of A0 and B0"; \
 	  $(MAKE) --no-print-directory handoff-a0 handoff-b0 || { echo "signoff: FAIL handoff of A0 and B0"; failed=1; }; \
 	  exit $$failed ) > build/signoff_a0_checks.log 2>&1 & a0=$$!; \
@@ -623,9 +634,23 @@ signoff:
 	cat build/signoff_a0_checks.log; \
 	$(call eco_signoff_checks,B0,b0); \
 	$(call eco_signoff_checks,C0,c0); \
+	for revision in A0 B0 C0; do \
+	  case $$revision in \
+	    A0) args="DECAP_DEF=$(RUN_DIR)/13_final.def DECAP_POWER_DIR=build/signoff/javari_trb/power DECAP_PERIOD_PS=1219.5";; \
+	    B0) args="DECAP_DEF=$(B0_DIR)/14_eco.def DECAP_POWER_DIR=build/signoff/javari_trb_b0/power DECAP_PERIOD_PS=$(B0_PERIOD_PS)";; \
+	    C0) args="DECAP_DEF=$(C0_DIR)/14_eco.def DECAP_POWER_DIR=build/signoff/javari_trb_c0/power DECAP_PERIOD_PS=$(C0_PERIOD_PS)";; \
+	  esac; \
+	  echo "signoff: $$revision decap-estimate"; \
+	  if ! $(MAKE) --no-print-directory decap-estimate $$args DECAP_NAME=$$revision; then \
+	    if grep -q '^decap_estimate ' signoff/pending; then echo "signoff: OPEN $$revision decap-estimate, listed in signoff/pending"; open=1; \
+	    else echo "signoff: FAIL $$revision decap-estimate"; failed=1; fi; \
+	  fi; \
+	done; \
 	echo "signoff: hand-off views of A0, B0 and C0"; \
 	$(MAKE) --no-print-directory handoff || { echo "signoff: FAIL handoff"; failed=1; }; \
-	[ $$failed -eq 0 ] && echo "signoff: every step passed" || echo "signoff: FAIL"; \
+	if [ $$failed -ne 0 ]; then echo "signoff: FAIL"; \
+	elif [ $$open -ne 0 ]; then echo "signoff: every step passed but those listed in signoff/pending"; \
+	else echo "signoff: every step passed"; fi; \
 	[ $$failed -eq 0 ]
 
 .PHONY: signoff
@@ -764,3 +789,68 @@ hold-branches:
 	done; grep '^hold_branches:' $(RUN_DIR)/hold_branches_$(HOLD_NAME)_SS.log
 
 .PHONY: power-groups hold-buffers hold-branches
+
+# Spares and decaps
+# check-spares holds the spares of SPARE_DEFS to the map that the repair stage wrote when it made
+# them; SPARE_MAP_OUT, where set, receives the hand-off spare map. decap-estimate gives the droop at
+# the clock edge by 10.8 um tile from a revision's sign-off power (folder DECAP_POWER_DIR) and DEF,
+# against a target derived from the smallest setup margin that the three revisions keep at SS and
+# from the SS delay of what switches within the edge: a leaf clock buffer (25.6 ps) and an SDFHx1's
+# clock-to-output (62.2 ps), the launch of C0's worst register path in release 3.0.
+SPARE_MAP ?= $(RUN_DIR)/10_repair_spares.txt
+SPARE_DEFS ?= $(RUN_DIR)/13_final.def
+SPARE_MAP_OUT ?=
+DECAP_DEF ?= $(RUN_DIR)/13_final.def
+DECAP_POWER_DIR ?= build/signoff/javari_trb/power
+DECAP_PERIOD_PS ?= 1219.5
+DECAP_STAGES_PS := 87.8
+DECAP_REPORTS := build/signoff/javari_trb/report.json build/signoff/javari_trb_b0/report.json \
+  build/signoff/javari_trb_c0/report.json
+DECAP_NAME ?= $(basename $(notdir $(DECAP_DEF)))
+
+check-spares:
+	$(PYTHON) scripts/check_spares $(SPARE_MAP) $(SPARE_DEFS) $(if $(SPARE_MAP_OUT),--write-map $(SPARE_MAP_OUT))
+
+decap-estimate:
+	@margin=$$($(PYTHON) -c 'import json, sys; print(min(1000 * json.load(open(path))["figures"]["setup_slack_ns"] for path in sys.argv[1:]))' \
+	  $(DECAP_REPORTS)) || { echo "decap-estimate: FAIL, no setup margin from $(DECAP_REPORTS)"; exit 1; }; \
+	echo "decap-estimate: smallest setup margin of the three revisions $$margin ps"; \
+	$(PYTHON) scripts/decap_estimate build/decap --def $(DECAP_DEF) --power $(DECAP_POWER_DIR) --period-ps $(DECAP_PERIOD_PS) \
+	  --margin-ps $$margin --stages-ps $(DECAP_STAGES_PS) --tsv $(RUN_DIR)/decap_estimate_$(DECAP_NAME).tsv \
+	  > $(RUN_DIR)/decap_estimate_$(DECAP_NAME).txt 2>&1; status=$$?; \
+	grep -E '^decap_estimate:|^  (DECAP|total)' $(RUN_DIR)/decap_estimate_$(DECAP_NAME).txt | cut -c1-300; exit $$status
+
+# Both checks seen to fail on faulty copies in build/spare_faults: a spare input left floating, a spare
+# moved one site, one resized, one whose output a logic net took, and a DEF cut short; a DEF cut inside
+# its components and a power folder without its report for the estimate
+SPARE_FAULTS_DIR := build/spare_faults
+
+spare-faults:
+	@rm -rf $(SPARE_FAULTS_DIR) && mkdir -p $(SPARE_FAULTS_DIR); status=0; \
+	for fault in floating moved resized used cut; do \
+	  copy=$(SPARE_FAULTS_DIR)/$$fault.def; \
+	  case $$fault in \
+	    floating) sed 's/ ( spare_0_nand2x1_0 A )//' $(SPARE_DEFS) > $$copy;; \
+	    moved) awk '$$2 == "spare_0_nand2x1_0" && $$5 == "FIXED" {$$7 += 54} 1' $(SPARE_DEFS) > $$copy;; \
+	    resized) sed 's/^\( *- spare_0_nand2x1_0 \)NAND2x1_/\1NAND2x2_/' $(SPARE_DEFS) > $$copy;; \
+	    used) awk '/^NETS/ {nets = 1} nets && !done && /^ *- _[0-9]+_ \(/ {sub(/_ \(/, "_ ( spare_0_nand2x1_0 Y ) ("); done = 1} 1' \
+	      $(SPARE_DEFS) > $$copy;; \
+	    cut) head -c $$(( $$(wc -c < $(SPARE_DEFS)) / 2 )) $(SPARE_DEFS) > $$copy;; \
+	  esac; \
+	  $(PYTHON) scripts/check_spares $(SPARE_MAP) $$copy > $$copy.log 2>&1; code=$$?; \
+	  if [ $$code -eq 0 ]; then echo "spare-faults: check_spares passed the $$fault fault"; status=1; \
+	  else echo "spare-faults: $$fault, exit $$code: $$(grep -m1 -E '^  FAIL|^check_spares: FAIL' $$copy.log)"; fi; \
+	done; \
+	head -n 200000 $(DECAP_DEF) > $(SPARE_FAULTS_DIR)/decap_cut.def; mkdir -p $(SPARE_FAULTS_DIR)/power_empty; \
+	for fault in decap_cut power_empty; do \
+	  case $$fault in \
+	    decap_cut) def=$(SPARE_FAULTS_DIR)/decap_cut.def; power=$(DECAP_POWER_DIR);; \
+	    power_empty) def=$(DECAP_DEF); power=$(SPARE_FAULTS_DIR)/power_empty;; \
+	  esac; \
+	  $(PYTHON) scripts/decap_estimate build/decap --def $$def --power $$power --period-ps $(DECAP_PERIOD_PS) \
+	    --margin-ps 19 --stages-ps $(DECAP_STAGES_PS) > $(SPARE_FAULTS_DIR)/$$fault.log 2>&1; code=$$?; \
+	  if [ $$code -eq 0 ]; then echo "spare-faults: decap_estimate passed the $$fault fault"; status=1; \
+	  else echo "spare-faults: $$fault, exit $$code: $$(grep -m1 'FAIL' $(SPARE_FAULTS_DIR)/$$fault.log)"; fi; \
+	done; exit $$status
+
+.PHONY: check-spares decap-estimate spare-faults
