@@ -574,3 +574,32 @@ routed again. The sessions that wrote the models timed the block at the C0 perio
 The sign-off figures of C0 are in the README's table and in signoff-6: setup +19.0 ps at SS, hold
 +10.3 ps at FF, static drop 2.56% on VDD and 1.55% on VSS (estimates), and 54.0 mW on the workload
 at TT (estimate), of which the SRAMs take 46.1 mW.
+
+Spare cells and metal fixes
+===========================
+
+Every revision carries the same 48 spare clusters, in the same places: each holds two INVx2, a
+BUFx2, two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1, an AOI22x1, an AO22x1, an XOR2x1, an
+XNOR2x1 and an SDFHx1, all LVT, and a TIELOx1 that holds their inputs low. The hand-off folder of
+each revision has the map as ``javari_trb_spares.tsv``: cluster, cell, function, master, place,
+orientation, tie net and, for the flop, its clock net. No logic cell is farther than 30.8 um
+(Manhattan) from a cluster, and the register block, counters, enumerator and emitter have more
+clusters than the FP32 datapaths. The spares appear in both netlists as cells with tied inputs and
+open outputs, and the timing models do not see them.
+
+A late fix is asked for as a change of the RTL. The block's owner writes the difference as a small
+module on pins of the routed netlist, synthesizes it onto the spare masters, maps it onto the
+nearest cluster that holds it and routes the changed nets (``make drill`` shows the whole procedure
+on a drill change; the specification's section Metal-only ECO gives the steps). Such a fix changes
+only M1 to M7 and the vias between them: every cell, the fill and the decaps keep their place, so
+the base layers and the abstract stay as handed off, and the netlists, SPEF, GDS and timing models
+are delivered again. The drill touched 10 nets and changed shapes on every metal layer from M1 to
+M7, because the router chose its own layers; a fix must be expected to cost a mask of each metal
+and via layer up to M7. A spare flop is on ``clk`` already. A fix that needs a register on
+``axil_clk`` or behind a clock gate moves its clock pin to such a leaf, with that leaf's skew, and a
+spare flop that a fix uses is not in a scan chain unless the fix also stitches it.
+
+The block also carries 5,461 decap cells (20.3 pF, 65 nW of leakage at TT), placed before detailed
+routing beside the clock tree's cells and in the densest flop tiles. They are physical cells like
+fill: they appear in the physical netlist and the GDS, not in the timing models, and the sign-off's
+power leaves their leakage out.

@@ -769,6 +769,132 @@ SLVT leakage and sizing may add 5% to that. ``signoff/javari_trb_c0.toml`` prove
 equal to the frozen one and holds logic, ports, pins, outline and clock tree to the A0 database,
 with the same keep list as B0.
 
+Spare cells
+-----------
+
+A late fix in this block most often lands in its control logic: a register field, a counter, the
+enumerator's schedule or the emitter's walk. Such fixes draw on inverters, two-input gates, an
+AND-OR or OR-AND for a select, an XOR for a compare or an increment, and now and then one register.
+The block therefore carries spare clusters, each of 14 cells and a tie cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells in a cluster
+     - Why
+   * - 2 INVx2, 1 BUFx2
+     - polarity, select inversion, a buffer for a long hookup
+   * - 2 NAND2x1, 2 NOR2x1
+     - the general gates; any function of a fix can be built from them
+   * - 1 AOI21x1, 1 OAI21x1
+     - an enable or a set/clear term in one cell
+   * - 1 AOI22x1, 1 AO22x1
+     - a two-input multiplexer with one inverter, since the kit has no MUX2 cell
+   * - 1 XOR2x1, 1 XNOR2x1
+     - a compare bit or an increment bit
+   * - 1 SDFHx1
+     - one register, the scan flop of the rest of the block
+   * - 1 TIELOx1
+     - ties every spare input low
+
+Every spare is LVT, the flavour of most of the logic around it, because a Vt change after tape-out
+would need new implant masks. The drives are the smallest the layout's repairs use, so a fix's
+timing is like its neighbours'.
+
+The clusters stand on a grid of 7 x 5 over the core, each point pulled out of any macro halo, plus
+13 more at the centres of equal slices of the cells of the control units: 4 in the register block,
+3 in the enumerator, 3 in the emitter, 2 in the counters and 1 in the split store (48 clusters,
+720 cells, 86.8 um2). By the cells nearest each cluster, the control units get one cluster per 200
+to 760 cells (register block 4 for 1,054 cells, counters 3 for 793, enumerator 3 for 2,275), the
+FP32 datapaths one per about 1,300 to 1,800 (bounds unit 10 for 17,589). No logic cell is farther
+than 30.8 um (Manhattan, 22.0 um straight) from a cluster's centre, and 95% are within 21.6 um
+(``scripts/check_spares`` on A0's final database). With the spares the planned utilization is
+52.28% (8,115.9 um2 of cells at scan size, 139.3 um2 of taps, 86.8 um2 of spares and 6,272.3 um2 of
+macros over a core of 27,956.2 um2), inside the outline's band of 51.5% to 52.4%.
+
+The spares are made by ``flow/spares.tcl`` in the repair stage, once the clock tree is built and
+before the repair's legalization, and are FIRM from then on. The tree builder groups registers
+by place, and clusters legalized before it moved enough registers to change the tree and cost
+about 500 hold buffers (run spare-1). Every gate input and the flop's D, SI and SE are on the
+cluster's tie net, every output is open, and gates, tie cells and tie nets are dont_touch, so no
+repair buffers, sizes or removes them. The flop carries no dont_touch, since the tree builder and
+the scan stages must reach it. It sits beside the nearest register of an ungated ``clk`` leaf and
+takes that leaf as its clock, which adds one clock pin to 16 leaves and no buffer: at the cluster's
+own point its wire made it the latest sink of the tree, 13 ps later than any register. A fix that
+uses it needs no clock hookup, but the flop is on ``clk`` and not on ``axil_clk`` or a gated
+branch; a fix in the register block's ``axil_clk`` domain has to move its clock pin to an
+``axil_clk`` leaf, which is a metal change with that leaf's skew. Spare flops are in no scan chain:
+a fix that keeps one is unscanned unless it also joins SI and SE to a chain. The ECO rounds of B0
+and C0 hold every register and leave dont_touch cells alone, so no round uses, sizes or moves a
+spare, and ``scripts/check_spares`` checks that on every revision against the map that the repair
+stage writes (``10_repair_spares.txt``). Spares, tie cells and decaps are left out of the standard
+cells that the 5% of the ECOs is counted against, as fill and taps are (54,078 in this release).
+
+Decap cells
+-----------
+
+At each ``clk`` edge the tree's buffers and the flops of a tile draw their charge within the
+edge, while the grid reaches the tile through the rails and straps. ``scripts/decap_estimate``
+gives a first-order figure by 10.8 um tile (the M5 and M6 strap pitch): the edge charge Q is the
+TT sign-off power of the tile's clock cells and flops over V f, drawn as a square pulse as long as
+the clock edge at the registers (t, from the TT sign-off report); the tile holds up with the
+capacitance C of its decaps and of the other cells' input pins, and the grid feeds it through R,
+the slope of the IR report's drop against current over the tiles (7.1 ohm). The droop is then
+dV = R Q / t (1 - exp(-t / R C)). The kit's Liberty has no decap cells, so their capacitance and
+leakage come from ngspice runs of the kit's netlists: 5.36 fF and 16 pW for a DECAPx10 in RVT at
+TT, and 1.13 fF for a DECAPx2.
+
+The target is derived from the setup margin. A droop lasts about one edge, so it slows only what
+switches within it: the launching register's leaf buffer and its clock-to-output, 87.8 ps at SS on
+C0's worst register path. A kit inverter at SS is 0.28% slower per mV of supply, so a droop of dV
+adds 0.25 ps per mV to such a path, and the smallest setup margin of the three revisions (C0,
++19.0 ps in release 3.0) allows 76.8 mV.
+
+Decaps are placed by ``flow/decaps.tcl`` at the end of the global-route stage, before detailed
+routing, so the router draws its wires around them: first beside every clock buffer and clock gate
+(up to one DECAPx10 on either side, 1,047 decaps), then in the quarter of the tiles with the most
+flops, in up to half of each tile's free sites (4,414 decaps), in the flavour of the cell beside
+them or RVT. The fillers of the final stage take the rest. In all 5,461 decaps add 20.3 pF and
+65 nW of leakage at TT, which the sign-off's power leaves out and which is given apart. The ECO
+rounds take out only the plain fillers, so the decaps stay FIRM where they are and the edits are
+legalized around them; ``scripts/check_eco`` fails if a decap is missing or moved.
+
+The estimate shows what decaps can and cannot do here. A tile's R C is 4 to 7 ps, well inside the
+25 ps edge, so the grid, not local charge, supplies the edge: the decaps lower the worst tiles by
+about 2 mV. Two tiles of dense flops in the loop band's east part reach 84.6 and 77.5 mV on A0,
+above the 76.8 mV target; holding them would need about 3 pF in a 117 um2 tile, which no decap
+fill reaches, or a denser strap grid or a wider spread of those flops, which this release keeps.
+The estimate is pessimistic: it takes the flops' whole internal power at the rising edge and only
+the input pins as the capacitance that does not switch. It stays open in ``signoff/pending``.
+
+Metal-only ECO
+--------------
+
+A late fix is made in metal and vias alone: every cell keeps its master, place and orientation,
+fill and decaps included. The fix is given as a patch to the RTL and as the difference written as a
+small module whose ports name pins of the routed netlist (an input reads the net on a pin, an output
+takes a pin off its net, ``clock`` keeps the spare flop's own leaf, ``register`` pairs the fix's
+register with the changed RTL's). ``make drill`` then
+
+#. applies the patch to a copy of the RTL and synthesizes it like the product;
+#. synthesizes the fix onto the spare masters alone (a plain flop stands for the spare scan flop);
+#. maps it in ``flow/15_metal_eco.tcl`` onto ready spares of the nearest cluster that holds all its
+   cells, reconnects their pins, lifts dont_touch for the reconnection alone, takes the wires off
+   every net whose pins changed, and routes those nets again with the incremental global route and
+   the detailed router;
+#. reports the spares used and their distance from the pins they join, the wire of the changed nets,
+   the layers whose shapes changed (``scripts/eco_layers``, which also fails on any moved cell or
+   changed supply net), the patched paths' slack at SS and FF and the time taken;
+#. checks the spares (the used ones may connect, none may move), proves the patched netlist equal
+   to the changed RTL, and simulates the change;
+#. runs the sign-off command in ``build/signoff-drill`` with ``[frozen]`` keeping ``base_layers``,
+   ports, pins, pin order and outline against A0's final database.
+
+The drill in ``tests/cases/drill`` counts output stalls from their second cycle, so that a one-cycle
+turnaround of the node writer is not counted: a NAND2, an INV, a NOR2, an OAI21 and one register,
+mapped onto cluster 9 beside the counters. It is a test of the stage and is never part of a
+hand-off; the locked bench is not run on it, since it checks the product's counters.
+
 Sizes and margins
 =================
 
