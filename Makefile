@@ -464,8 +464,11 @@ check-slvt:
 	$(PYTHON) scripts/check_slvt $(RUN_DIR)/$(CHECK_STAGE).def
 
 # Floorplan and scan targets held against the placed design
+# FLOORPLAN_DEF names a later DEF, such as the final one, whose spares join the planned utilization
+FLOORPLAN_DEF ?= $(RUN_DIR)/8_detail_place.def
+
 check-floorplan: place
-	$(PYTHON) scripts/check_floorplan $(RUN_DIR)/8_detail_place.def --plan $(RUN_DIR)/1_floorplan_plan.txt --settings flow/settings.tcl
+	$(PYTHON) scripts/check_floorplan $(FLOORPLAN_DEF) --plan $(RUN_DIR)/1_floorplan_plan.txt --settings flow/settings.tcl
 
 # Placement checks
 # Each mode's SDC is read with every query bound to match, then endpoints, macros and supply pins
@@ -611,7 +614,7 @@ signoff:
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_a0.log 2>&1 || failed=1; \
 	  for check in check-floorplan check-clock-tree check-slvt scan-sim reset-x reset-x-netlist equivalence-routed; do \
 	    echo "signoff: A0 $$check"; \
-	    $(MAKE) --no-print-directory $$check || { echo "signoff: FAIL A0 $$check"; failed=1; }; \
+	    $(MAKE) --no-print-directory $$check FLOORPLAN_DEF=$(RUN_DIR)/13_final.def || { echo "signoff: FAIL A0 $$check"; failed=1; }; \
 	  done; \
 	  echo "signoff: A0 power-groups"; \
 	  $(MAKE) --no-print-directory power-groups POWER_MAX_MW=$(POWER_A0_MAX_MW) || { echo "signoff: FAIL A0 power-groups"; failed=1; }; \
