@@ -644,8 +644,11 @@ signoff:
 	    C0) args="DECAP_DEF=$(C0_DIR)/14_eco.def DECAP_POWER_DIR=build/signoff/javari_trb_c0/power DECAP_PERIOD_PS=$(C0_PERIOD_PS)";; \
 	  esac; \
 	  echo "signoff: $$revision decap-estimate"; \
-	  if ! $(MAKE) --no-print-directory decap-estimate $$args DECAP_NAME=$$revision; then \
-	    if grep -q '^decap_estimate ' signoff/pending; then echo "signoff: OPEN $$revision decap-estimate, listed in signoff/pending"; open=1; \
+	  $(MAKE) --no-print-directory decap-estimate $$args DECAP_NAME=$$revision; status=$$?; \
+	  if [ $$status -ne 0 ]; then \
+	    if [ $$status -eq 1 ] && grep -q '^decap_estimate ' signoff/pending \
+	        && grep -q '^decap_estimate: FAIL, .* tiles droop more than' $(RUN_DIR)/decap_estimate_$$revision.txt; then \
+	      echo "signoff: OPEN $$revision decap-estimate, tiles over the target, listed in signoff/pending"; open=1; \
 	    else echo "signoff: FAIL $$revision decap-estimate"; failed=1; fi; \
 	  fi; \
 	done; \
@@ -815,7 +818,8 @@ check-spares:
 	$(PYTHON) scripts/check_spares $(SPARE_MAP) $(SPARE_DEFS) $(if $(SPARE_MAP_OUT),--write-map $(SPARE_MAP_OUT))
 
 decap-estimate:
-	@margin=$$($(PYTHON) -c 'import json, sys; print(min(1000 * json.load(open(path))["figures"]["setup_slack_ns"] for path in sys.argv[1:]))' \
+	@rm -f $(RUN_DIR)/decap_estimate_$(DECAP_NAME).txt; \
+	margin=$$($(PYTHON) -c 'import json, sys; print(min(1000 * json.load(open(path))["figures"]["setup_slack_ns"] for path in sys.argv[1:]))' \
 	  $(DECAP_REPORTS)) || { echo "decap-estimate: FAIL, no setup margin from $(DECAP_REPORTS)"; exit 1; }; \
 	echo "decap-estimate: smallest setup margin of the three revisions $$margin ps"; \
 	$(PYTHON) scripts/decap_estimate build/decap --def $(DECAP_DEF) --power $(DECAP_POWER_DIR) --period-ps $(DECAP_PERIOD_PS) \
@@ -824,23 +828,28 @@ decap-estimate:
 	grep -E '^decap_estimate:|^  (DECAP|total)' $(RUN_DIR)/decap_estimate_$(DECAP_NAME).txt | cut -c1-300; exit $$status
 
 # Both checks seen to fail on faulty copies in build/spare_faults: a spare input left floating, a spare
-# moved one site, one resized, one whose output a logic net took, and a DEF cut short; a DEF cut inside
-# its components and a power folder without its report for the estimate
+# moved one site, one resized, one whose output a logic net took, a DEF cut short, a spare flop on a
+# gated clock, and a used spare with a floating input; a DEF cut inside its components and a power
+# folder without its report for the estimate
 SPARE_FAULTS_DIR := build/spare_faults
 
 spare-faults:
 	@rm -rf $(SPARE_FAULTS_DIR) && mkdir -p $(SPARE_FAULTS_DIR); status=0; \
-	for fault in floating moved resized used cut; do \
-	  copy=$(SPARE_FAULTS_DIR)/$$fault.def; \
+	echo spare_0_nand2x1_0 > $(SPARE_FAULTS_DIR)/used.txt; \
+	for fault in floating moved resized used cut gated used_floating; do \
+	  copy=$(SPARE_FAULTS_DIR)/$$fault.def; options=; \
 	  case $$fault in \
 	    floating) sed 's/ ( spare_0_nand2x1_0 A )//' $(SPARE_DEFS) > $$copy;; \
+	    used_floating) sed 's/ ( spare_0_nand2x1_0 A )//' $(SPARE_DEFS) > $$copy; options="--used $(SPARE_FAULTS_DIR)/used.txt";; \
+	    gated) sed 's/ ( spare_0_sdfhx1_0 CLK )//' $(SPARE_DEFS) \
+	      | awk '/^NETS/ {nets = 1} nets && !done && /GCLK \)/ {sub(/GCLK \)/, "GCLK ) ( spare_0_sdfhx1_0 CLK )"); done = 1} 1' > $$copy;; \
 	    moved) awk '$$2 == "spare_0_nand2x1_0" && $$5 == "FIXED" {$$7 += 54} 1' $(SPARE_DEFS) > $$copy;; \
 	    resized) sed 's/^\( *- spare_0_nand2x1_0 \)NAND2x1_/\1NAND2x2_/' $(SPARE_DEFS) > $$copy;; \
 	    used) awk '/^NETS/ {nets = 1} nets && !done && /^ *- _[0-9]+_ \(/ {sub(/_ \(/, "_ ( spare_0_nand2x1_0 Y ) ("); done = 1} 1' \
 	      $(SPARE_DEFS) > $$copy;; \
 	    cut) head -c $$(( $$(wc -c < $(SPARE_DEFS)) / 2 )) $(SPARE_DEFS) > $$copy;; \
 	  esac; \
-	  $(PYTHON) scripts/check_spares $(SPARE_MAP) $$copy > $$copy.log 2>&1; code=$$?; \
+	  $(PYTHON) scripts/check_spares $(SPARE_MAP) $$copy $$options > $$copy.log 2>&1; code=$$?; \
 	  if [ $$code -eq 0 ]; then echo "spare-faults: check_spares passed the $$fault fault"; status=1; \
 	  else echo "spare-faults: $$fault, exit $$code: $$(grep -m1 -E '^  FAIL|^check_spares: FAIL' $$copy.log)"; fi; \
 	done; \

@@ -19,7 +19,12 @@ ECO and clocking sections, the ECO stage and C0's sign-off configuration, by a r
 part in the ECO. It timed B0 and C0 at the C0 period at SS and FF in both modes, traced every path
 through the 529 swapped cells, compared the A0, B0 and C0 DEFs, and read C0's sign-off reports. It
 found no timing failure and two minor faults in the stage (R28, R29). R30 to R33 record what it
-checked and found clean.
+checked and found clean. Rows R34 to R42 come from the review of release 4.0's spare cells, decap cells and metal-only
+ECO, given the specification's spare, decap and ECO sections, the stages, the checks and the drill,
+by a reviewer who had no part in them. It compared the spare map with the DEFs of every stage from
+the repair to C0, the drill's DEF with A0's component by component, the drill's fix with the routed
+netlist, and recomputed the specification's spare, utilization and droop figures; it found every
+spare tied and in place, every decap kept, no base-layer change in the drill, and no timing failure.
 
 .. list-table::
    :header-rows: 1
@@ -195,3 +200,48 @@ checked and found clean.
      - Touched count and its denominator: 53,828 standard cells of A0 (fill, taps and macros left out), so the budget is 2,691. B0 changed 49 cells and C0 529, five of them the same cells, which gives 573 (1.06%). Between B0 and C0 the pins, supply nets, outline, rows, tracks and the routing of all 1,341 clock nets are identical, and no cell moved.
      - None needed.
      - ``make c0-check``; signoff-6 ``frozen`` (logic, ports, pins, pin order, outline, clock tree unchanged)
+   * - R34
+     - serious
+     - Spares, decaps and the metal-only ECO were reviewed by a reviewer with no part in them. ``make signoff`` turned any failure of ``decap-estimate`` into an open item once ``signoff/pending`` listed it, including exit 2 (a missing power report or DEF) and a missing sign-off report for the margin, so a run whose estimate could not run ended with exit 0.
+     - Only exit 1 with the estimate's "tiles droop more than" line counts as open; anything else fails, and the estimate's old output is removed before each run.
+     - ``make signoff`` with an empty power folder fails the step; ``make spare-faults`` (power folder without its report)
+   * - R35
+     - moderate
+     - Spare flops join the ungated ``clk`` leaf of the register nearest their cluster, and ungated leaves are few: ``clknet_leaf_35_clk`` went from 1 sink to 9 (the flops of clusters 11, 18, 25, 32, 41, 42 and 43), and a flop stands up to 77.5 um from its cluster (cluster 33; median 18.7 um). The specification said one pin on each of 16 leaves.
+     - Not fixed: capping flops per leaf or keeping them at their cluster reshapes the tree or lengthens a leaf (run spare-1, attempt 2: insertion 346.4 ps, 2,247 hold buffers), and A0 would have to be re-closed. The specification states the real load and distance; a fix far from a spare flop pays that wire.
+     - ``make check-clock-tree`` (333.5 ps, skew 64.3 ps with the 48 pins); ``make check-spares``
+   * - R36
+     - moderate
+     - ``check_spares`` accepted a spare flop whose clock pin was moved onto a gated leaf (``clknet_leaf_0_u_counters__0009_``): it asked only for a USE CLOCK net with a driver.
+     - The clock net must reach the ``clk`` port through buffers and inverters alone.
+     - ``make spare-faults``, fault ``gated``
+   * - R37
+     - moderate
+     - Spares that a fix used were left out of every connection check, so a used spare flop with its SE pin off the tie net (floating) passed with ``--used``.
+     - A used spare may connect anywhere, but none of its inputs may float.
+     - ``make spare-faults``, fault ``used_floating``; ``make drill-checks``
+   * - R38
+     - moderate
+     - The specification said the two droop tiles over target would need about 3 pF each, which no decap fill reaches. By the estimate's own model tile 13,7 needs about 73 fF more (its free sites hold about 450 fF) and tile 14,6 about 0.64 pF.
+     - Figures corrected in the specification and in ``signoff/pending``.
+     - ``make decap-estimate`` on A0
+   * - R39
+     - minor
+     - The decap plan ranks tiles by flop count, not by edge charge: tile 14,8, third by droop at 67.1 mV, got 8 fF of decap and tile 13,6 (61.7 mV) 13 fF.
+     - Not fixed in this release: a fill ranked by the estimate changes A0's layout after routing's repair and needs A0, B0 and C0 closed again. Listed with the open droop item.
+     - ``make decap-estimate`` table by tile
+   * - R40
+     - minor
+     - The estimate's clock edge comes from 10 register clock pins of the TT report, and its R is the slope of each tile's drop spread against its current (correlation 0.73), not a drop against current as the specification said.
+     - The specification states both as they are.
+     - ``make decap-estimate`` (its opening lines give both)
+   * - R41
+     - minor
+     - A0's floorplan check read the placed DEF, which has no spares, so the planned utilization with the spares (52.28%) was checked only on B0's and C0's DEFs.
+     - ``make signoff`` checks A0's final DEF (``FLOORPLAN_DEF``).
+     - ``make check-floorplan FLOORPLAN_DEF=build/place/13_final.def`` (spares 86.8 um2, 52.28%)
+   * - R42
+     - minor
+     - The specification put the drill's cluster 9 beside the counters; it stands in the bounds unit's area next to the AND-OR that the fix reads, and the fix's output runs 56.5 um to the counter's clock gate. The stage printed the nearest cluster's distance, not the chosen one's.
+     - Wording corrected; the stage prints the chosen cluster's distance.
+     - run drill-1

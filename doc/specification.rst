@@ -818,9 +818,11 @@ by place, and clusters legalized before it moved enough registers to change the 
 about 500 hold buffers (run spare-1). Every gate input and the flop's D, SI and SE are on the
 cluster's tie net, every output is open, and gates, tie cells and tie nets are dont_touch, so no
 repair buffers, sizes or removes them. The flop carries no dont_touch, since the tree builder and
-the scan stages must reach it. It sits beside the nearest register of an ungated ``clk`` leaf and
-takes that leaf as its clock, which adds one clock pin to 16 leaves and no buffer: at the cluster's
-own point its wire made it the latest sink of the tree, 13 ps later than any register. A fix that
+the scan stages must reach it. It sits beside the register of an ungated ``clk`` leaf nearest the cluster and
+takes that leaf as its clock, which adds 48 clock pins to 16 leaves and no buffer: at the cluster's
+own point its wire made it the latest sink of the tree, 13 ps later than any register. Ungated
+leaves are few, so several flops share a leaf (up to 8 on ``clknet_leaf_35_clk``) and a flop can
+stand far from its cluster: 18.7 um at the median and up to 77.5 um (cluster 33). A fix that
 uses it needs no clock hookup, but the flop is on ``clk`` and not on ``axil_clk`` or a gated
 branch; a fix in the register block's ``axil_clk`` domain has to move its clock pin to an
 ``axil_clk`` leaf, which is a metal change with that leaf's skew. Spare flops are in no scan chain:
@@ -839,7 +841,8 @@ gives a first-order figure by 10.8 um tile (the M5 and M6 strap pitch): the edge
 TT sign-off power of the tile's clock cells and flops over V f, drawn as a square pulse as long as
 the clock edge at the registers (t, from the TT sign-off report); the tile holds up with the
 capacitance C of its decaps and of the other cells' input pins, and the grid feeds it through R,
-the slope of the IR report's drop against current over the tiles (7.1 ohm). The droop is then
+the slope of each tile's drop spread (mean less least node drop, VDD and VSS together) against its
+current over 229 tiles of the IR report (7.1 ohm, correlation 0.73). The droop is then
 dV = R Q / t (1 - exp(-t / R C)). The kit's Liberty has no decap cells, so their capacitance and
 leakage come from ngspice runs of the kit's netlists: 5.36 fF and 16 pW for a DECAPx10 in RVT at
 TT, and 1.13 fF for a DECAPx2.
@@ -860,12 +863,16 @@ rounds take out only the plain fillers, so the decaps stay FIRM where they are a
 legalized around them; ``scripts/check_eco`` fails if a decap is missing or moved.
 
 The estimate shows what decaps can and cannot do here. A tile's R C is 4 to 7 ps, well inside the
-25 ps edge, so the grid, not local charge, supplies the edge: the decaps lower the worst tiles by
-about 2 mV. Two tiles of dense flops in the loop band's east part reach 84.6 and 77.5 mV on A0,
-above the 76.8 mV target; holding them would need about 3 pF in a 117 um2 tile, which no decap
-fill reaches, or a denser strap grid or a wider spread of those flops, which this release keeps.
-The estimate is pessimistic: it takes the flops' whole internal power at the rising edge and only
-the input pins as the capacitance that does not switch. It stays open in ``signoff/pending``.
+25 ps edge, so the grid supplies most of the edge and a decap buys little per fF. Two tiles of
+dense flops at the loop band's east end reach 84.6 and 77.5 mV on A0, above the 76.8 mV target.
+By the same model, tile 13,7 would need about 73 fF more (14 DECAPx10, which its 1,856 free sites
+hold) and tile 14,6 about 0.64 pF more. The plan ranks tiles by their flop count, not by their edge
+charge, so these two got 478 and 361 fF while tile 14,8, third by droop, got 8 fF (design review
+R39). A fill ranked by the estimate would close 13,7 and perhaps 14,6, but it changes A0's layout
+after routing's repair and was not made in this release. The estimate is pessimistic: it takes the
+flops' whole internal power at the rising edge, only the input pins as the capacitance that does
+not switch, and the edge from 10 register clock pins of the TT report. It stays open in
+``signoff/pending``.
 
 Metal-only ECO
 --------------
@@ -892,7 +899,8 @@ register with the changed RTL's). ``make drill`` then
 
 The drill in ``tests/cases/drill`` counts output stalls from their second cycle, so that a one-cycle
 turnaround of the node writer is not counted: a NAND2, an INV, a NOR2, an OAI21 and one register,
-mapped onto cluster 9 beside the counters. It is a test of the stage and is never part of a
+mapped onto cluster 9, which stands in the bounds unit's area next to the AND-OR whose inputs the
+fix reads; the OAI21's output then runs 56.5 um to the counter's clock gate. It is a test of the stage and is never part of a
 hand-off; the locked bench is not run on it, since it checks the product's counters.
 
 Sizes and margins

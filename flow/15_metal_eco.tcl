@@ -181,8 +181,13 @@ dict for {function names} $needed {
     }
   }
 }
+foreach entry $ranked {
+  if {[lindex $entry 1] eq $chosen} {
+    set chosen_gap [lindex $entry 0]
+  }
+}
 puts [format "metal eco: cluster %s, %.1f um from the centre of the pins the fix joins" $chosen \
-  [expr {[lindex [lsort -integer -index 0 $ranked] 0 0] / double($dbu)}]]
+  [expr {$chosen_gap / double($dbu)}]]
 
 # Edits
 # The incremental session starts before any pin changes, so that it sees them. Tie nets and the
