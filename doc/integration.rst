@@ -10,7 +10,9 @@ are described in *Javari-TRB interface*, and the design in *Javari-TRB specifica
 Every figure names the run that made it. Release 2.0's figures come from signoff-5 (commit
 8efd9e9, both revisions), and the sections on releases 1.1 and 2.0 say what changed since release
 1.0, whose figures came from signoff-3 and b0-1. Release 3.0 keeps release 2.0's A0 and B0
-databases byte for byte and adds C0 at 900 MHz, whose figures come from signoff-6.
+databases byte for byte and adds C0 at 900 MHz, whose figures came from signoff-6. Release 4.0 adds
+spare and decap cells to the layout of all three revisions, which were closed again; their figures
+come from signoff-7, and where a figure below is still release 3.0's, it names signoff-6.
 
 Views
 =====
@@ -494,8 +496,9 @@ C0 at 900 MHz
 -------------
 
 C0 has the function, outline, pins and clock tree of B0. Its ECO changed the threshold voltage of
-529 cells on the FP32 stages, the emitter's box loads and the enumerator (runs c0-1 and signoff-6),
-and no cell moved, so for the cluster only the period and the views change.
+cells on the FP32 stages, the emitter's box loads and the enumerator (529 in release 3.0, runs c0-1
+and signoff-6; 408 in release 4.0, signoff-7), and no cell moved, so for the cluster only the period
+and the views change.
 
 .. list-table:: Port budgets at 900 MHz
    :header-rows: 1
@@ -559,8 +562,8 @@ routed again. The sessions that wrote the models timed the block at the C0 perio
      - same file
      - same file
    * - ``javari_trb.gds``, ``javari_trb.v``, ``javari_trb_physical.v``, SPEF
-     - differ (B0's 49 cells and their nets)
-     - differ (C0's 529 cells and their nets)
+     - differ (B0's 16 cells and their nets in release 4.0)
+     - differ (C0's 408 cells and their nets in release 4.0)
    * - ``javari_trb_*.lib``
      - differ (period and arcs)
      - differ (period and arcs); the ``clk`` pin is the same within 0.05 ps
@@ -571,8 +574,8 @@ routed again. The sessions that wrote the models timed the block at the C0 perio
      - same file
      - differ only in the register chosen as the reference pin for the mean clock arrival
 
-The sign-off figures of C0 are in the README's table and in signoff-6: setup +19.0 ps at SS, hold
-+10.3 ps at FF, static drop 2.56% on VDD and 1.55% on VSS (estimates), and 54.0 mW on the workload
+The sign-off figures of C0 are in the README's table and in signoff-7: setup +16.6 ps at SS, hold
++10.1 ps at FF, static drop 2.56% on VDD and 1.54% on VSS (estimates), and 54.0 mW on the workload
 at TT (estimate), of which the SRAMs take 46.1 mW.
 
 Spare cells and metal fixes

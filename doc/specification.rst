@@ -851,7 +851,8 @@ The target is derived from the setup margin. A droop lasts about one edge, so it
 switches within it: the launching register's leaf buffer and its clock-to-output, 87.8 ps at SS on
 C0's worst register path. A kit inverter at SS is 0.28% slower per mV of supply, so a droop of dV
 adds 0.25 ps per mV to such a path, and the smallest setup margin of the three revisions (C0,
-+19.0 ps in release 3.0) allows 76.8 mV.
++16.6 ps in signoff-7) allows 67.3 mV. ``make decap-estimate`` takes that margin from the three
+sign-off reports each time.
 
 Decaps are placed by ``flow/decaps.tcl`` at the end of the global-route stage, before detailed
 routing, so the router draws its wires around them: first beside every clock buffer and clock gate
@@ -864,7 +865,7 @@ legalized around them; ``scripts/check_eco`` fails if a decap is missing or move
 
 The estimate shows what decaps can and cannot do here. A tile's R C is 4 to 7 ps, well inside the
 25 ps edge, so the grid supplies most of the edge and a decap buys little per fF. Two tiles of
-dense flops at the loop band's east end reach 84.6 and 77.5 mV on A0, above the 76.8 mV target.
+dense flops at the loop band's east end reach 84.6 and 77.5 mV on A0, above the 67.3 mV target.
 By the same model, tile 13,7 would need about 73 fF more (14 DECAPx10, which its 1,856 free sites
 hold) and tile 14,6 about 0.64 pF more. The plan ranks tiles by their flop count, not by their edge
 charge, so these two got 478 and 361 fF while tile 14,8, third by droop, got 8 fF (design review

@@ -2,7 +2,7 @@
 Runs
 ====
 
-One row for each run that reached a stage, newest last. The CI script's own runs are in :doc:`ci-1`, :doc:`ci-2`, :doc:`ci-3`, :doc:`ci-4`, :doc:`ci-5` and :doc:`ci-6`, the release runs in :doc:`release-1.0`, :doc:`release-1.1`, :doc:`release-2.0` and :doc:`release-3.0`, and the records of single fixes or measurements without a layout row are :doc:`reset-x-1`, :doc:`outline-1`, :doc:`scan-en-1`, :doc:`eco-dev`, :doc:`axil-mc-1` and :doc:`power-1`. Slack is at SS in ``func`` with OCV and
+One row for each run that reached a stage, newest last. The CI script's own runs are in :doc:`ci-1`, :doc:`ci-2`, :doc:`ci-3`, :doc:`ci-4`, :doc:`ci-5` and :doc:`ci-6`, the release runs in :doc:`release-1.0`, :doc:`release-1.1`, :doc:`release-2.0`, :doc:`release-3.0` and :doc:`release-4.0`, and the records of single fixes or measurements without a layout row are :doc:`reset-x-1`, :doc:`outline-1`, :doc:`scan-en-1`, :doc:`eco-dev`, :doc:`axil-mc-1` and :doc:`power-1`. Slack is at SS in ``func`` with OCV and
 uncertainty; before the clock tree the clocks are ideal. The run name is the folder under
 ``build/`` and the commit is the one whose files made it.
 
@@ -239,3 +239,33 @@ uncertainty; before the clock tree the clocks are ideal. The run name is the fol
      - 0
      - 8,746 (53,828 cells), 54.2%
      - :doc:`release-3.0`
+   * - spare-1
+     - b546d68
+     - A0 to GDS, three placements of the spares
+     - +37.0 at global route, +44.7 routed (router)
+     - 0
+     - +10.5 (FF, router)
+     - 0 (92% at the tightest spot)
+     - 0
+     - 8,986 (54,798 cells with 720 spares), 54.6%
+     - :doc:`spare-1`
+   * - signoff-7
+     - b546d68
+     - the three revisions with spares and decaps, SIGNOFF PASS on each
+     - +56.9 (A0), +19.3 (B0), +16.6 (C0)
+     - 0
+     - +10.1 (FF, both modes)
+     - 0
+     - 0
+     - 8,849 (54,798 cells), 54.6%
+     - :doc:`signoff-7`
+   * - drill-1
+     - 5799712
+     - metal-only ECO on A0's final database, routed and signed
+     - +44.1 (router), patched paths +175.6
+     - 0
+     - +10.5 (router), patched paths +50.7
+     - 0
+     - 0
+     - unchanged, 5 spares used
+     - :doc:`drill-1`

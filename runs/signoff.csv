@@ -1,43 +1,43 @@
 name,figure,value
 javari_trb,bench_treelet_cycles,421
-javari_trb,cell_area_um2,8745.78
+javari_trb,cell_area_um2,8849.02
 javari_trb,core_area_um2,27956.2
 javari_trb,die_area_um2,29450.8
 javari_trb,excepted_endpoints,1154
 javari_trb,exceptions,5
-javari_trb,hold_slack_ns,0.010304
+javari_trb,hold_slack_ns,0.010101
 javari_trb,max_delays_ns,5.60975
 javari_trb,period_ns,1.2195
-javari_trb,power_mw,51.047
-javari_trb,setup_slack_ns,0.049893
+javari_trb,power_mw,51.1151
+javari_trb,setup_slack_ns,0.056891
 javari_trb,synth_cells,47853
 javari_trb,timed_endpoints,61678
-javari_trb,wire_length_um,351411
+javari_trb,wire_length_um,353779
 javari_trb_b0,bench_treelet_cycles,421
-javari_trb_b0,cell_area_um2,8745.89
+javari_trb_b0,cell_area_um2,8849.05
 javari_trb_b0,core_area_um2,27956.2
 javari_trb_b0,die_area_um2,29450.8
 javari_trb_b0,excepted_endpoints,1154
 javari_trb_b0,exceptions,5
-javari_trb_b0,hold_slack_ns,0.010304
+javari_trb_b0,hold_slack_ns,0.010101
 javari_trb_b0,max_delays_ns,5.58825
 javari_trb_b0,period_ns,1.1765
-javari_trb_b0,power_mw,52.1724
-javari_trb_b0,setup_slack_ns,0.019422
+javari_trb_b0,power_mw,52.2426
+javari_trb_b0,setup_slack_ns,0.019285
 javari_trb_b0,synth_cells,47853
 javari_trb_b0,timed_endpoints,61678
-javari_trb_b0,wire_length_um,351414
+javari_trb_b0,wire_length_um,353779
 javari_trb_c0,bench_treelet_cycles,421
-javari_trb_c0,cell_area_um2,8745.89
+javari_trb_c0,cell_area_um2,8849.05
 javari_trb_c0,core_area_um2,27956.2
 javari_trb_c0,die_area_um2,29450.8
 javari_trb_c0,excepted_endpoints,1154
 javari_trb_c0,exceptions,5
-javari_trb_c0,hold_slack_ns,0.010304
+javari_trb_c0,hold_slack_ns,0.010101
 javari_trb_c0,max_delays_ns,5.55555
 javari_trb_c0,period_ns,1.1111
-javari_trb_c0,power_mw,53.9756
-javari_trb_c0,setup_slack_ns,0.019005
+javari_trb_c0,power_mw,54.0481
+javari_trb_c0,setup_slack_ns,0.016645
 javari_trb_c0,synth_cells,47853
 javari_trb_c0,timed_endpoints,61678
-javari_trb_c0,wire_length_um,351457
+javari_trb_c0,wire_length_um,353812

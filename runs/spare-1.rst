@@ -94,7 +94,8 @@ Figures of attempt 3
 Planned utilization with the spares is 52.28% ((8,115.9 + 139.3 + 86.8 + 6,272.3) um2 over
 27,956.2 um2), inside the band of 51.5% to 52.4%. The decap estimate by tile, on the first A0
 sign-off of this layout (signoff-7), gives 84.6 and 77.5 mV on two tiles at the loop band's east
-end against a 76.8 mV target; the decaps lower those tiles by 2.3 and 1.6 mV. Their R C of 4 to
+end against the 76.8 mV target that release 3.0's C0 margin of +19.0 ps gives (67.3 mV with
+signoff-7's +16.6 ps); the decaps lower those tiles by 2.3 and 1.6 mV. Their R C of 4 to
 7 ps is well inside the 25 ps edge, so more decap would not hold them: about 3 pF would be needed in
 a 117 um2 tile. The decap plan was therefore left as placed, and the two tiles stand open in
 ``signoff/pending`` (specification, Decap cells).

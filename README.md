@@ -15,58 +15,70 @@ The design is described in [the specification](doc/specification.rst), its ports
 Every run that decided something has a record in [runs/](runs/index.rst). The routed layout and the
 congestion map are in doc/images/.
 
-## Status: Release 3.0
+## Status: Release 4.0
 
-All three revisions are signed off. Release 3.0 keeps release 2.0's netlist (frozen at commit
-c15963d), outline and A0 and B0 databases, which `make` rebuilds byte for byte, and adds C0, a
-900 MHz speed grade reached from B0 by a second timing ECO under B0's rules. B0 timed at 900 MHz
-missed by 55 ps on FP32 first stages and a few control paths (run [c0-1](runs/c0-1.rst)); two rounds
-of threshold-voltage swaps on 529 cells closed it, with no cell moved or resized, so B0 and C0
-together touch 573 of A0's 53,828 cells (1.06%). The figures below come from the whole sign-off run
-[signoff-6](runs/signoff-6.rst) (flow of commit b075b09, rebuilt byte for byte by 9f7236f), whose A0 and B0 databases equal
-release 2.0's (signoff-5). The release run [release-3.0](runs/release-3.0.rst)
-(`make signoff SIGNOFF_FLAGS=--release` from a clean clone of 7fa19f3 with an empty build folder,
-114 minutes, 29.8 GB of memory at its peak) rebuilt the three databases byte for byte, gave
-`SIGNOFF PASS` on all three configurations with `--release` (29, 30 and 30 passed, lock, goals and
-record included), every own script passed on each revision, and every figure below equals it.
-`signoff/pending` is empty. Releases 1.0 (f6243b2), 1.1 (9b97c50) and
-2.0 (44fba8f) stay buildable from their commits. Release 2.0's die (29,450.8 um2) lies within this
-release's die limit, so its outline goal passes; its own copy of the limits file is the older one,
-so `signoff lock` in a checkout of 44fba8f reports that file as changed until the current copy is
-put in, as this release's first commit did. Releases 1.0 and 1.1 keep their old die, so their lock
-check and outline goal fail against these limits.
+Release 4.0 makes the block ready for late fixes. It keeps the netlist frozen at c15963d, the
+outline, pins, macros, power grid and clock plan, and adds 48 clusters of spare cells (720 cells,
+86.8 um2, LVT) and 5,461 decap cells (20.3 pF) to the layout of all three revisions, with a
+metal-only ECO stage proved on a drill change. The spares are made once the clock tree is built,
+since made before it they reshaped the tree and cost about 500 hold buffers (run
+[spare-1](runs/spare-1.rst)). B0 and C0 were closed again by their timing ECOs on the new A0:
+B0 in 1 round (16 cells), C0 in 3 rounds of Vt swaps, so both together touch
+422 of A0's 54,078 standard cells (spares, decaps, fill and taps left out). The drill counts the
+node writer's output stalls from their second cycle: a NAND2, an INV, a NOR2, an OAI21 and one
+register, mapped onto 5 spares of one cluster and 10 rerouted nets in 21 s, with every cell and the
+fill in place (run [drill-1](runs/drill-1.rst)). The figures below come from the sign-off runs of
+[signoff-7](runs/signoff-7.rst) (commit 755d12c); the release run is
+[release-4.0](runs/release-4.0.rst).
+
+One own check is open and stands in `signoff/pending`: the first-order droop estimate puts two tiles
+of dense flops at the loop band's east end at 84.6 and 77.5 mV on A0, above the 67.3 mV that C0's
+setup margin of +16.6 ps allows; decaps cannot reach them because a tile refills from the grid in 4 to 7 ps
+against a 25 ps edge (specification, Decap cells). Releases 1.0 (f6243b2), 1.1 (9b97c50), 2.0
+(44fba8f) and 3.0 (5cbc1e8) stay buildable from their commits. Release 3.0 passes the current lock
+(its limits file is the current one); release 2.0's die passes the die limit, but its copy of the
+limits file is older, so `signoff lock` in its checkout fails until the current copy is put in;
+releases 1.0 and 1.1 keep their old die, so their lock check and outline goal fail.
 
 | target | limit | A0, 820 MHz | B0, 850 MHz | C0, 900 MHz | run |
 |---|---|---|---|---|---|
-| verdict | SIGNOFF PASS | PASS, 29 passed | PASS, 30 passed | PASS, 29 passed (record written) | signoff-6 |
-| clock period, SS | 1.2195 / 1.1765 / 1.1111 ns | setup +49.9 ps (func SS), TNS 0 | setup +19.4 ps, TNS 0 | setup +19.0 ps, TNS 0 | signoff-6 |
-| hold, SS and FF, both modes | >= 0 | +10.3 ps worst (FF) | +10.3 ps | +10.3 ps | signoff-6 |
-| scan shift, 100 MHz | timed, `scan_en` at 40% | setup +1.64 ns, hold +10.3 ps | the same | the same | signoff-6 |
+| verdict | SIGNOFF PASS | PASS, 29 passed | PASS, 30 passed | PASS, 30 passed | signoff-7 |
+| clock period, SS | 1.2195 / 1.1765 / 1.1111 ns | setup +56.9 ps (func SS), TNS 0 | setup +19.3 ps, TNS 0 | setup +16.6 ps, TNS 0 | signoff-7 |
+| hold, SS and FF, both modes | >= 0 | +10.1 ps worst (FF) | +10.1 ps | +10.1 ps | signoff-7 |
+| scan shift, 100 MHz | timed, `scan_en` at 40% | setup +1.64 ns, hold +10.1 ps | the same | the same | signoff-7 |
 | throughput | <= 480 cycles a treelet | 421 | 421 (same logic) | 421 (same logic) | testbench workload run |
-| 12-cycle cost loop | every subset | asserted in every testbench run, no failure | the same | the same | signoff-6 |
-| outline | die 29,449.8 to 29,451.8 um2 | die 210.168 x 140.130 um (29,450.8 um2), 51.97% planned, 54.2% after routing | unchanged (`frozen` passes) | unchanged (`frozen` passes) | signoff-6, `make check-floorplan` |
-| hold buffers | all <= 2,163, SRAM inputs <= 740 | 2,139, of them 647 on SRAM inputs | 2,139 and 647 | 2,139 and 647 (none added) | `make hold-buffers` |
-| standard-cell power on the workload, TT | 7.62 / 7.90 / 8.30 mW | 7.19 mW | 7.46 mW | 7.90 mW, 0.068 mW of it leakage (B0 0.067) | `make power-groups`, signoff-6 |
-| insertion delay `clk` / `axil_clk` | <= 350 / 420 ps | 333.4 / 329.1 ps | 333.4 / 329.1 ps | 333.4 / 329.2 ps | `make check-clock-tree` |
-| skew `clk` / `axil_clk` | <= 80 ps | 64.7 / 25.8 ps | 64.7 / 25.8 ps | 64.7 / 25.8 ps | `make check-clock-tree` |
-| port budgets | 40% treelet, 50% node, 45% AXI | from the mean clock arrival; `sdc` and `clocks` pass | the same shares of the shorter period | the same shares of the shorter period | signoff-6 |
-| SLVT share | <= 35% of cells | 4.31% | 4.34% | 4.74% | `make check-slvt` |
-| ECO size, counted from A0 | <= 5% of instances, B0 and C0 together | -- | 49 of 53,828 standard cells (0.09%), 1 round | 573 (1.06%): B0's 49 and C0's 529 Vt swaps, 5 cells in both; 2 rounds | `make b0-check`, `make c0-check` |
-| equivalence | ECO netlists equal to the frozen netlist | routed netlist proved equal to the RTL | proved equal to the frozen netlist and to the RTL | proved equal to the frozen netlist and to the RTL | signoff-6, `make equivalence-routed` |
-| pins | treelet north, node east, AXI and clock south | `make check-floorplan` passes | passes | passes | signoff-6 |
-| signal layers | M1 to M7 | no wire above M7 | the same | the same | signoff-6 |
-| static IR drop | <= 3% per rail | VDD 2.42%, VSS 1.42% (estimate) | VDD 2.47%, VSS 1.47% (estimate) | VDD 2.56%, VSS 1.55% (estimate) | signoff-6 |
-| power on the workload, TT | -- | 51.0 mW (estimate), 43.9 mW of it the SRAMs | 52.2 mW (estimate), 44.7 mW the SRAMs | 54.0 mW (estimate), 46.1 mW the SRAMs | signoff-6 |
-| DRC, LVS, routing | no error class beyond a stock block's | 0 judged markers, LVS and router clean | the same | the same | signoff-6 |
-| size | about 50,000 instances | 47,853 cells at synthesis; 53,828 standard cells and 11 macros placed | the same counts | the same counts | signoff-6 |
-| coverage | 90% lines and branches | 99.8% lines, 99.8% branches | the same bench | the same bench | signoff-6 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% and 100% | the same | the same | signoff-6 |
+| outline | die 29,449.8 to 29,451.8 um2 | die 210.168 x 140.130 um (29,450.8 um2), 52.28% planned with the spares, 54.6% after routing | unchanged (`frozen` passes) | unchanged (`frozen` passes) | signoff-7, `make check-floorplan` |
+| hold buffers | all <= 2,163, SRAM inputs <= 740 | 2,149, of them 651 on SRAM inputs | 2,149 and 651 | 2,149 and 651 (none added) | `make hold-buffers` |
+| standard-cell power on the workload, TT | 7.62 / 7.90 / 8.30 mW | 7.26 mW, 0.050 mW of it the spares; decaps add 0.000065 mW of leakage, not in the sign-off's power | 7.53 mW, 0.052 mW of it the spares | 7.97 mW, 0.068 mW of it leakage, 0.055 mW the spares | `make power-groups`, signoff-7 |
+| insertion delay `clk` / `axil_clk` | <= 350 / 420 ps | 333.5 / 330.1 ps | 333.5 / 330.1 ps | 333.5 / 330.1 ps | `make check-clock-tree` |
+| skew `clk` / `axil_clk` | <= 80 ps | 64.3 / 26.1 ps | 64.3 / 26.1 ps | 64.3 / 26.1 ps | `make check-clock-tree` |
+| port budgets | 40% treelet, 50% node, 45% AXI | from the mean clock arrival; `sdc` and `clocks` pass | the same shares of the shorter period | the same shares of the shorter period | signoff-7 |
+| SLVT share | <= 35% of cells | 4.26% | 4.28% | 4.62% | `make check-slvt` |
+| ECO size, counted from A0 | <= 5% of standard cells, B0 and C0 together | -- | 16 of 54,078 (0.03%), 1 round | 422 (0.78%, B0's 16 and C0's 408 Vt swaps, 2 cells in both), 3 rounds | `make b0-check`, `make c0-check` |
+| spares | inputs tied, none used, moved or resized | 48 clusters, 720 cells; at most 30.8 um from any logic cell | all 720 kept | all 720 kept | `make check-spares` |
+| decaps | kept by the ECO rounds | 5,461, 20.3 pF at TT | all 5,461 kept | all 5,461 kept | `make c0-check` |
+| droop at the clock edge (own estimate) | <= 67.3 mV a tile (from C0's +16.6 ps) | 84.6 mV worst, 2 of 199 tiles over (open) | 84.7 mV worst, the same 2 tiles (open) | 84.5 mV worst, the same 2 tiles (open) | `make decap-estimate` |
+| equivalence | ECO netlists equal to the frozen netlist | routed netlist proved equal to the RTL | proved equal to the frozen netlist and to the RTL | proved equal to the frozen netlist and to the RTL | signoff-7, `make equivalence-routed` |
+| pins | treelet north, node east, AXI and clock south | `make check-floorplan` passes | passes | passes | signoff-7 |
+| signal layers | M1 to M7 | no wire above M7 | the same | the same | signoff-7 |
+| static IR drop | <= 3% per rail | VDD 2.42%, VSS 1.40% (estimate) | VDD 2.47%, VSS 1.45% (estimate) | VDD 2.56%, VSS 1.54% (estimate) | signoff-7 |
+| power on the workload, TT | -- | 51.1 mW (estimate), 43.9 mW of it the SRAMs | 52.2 mW (estimate), 44.7 mW the SRAMs | 54.0 mW (estimate), 46.1 mW the SRAMs | signoff-7 |
+| DRC, LVS, routing | no error class beyond a stock block's | 0 judged markers, LVS and router clean | the same | the same | signoff-7 |
+| size | about 50,000 instances | 47,853 cells at synthesis; 54,798 standard cells (720 of them spares) and 11 macros placed | the same counts | the same counts | signoff-7 |
+| coverage | 90% lines and branches | 99.8% lines, 99.8% branches | the same bench | the same bench | signoff-7 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% and 100% | the same | the same | signoff-7 |
 
 The own scripts that stand beside the sign-off pass on all three revisions: scan shift through all
 eight chains, four-state reset from power-on on the RTL and the routed netlists, clock-tree
-insertion and skew per clock, SLVT share, floorplan and scan targets, the ECOs' touched-cell count,
-a proof of each routed netlist against the RTL, standard-cell power by group and the hold buffers
-by endpoint class; the hand-off views of all three revisions are built and read back.
+insertion and skew per clock, SLVT share, floorplan and scan targets, the ECOs' touched-cell count
+with the spares and decaps kept, the spares' ties and places, a proof of each routed netlist
+against the RTL, standard-cell power by group and the hold buffers by endpoint class; the hand-off
+views of all three revisions, now with the spare map, are built and read back. The droop estimate
+is open, as above.
+
+The metal-only drill (`make drill`) is judged by the sign-off command in its own configuration
+(`signoff/javari_trb_drill.toml`, `build/signoff-drill`); its verdicts are in
+[drill-1](runs/drill-1.rst) and [release-4.0](runs/release-4.0.rst).
 
 ## Building
 
@@ -88,19 +100,30 @@ step each runs), OpenROAD and KLayout for pictures and the GDS, Verilator, Pytho
 | `make check-clock-tree`, `make check-slvt`, `make check-floorplan`, `make b0-check`, `make c0-check` | insertion delay and skew, SLVT share, floorplan and scan targets, B0's and C0's cells touched |
 | `make equivalence-routed` | proof of the routed A0 netlist (or `ROUTED_DB=build/b0/14_eco.odb`, `build/c0/14_eco.odb`) against the RTL |
 | `make power-groups`, `make hold-buffers`, `make hold-branches` | standard-cell power by group from the sign-off's power report (`POWER_MAX_MW` for a limit), hold buffers by the endpoints they serve (`HOLD_SRAM_MAX`, `HOLD_TOTAL_MAX`), hold into every D pin and through every hold buffer by clock branch |
+| `make check-spares`, `make decap-estimate`, `make spare-faults` | the spares of a DEF against the map of the repair stage (`SPARE_DEFS`); droop at the clock edge by tile from a revision's sign-off power (`DECAP_DEF`, `DECAP_POWER_DIR`, `DECAP_PERIOD_PS`); both checks on faulty copies |
+| `make drill` | the metal-only ECO drill on A0's final database: the changed RTL synthesized, the fix mapped onto spares and routed, its own checks, a directed simulation and the sign-off command in `build/signoff-drill` |
 | `make layout-picture` | the picture above, from the final DEF |
 
 Every stage is redone only when the content of its inputs changes.
 
 ## Open items
 
-Nothing is open against a target. These weaknesses are known:
+One own estimate is open (`signoff/pending`): two tiles over the droop target, as above. These
+weaknesses are known:
+
+- The metal fix's difference is written by hand as a small module on pins of the routed netlist;
+  the stage synthesizes and maps it, and the equivalence checker proves the patched layout equal to
+  the changed RTL, but no tool derives the difference from the RTL patch.
+- The drill's router changed shapes on every metal layer from M1 to M7 for 10 nets; the stage does
+  not confine a fix to fewer masks.
+- A spare flop is on the ungated `clk` and in no scan chain; a fix on `axil_clk` or in a chain needs
+  a clock or scan hookup as well.
 
 - Paths and power through the SRAMs rest on their typical-only views and are estimates, and so
   are the IR-drop figures. The SRAMs have no layout in the GDS (the kit has none), so DRC and LVS
   take them as black boxes.
-- The hold buffers are 24 under their limit, and the count moves by about a hundred with any small
-  change of the clock tree, because the router's hold repair pads every end that lands near the
+- The hold buffers are 14 under their limit, and the count moves by about a hundred with any small
+  change of the clock tree (spare-1 shows 500 for spares made before the tree), because the router's hold repair pads every end that lands near the
   margin (hold-2). Design review R22 (a lane's SRAM delay buffer is tried with its tile gate
   unsized) is not fixed in this release for that reason: its fix gave 2,231.
 - The hold buffers between gated branches (580) are now the largest class that the tree could
@@ -114,15 +137,14 @@ Nothing is open against a target. These weaknesses are known:
   (`make equivalence-routed`, part of `make signoff`).
 - Five clock-gate enables take an input port (`trl_valid`, `node_ready`), so those inputs end at a
   gate's enable inside the block (design review R19, integration notes).
-- The skew is 64.7 ps of the 80 ps limit, since the SRAMs are clocked early on purpose; lane 0's
+- The skew is 64.3 ps of the 80 ps limit, since the SRAMs are clocked early on purpose; lane 0's
   replicas find no earlier tap that keeps the other sinks of their net within 10 ps.
 - The synthesized size is 47,853 cells against the estimate of about 50,000.
-- C0's setup margin at SS (+19.0 ps) sits on the same FP32 first stages that missed at 900 MHz:
-  163 endpoints of the bounds unit are within 50 ps in the router's timing (c0-1). 2,118 cells of
-  the touch budget are left.
+- C0's setup margin at SS (+16.6 ps, +19.0 ps in release 3.0) sits on the same FP32 first stages
+  that missed at 900 MHz (c0-1). 2,282 cells of the touch budget are left.
 - The router reads hold at FF up to 5.6 ps better than the sign-off on some SRAM inputs (design
   review R28). The ECO rounds now aim at 8 ps for that reason; the layout stages keep their 5 ps
-  margin, which A0's sign-off hold of +10.3 ps covers, since a change would rebuild A0.
+  margin, which A0's sign-off hold of +10.1 ps covers, since a change would rebuild A0.
 - `make eco-paths` reads the worst path of each endpoint, and of each SRAM and port, so a second
   path close behind an endpoint's worst shows only in the next round's timing.
 - The timing models relate the AXI arcs to `clk`, and the integration notes give the cluster a
