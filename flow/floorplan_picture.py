@@ -97,6 +97,7 @@ units += [("split store", "#008856", r"u_cost_loop\.u_split_store\."),
           ("node queue", "#8B5A2B", r"u_node_queue\."),
           ("register block and clocking", "#303030",
            r"(u_axil_regs|u_counters|u_clock_divider|u_reset_sync_\w+)\."),
+          ("spare cells", "#F000F0", r"spare_\d+_"),
           ("top level, repair and clock tree", "#B4B4B4", r"([^.]+|u_area_table\.[^.]+|u_area_wdata_gate\.[^.]+)$")]
 unit_patterns = [re.compile(pattern) for _, _, pattern in units]
 physical = re.compile(r"(FILLER|TAPCELL|DECAP)")

@@ -7,13 +7,13 @@ returns the cost-optimal topology as up to six internal nodes per treelet. It is
 (`javari_trb`) in ASAP7 with eleven SRAM macros, in three revisions from one database: A0 closed at
 820 MHz, B0 taken to 850 MHz by a timing ECO on it, and C0 taken to 900 MHz by a timing ECO on B0.
 
-![Layout by unit: SRAM macros by role, standard cells coloured by top-level unit (A0 database of signoff-5, commit 8efd9e9)](doc/images/javari_trb_layout.png)
+![Layout by unit: SRAM macros by role, standard cells coloured by top-level unit, spare clusters in magenta (A0 database of signoff-7, flow of b546d68)](doc/images/javari_trb_layout.png)
 
 The design is described in [the specification](doc/specification.rst), its ports and registers in
 [the interface](doc/interface.rst), what the cluster needs to place and time it in
 [the integration notes](doc/integration.rst), and the reviews in [the design review](doc/design_review.rst).
 Every run that decided something has a record in [runs/](runs/index.rst). The routed layout and the
-congestion map are in doc/images/.
+congestion map in doc/images/ are release 2.0's (signoff-5); this release's congestion is given in spare-1.
 
 ## Status: Release 4.0
 
