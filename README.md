@@ -94,7 +94,7 @@ step each runs), OpenROAD and KLayout for pictures and the GDS, Verilator, Pytho
 | `make b0` | the B0 timing ECO on the final A0 database, its GDS and the touched-cell check (about 1 minute) |
 | `make c0` | the C0 timing ECO on the final B0 database, its GDS and the touched-cell check counted from A0 (about 3 minutes) |
 | `make eco-paths` | setup slack by unit, path classes and the cells on the paths under the target, at the start and end of an ECO (`ECO_REVISION=B0` or `C0`) |
-| `make signoff` | all three revisions rebuilt, the three sign-off configurations run at most two at a time (two side by side peaked at 31.5 GB; three at once ran out of the machine's 48 GB), every own script on each revision and the hand-off views; `SIGNOFF_FLAGS=--release` for the release bars |
+| `make signoff` | all three revisions rebuilt, the three sign-off configurations run at most two at a time (two side by side peaked at 31.5 GB in signoff-6 and at 29.8 GB in release-3.0; three at once ran out of the machine's 48 GB in signoff-6), every own script on each revision and the hand-off views; `SIGNOFF_FLAGS=--release` for the release bars |
 | `make handoff` | for A0, B0 and C0, in `build/handoff/a0`, `b0` and `c0`: GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes, each read back |
 | `make scan-sim`, `make reset-x`, `make reset-x-netlist` | scan flush of all eight chains; four-state reset runs on the RTL and the routed netlist |
 | `make check-clock-tree`, `make check-slvt`, `make check-floorplan`, `make b0-check`, `make c0-check` | insertion delay and skew, SLVT share, floorplan and scan targets, B0's and C0's cells touched |
