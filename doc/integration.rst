@@ -41,6 +41,8 @@ has a README and checksums.
      - parasitics; the kit has one extraction rule set, so the three files are the same extraction
    * - ``javari_trb_func.sdc``, ``javari_trb_shift.sdc``
      - the block's constraints of both modes, for flat timing with the netlist and SPEF
+   * - ``javari_trb_spares.tsv``
+     - the spare cells: cluster, cell, function, master, place, tie net and the flop's clock net
 
 Each model was written in a session with its corner alone, because a model written with several
 corners loaded takes the slow corner's clock-to-output at every corner. The models were also
