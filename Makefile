@@ -644,7 +644,8 @@ signoff:
 	    C0) args="DECAP_DEF=$(C0_DIR)/14_eco.def DECAP_POWER_DIR=build/signoff/javari_trb_c0/power DECAP_PERIOD_PS=$(C0_PERIOD_PS)";; \
 	  esac; \
 	  echo "signoff: $$revision decap-estimate"; \
-	  $(MAKE) --no-print-directory decap-estimate $$args DECAP_NAME=$$revision; status=$$?; \
+	  $(MAKE) --no-print-directory decap-estimate $$args DECAP_NAME=$$revision; \
+	  status=$$(cat $(RUN_DIR)/decap_estimate_$$revision.status 2>/dev/null || echo 2); \
 	  if [ $$status -ne 0 ]; then \
 	    if [ $$status -eq 1 ] && grep -q '^decap_estimate ' signoff/pending \
 	        && grep -q '^decap_estimate: FAIL, .* tiles droop more than' $(RUN_DIR)/decap_estimate_$$revision.txt; then \
@@ -818,13 +819,14 @@ check-spares:
 	$(PYTHON) scripts/check_spares $(SPARE_MAP) $(SPARE_DEFS) $(if $(SPARE_MAP_OUT),--write-map $(SPARE_MAP_OUT))
 
 decap-estimate:
-	@rm -f $(RUN_DIR)/decap_estimate_$(DECAP_NAME).txt; \
+	@rm -f $(RUN_DIR)/decap_estimate_$(DECAP_NAME).txt $(RUN_DIR)/decap_estimate_$(DECAP_NAME).status; \
 	margin=$$($(PYTHON) -c 'import json, sys; print(min(1000 * json.load(open(path))["figures"]["setup_slack_ns"] for path in sys.argv[1:]))' \
 	  $(DECAP_REPORTS)) || { echo "decap-estimate: FAIL, no setup margin from $(DECAP_REPORTS)"; exit 1; }; \
 	echo "decap-estimate: smallest setup margin of the three revisions $$margin ps"; \
 	$(PYTHON) scripts/decap_estimate build/decap --def $(DECAP_DEF) --power $(DECAP_POWER_DIR) --period-ps $(DECAP_PERIOD_PS) \
 	  --margin-ps $$margin --stages-ps $(DECAP_STAGES_PS) --tsv $(RUN_DIR)/decap_estimate_$(DECAP_NAME).tsv \
 	  > $(RUN_DIR)/decap_estimate_$(DECAP_NAME).txt 2>&1; status=$$?; \
+	echo $$status > $(RUN_DIR)/decap_estimate_$(DECAP_NAME).status; \
 	grep -E '^decap_estimate:|^  (DECAP|total)' $(RUN_DIR)/decap_estimate_$(DECAP_NAME).txt | cut -c1-300; exit $$status
 
 # Both checks seen to fail on faulty copies in build/spare_faults: a spare input left floating, a spare
