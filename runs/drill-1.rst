@@ -73,8 +73,11 @@ Checks
        outline kept against A0), LVS, placement, grid, equiv, parasitics, electrical, slack and
        corners passed; antenna N/A; the run was stopped at routing to leave the machine to the
        release run
-   * - the same, in the release run
-     - see release-4.0
+   * - the same, in the release run (``make drill`` in release-4.0's checkout, 49 minutes, exit 0)
+     - ``SIGNOFF PARTIAL javari_trb_drill``: 24 passed (lock, size, structure, design, placement,
+       frozen, crossings, LVS, grid, equiv, parasitics, electrical, slack, corners, routing,
+       macros, power, IR, exceptions, constrained, clocks, sdc, rtl, DRC), antenna N/A; the
+       function group, goals and record not run
 
 Not run on the drill: the bench, coverage, mutants and the netlist simulations of the function
 group, and the goals and record, because the locked bench checks the product's counters, which the

@@ -28,8 +28,18 @@ B0 in 1 round (16 cells), C0 in 3 rounds of Vt swaps, so both together touch
 node writer's output stalls from their second cycle: a NAND2, an INV, a NOR2, an OAI21 and one
 register, mapped onto 5 spares of one cluster and 10 rerouted nets in 21 s, with every cell and the
 fill in place (run [drill-1](runs/drill-1.rst)). The figures below come from the sign-off runs of
-[signoff-7](runs/signoff-7.rst) (commit 755d12c); the release run is
-[release-4.0](runs/release-4.0.rst).
+[signoff-7](runs/signoff-7.rst) (flow of b546d68, commit 755d12c). The release run
+[release-4.0](runs/release-4.0.rst) (`make signoff SIGNOFF_FLAGS=--release` from a clean clone of
+69bfebe with an empty build folder, 130 minutes, 28.4 GB at its peak) rebuilt the three databases
+byte for byte, gave `SIGNOFF PASS` on all three with `--release` (29, 30 and 30 passed, lock, goals
+and record included), and every figure of its reports equals signoff-7's. Every own script passed on
+each revision and the hand-off views of all three, now with the spare map, were built and read back,
+but the run ended `signoff: FAIL`: the droop estimate found the two tiles that `signoff/pending`
+lists, and its step, reading make's exit code instead of the estimate's, called them a failure
+instead of an open item. Commit 094f750 mends the step; the whole run was not repeated on it. The
+drill ran in the same checkout (`make drill`, 49 minutes, exit 0): its sign-off run passed 24 checks,
+`frozen` with `base_layers` among them, with the function group, goals and record not run
+(`SIGNOFF PARTIAL`).
 
 One own check is open and stands in `signoff/pending`: the first-order droop estimate puts two tiles
 of dense flops at the loop band's east end at 84.6 and 77.5 mV on A0, above the 67.3 mV that C0's
