@@ -269,3 +269,13 @@ uncertainty; before the clock tree the clocks are ideal. The run name is the fol
      - 0
      - unchanged, 5 spares used
      - :doc:`drill-1`
+   * - release-4.0
+     - 69bfebe
+     - the three revisions to GDS and sign-off from a clean clone, SIGNOFF PASS on each with --release; the drill from the same checkout
+     - +56.9 (A0), +19.3 (B0), +16.6 (C0)
+     - 0
+     - +10.1 (FF, both modes)
+     - 0
+     - 0
+     - 8,849 (54,798 cells), 54.6%
+     - :doc:`release-4.0`
