@@ -25,6 +25,8 @@ by a reviewer who had no part in them. It compared the spare map with the DEFs o
 the repair to C0, the drill's DEF with A0's component by component, the drill's fix with the routed
 netlist, and recomputed the specification's spare, utilization and droop figures; it found every
 spare tied and in place, every decap kept, no base-layer change in the drill, and no timing failure.
+Row R43 comes from run droop-1, which recomputed what the two hot tiles of the droop estimate need
+while trying three fixes for them.
 
 .. list-table::
    :header-rows: 1
@@ -228,8 +230,8 @@ spare tied and in place, every decap kept, no base-layer change in the drill, an
    * - R39
      - minor
      - The decap plan ranks tiles by flop count, not by edge charge: tile 14,8, third by droop at 67.1 mV, got 8 fF of decap and tile 13,6 (61.7 mV) 13 fF.
-     - Not fixed in this release: a fill ranked by the estimate changes A0's layout after routing's repair and needs A0, B0 and C0 closed again. Listed with the open droop item.
-     - ``make decap-estimate`` table by tile
+     - Not taken: run droop-1 ranked the fill by edge charge (attempt 2) and took only 2 to 3 mV off the two hot tiles (82.4 and 74.3 mV), closing neither, while filling the finalize stage's tiles to 95% of their free sites. The release keeps the flop-count plan; listed with the open droop item.
+     - ``make decap-estimate`` table by tile; run droop-1
    * - R40
      - minor
      - The estimate's clock edge comes from 10 register clock pins of the TT report, and its R is the slope of each tile's drop spread against its current (correlation 0.73), not a drop against current as the specification said.
@@ -245,3 +247,8 @@ spare tied and in place, every decap kept, no base-layer change in the drill, an
      - The specification put the drill's cluster 9 beside the counters; it stands in the bounds unit's area next to the AND-OR that the fix reads, and the fix's output runs 56.5 um to the counter's clock gate. The stage printed the nearest cluster's distance, not the chosen one's.
      - Wording corrected; the stage prints the chosen cluster's distance.
      - run drill-1
+   * - R43
+     - moderate
+     - The specification, the README and the open item said that the two hot tiles need about 73 fF (13,7) and 0.64 pF (14,6) more decap, and that a fill ranked by the estimate would close 13,7. By the estimate's own model they need 0.92 and 1.35 pF more, more than their free sites hold as decaps, so no fill closes either.
+     - Figures corrected in the specification, the README and ``signoff/pending``; run droop-1 tried the ranked fill and two other fixes.
+     - run droop-1

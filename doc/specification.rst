@@ -866,14 +866,18 @@ legalized around them; ``scripts/check_eco`` fails if a decap is missing or move
 The estimate shows what decaps can and cannot do here. A tile's R C is 4 to 7 ps, well inside the
 25 ps edge, so the grid supplies most of the edge and a decap buys little per fF. Two tiles of
 dense flops at the loop band's east end reach 84.6 and 77.5 mV on A0, above the 67.3 mV target.
-By the same model, tile 13,7 would need about 73 fF more (14 DECAPx10, which its 1,856 free sites
-hold) and tile 14,6 about 0.64 pF more. The plan ranks tiles by their flop count, not by their edge
-charge, so these two got 478 and 361 fF while tile 14,8, third by droop, got 8 fF (design review
-R39). A fill ranked by the estimate would close 13,7 and perhaps 14,6, but it changes A0's layout
-after routing's repair and was not made in this release. The estimate is pessimistic: it takes the
-flops' whole internal power at the rising edge, only the input pins as the capacitance that does
-not switch, and the edge from 10 register clock pins of the TT report. It stays open in
-``signoff/pending``.
+By the same model tile 14,6 would need 1.35 pF more and tile 13,7 0.92 pF more, more than all their
+free sites hold as decaps (about 0.7 and 0.9 pF with what they have), so what limits them is their
+edge charge: about 110 flops each and the leaf buffers of the cost loop's gated clock, against 7.1
+ohm of grid. Run droop-1 tried two other fixes. A fill ranked by edge charge, with the hottest tiles
+filled to 95% of their free sites, takes 2 to 3 mV off (82.4 and 74.3 mV). A clock-cell density
+limit that moves leaf buffers out of the hottest tiles brings those two under the target, but puts
+the next tile at 73.8 mV and costs 119 hold buffers, over their limit. Neither is taken; the plan
+above is the release's. The levers left are a lower register density in that region or more
+straps over it, both outside this release's fixed outline and grid. The estimate is pessimistic: it
+takes the flops' whole internal power at the rising edge, only the input pins as the capacitance
+that does not switch, and the edge from 10 register clock pins of the TT report. The item stays open
+in ``signoff/pending``.
 
 Metal-only ECO
 --------------

@@ -279,3 +279,13 @@ uncertainty; before the clock tree the clocks are ideal. The run name is the fol
      - 0
      - 8,849 (54,798 cells), 54.6%
      - :doc:`release-4.0`
+   * - droop-1
+     - b059694 and runs/droop-1.patch
+     - three fixes for the droop estimate's two hot tiles on A0, to the final stage; none taken
+     - +44.7 (router, attempt 2), +39.2 (attempt 3)
+     - 0
+     - +10.5 (router, FF)
+     - 0
+     - not checked
+     - hold buffers 2,152 (attempt 2) and 2,268 (attempt 3)
+     - :doc:`droop-1`

@@ -43,8 +43,12 @@ drill ran in the same checkout (`make drill`, 49 minutes, exit 0): its sign-off 
 
 One own check is open and stands in `signoff/pending`: the first-order droop estimate puts two tiles
 of dense flops at the loop band's east end at 84.6 and 77.5 mV on A0, above the 67.3 mV that C0's
-setup margin of +16.6 ps allows; decaps cannot reach them because a tile refills from the grid in 4 to 7 ps
-against a 25 ps edge (specification, Decap cells). Releases 1.0 (f6243b2), 1.1 (9b97c50), 2.0
+setup margin of +16.6 ps allows. Three attempts missed it (run [droop-1](runs/droop-1.rst)): the
+release's fill by flop count, a fill ranked by edge charge (82.4 and 74.3 mV) and a clock-cell
+density limit (worst tile 73.8 mV, and 2,268 hold buffers against the limit of 2,163). By the
+estimate's model the two tiles need 1.35 and 0.92 pF more decap, more than their free sites hold,
+because a tile refills from the grid in 4 to 7 ps against a 25 ps edge; their edge charge limits
+them (specification, Decap cells). Releases 1.0 (f6243b2), 1.1 (9b97c50), 2.0
 (44fba8f) and 3.0 (5cbc1e8) stay buildable from their commits. Release 3.0 passes the current lock
 (its limits file is the current one); release 2.0's die passes the die limit, but its copy of the
 limits file is older, so `signoff lock` in its checkout fails until the current copy is put in;
@@ -118,8 +122,10 @@ Every stage is redone only when the content of its inputs changes.
 
 ## Open items
 
-One own estimate is open (`signoff/pending`): two tiles over the droop target, as above. These
-weaknesses are known:
+One own estimate is open (`signoff/pending`): two tiles over the droop target after three attempts,
+as above. The next lever is a lower register density at the loop band's east end or more straps
+over it, which moves the placement or the grid and so needs the hold-buffer count taken down with
+it. These weaknesses are known:
 
 - The metal fix's difference is written by hand as a small module on pins of the routed netlist;
   the stage synthesizes and maps it, and the equivalence checker proves the patched layout equal to
@@ -133,7 +139,8 @@ weaknesses are known:
   are the IR-drop figures. The SRAMs have no layout in the GDS (the kit has none), so DRC and LVS
   take them as black boxes.
 - The hold buffers are 14 under their limit, and the count moves by about a hundred with any small
-  change of the clock tree (spare-1 shows 500 for spares made before the tree), because the router's hold repair pads every end that lands near the
+  change of the clock tree (spare-1 shows 500 for spares made before the tree, droop-1 119 for 23
+  leaf buffers moved by up to 5.6 um), because the router's hold repair pads every end that lands near the
   margin (hold-2). Design review R22 (a lane's SRAM delay buffer is tried with its tile gate
   unsized) is not fixed in this release for that reason: its fix gave 2,231.
 - The hold buffers between gated branches (580) are now the largest class that the tree could
