@@ -269,16 +269,6 @@ uncertainty; before the clock tree the clocks are ideal. The run name is the fol
      - 0
      - unchanged, 5 spares used
      - :doc:`drill-1`
-   * - release-4.0
-     - 69bfebe
-     - the three revisions to GDS and sign-off from a clean clone, SIGNOFF PASS on each with --release; the drill from the same checkout
-     - +56.9 (A0), +19.3 (B0), +16.6 (C0)
-     - 0
-     - +10.1 (FF, both modes)
-     - 0
-     - 0
-     - 8,849 (54,798 cells), 54.6%
-     - :doc:`release-4.0`
    * - droop-1
      - b059694 and runs/droop-1.patch
      - three fixes for the droop estimate's two hot tiles on A0, to the final stage; none taken
@@ -289,3 +279,13 @@ uncertainty; before the clock tree the clocks are ideal. The run name is the fol
      - not checked
      - hold buffers 2,152 (attempt 2) and 2,268 (attempt 3)
      - :doc:`droop-1`
+   * - release-4.0
+     - b059694 (an earlier run of 69bfebe ended on a misread step)
+     - the three revisions to GDS and sign-off from a clean clone, SIGNOFF PASS on each with --release, the droop estimate open; the drill from the same checkout
+     - +56.9 (A0), +19.3 (B0), +16.6 (C0)
+     - 0
+     - +10.1 (FF, both modes)
+     - 0
+     - 0
+     - 8,849 (54,798 cells), 54.6%
+     - :doc:`release-4.0`

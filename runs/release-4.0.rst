@@ -2,19 +2,29 @@
 release-4.0: make signoff from a clean clone
 =============================================
 
-``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit 69bfebe, with an empty build
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit b059694, with an empty build
 folder and the locked limits beside the checkout. The run rebuilt A0 from synthesis to GDS with the
 spares and decaps, B0 by its ECO on A0 and C0 by its ECO on B0, ran the three sign-off configurations
 at most two at a time (A0 in one lane, B0 and then C0 in the other), every own script on each
-revision and the hand-off views of all three. It took 130 minutes 27 seconds (15:12 UTC on) and ended ``signoff: FAIL``, exit 2.
+revision and the hand-off views of all three. It took 115 minutes 55 seconds (17:43 UTC on) and
+ended ``signoff: every step passed but those listed in signoff/pending``, exit 0: the one open step
+on each revision is the droop estimate, whose two tiles ``signoff/pending`` lists.
 
 Once A0's sign-off run had ended, ``make drill`` ran in the same checkout beside C0's run: the
-drill's RTL and fix synthesized, the metal-only ECO on A0's final database, its own checks, the
-directed simulation and the sign-off command in ``build/signoff-drill``. ``make drill`` took 49 minutes and exited 0.
+drill's RTL and fix synthesized, the metal-only ECO on A0's final database (35 s with its GDS), its
+own checks, the directed simulation and the sign-off command in ``build/signoff-drill``.
+``make drill`` took 47 minutes and exited 0 (``drill: every step passed``).
 
 The rebuilt final DEFs of A0, B0 and C0 and the drill's DEF are byte for byte those of signoff-7 and
 drill-1. The B0 ECO again took one round (16 cells), and the C0 ECO three rounds of Vt swaps (405,
 1 and 2 cells).
+
+An earlier run of the same kind, on commit 69bfebe (130 minutes 27 seconds, 15:12 UTC on), gave the
+same verdicts and figures but ended ``signoff: FAIL``, exit 2: the decap-estimate step read make's
+exit code, which is 2 for any failed recipe, instead of the estimate's own 1, so it took the listed
+tiles for an estimate that could not run. Commit 094f750 makes the step read the estimate's own
+status; this run is the first whole run on it. Commit b059694 differs from 69bfebe in that step and
+in documents and records, none of them an input of a layout stage.
 
 Verdicts
 ========
@@ -40,34 +50,37 @@ drill changes on purpose.
 
    PASS  lock         2 of 2 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
-   PASS  size         2 of 2 items passed, 107 s
-   PASS  structure    7 of 7 items passed, 118 s
-   PASS  design       14 of 14 items passed, 176 s
-   PASS  placement    4 of 4 items passed, 285 s
-   PASS  frozen       5 of 5 items passed, 302 s
-   PASS  crossings    6 of 6 items passed, 416 s
-   PASS  lvs          7 of 7 items passed, 442 s
-   PASS  grid         7 of 7 items passed, 521 s
-   PASS  equiv        6 of 6 items passed, 812 s
-   PASS  parasitics   3 of 3 items passed, 945 s
-   PASS  electrical   13 of 13 items passed, 945 s
-   PASS  slack        36 of 36 items passed, 949 s
-   PASS  corners      11 of 11 items passed, 949 s
-   PASS  routing      5 of 5 items passed, 1164 s
-   PASS  macros       11 of 11 items passed, 1366 s
-   PASS  power        3 of 3 items passed, 1473 s
-   PASS  ir           2 of 2 items passed, 1849 s
-   PASS  exceptions   3 of 3 items passed, 2212 s
-   PASS  constrained  19 of 19 items passed, 2213 s
-   PASS  clocks       13 of 13 items passed, 2213 s
-   PASS  sdc          20 of 20 items passed, 2214 s
-   PASS  drc          3 of 3 items passed, 2722 s
-   PASS  rtl          7 of 7 items passed, 2823 s
+   PASS  size         2 of 2 items passed, 111 s
+   PASS  structure    7 of 7 items passed, 123 s
+   PASS  design       14 of 14 items passed, 129 s
+   PASS  frozen       5 of 5 items passed, 266 s
+   PASS  crossings    6 of 6 items passed, 380 s
+   PASS  lvs          7 of 7 items passed, 388 s
+   PASS  grid         7 of 7 items passed, 408 s
+   PASS  placement    4 of 4 items passed, 422 s
+   PASS  parasitics   3 of 3 items passed, 621 s
+   PASS  electrical   13 of 13 items passed, 621 s
+   PASS  slack        36 of 36 items passed, 625 s
+   PASS  corners      11 of 11 items passed, 625 s
+   PASS  macros       11 of 11 items passed, 936 s
+   PASS  routing      5 of 5 items passed, 1037 s
+   PASS  power        3 of 3 items passed, 1424 s
+   PASS  equiv        6 of 6 items passed, 1464 s
+   PASS  ir           2 of 2 items passed, 1627 s
+   PASS  exceptions   3 of 3 items passed, 1659 s
+   PASS  constrained  19 of 19 items passed, 1659 s
+   PASS  clocks       13 of 13 items passed, 1659 s
+   PASS  sdc          20 of 20 items passed, 1660 s
+   PASS  drc          3 of 3 items passed, 2329 s
+   PASS  rtl          7 of 7 items passed, 2683 s
 
 Memory
 ======
 
-The machine's used memory, sampled every 5 s, peaked at 28.4 GB with two sign-off runs side by side and the drill's beside them at times; the largest process, python3, reached 8.9 GB.
+The machine's used memory, sampled every 5 s, peaked at 29.8 GB 25 minutes in, with two sign-off
+runs side by side and the trial layouts of run droop-1 beside them (8 threads each, about 3 minutes
+apiece); the drill's sign-off run came later, beside C0's. The largest process, python3, reached
+8.6 GB. The run of 69bfebe peaked at 28.4 GB with its drill beside it.
 
 Own scripts
 ===========
@@ -100,9 +113,9 @@ Own scripts
      - pass
      - pass
    * - ``equivalence-routed``
-     - EQUIVALENT, 32 s
-     - EQUIVALENT, 39 s
-     - EQUIVALENT, 39 s
+     - EQUIVALENT, 33 s
+     - EQUIVALENT, 28 s
+     - EQUIVALENT, 25 s
    * - ``power-groups`` (standard-cell power at TT)
      - pass, 7.262 mW (limit 7.62)
      - pass, 7.531 mW (limit 7.90)
@@ -116,20 +129,18 @@ Own scripts
      - pass
      - pass
    * - ``decap-estimate`` (own target 67.3 mV)
-     - 2 tiles over (84.6, 77.5 mV), listed in ``signoff/pending``
-     - the same tiles (84.7, 77.5 mV)
-     - the same tiles
+     - open: 2 tiles over (84.6, 77.5 mV), listed in ``signoff/pending``
+     - open: the same tiles (84.7, 77.5 mV)
+     - open: the same tiles (84.5, 77.4 mV)
    * - hand-off views with the spare map, read back
      - pass
      - pass
      - pass
 
-The run ended ``signoff: FAIL`` on the three ``decap-estimate`` steps alone. Each estimate ran and
-found the two tiles that ``signoff/pending`` lists, and the step was to report them as open, but it
-read make's exit code, which is 2 for any failed recipe, instead of the estimate's own 1, so it took
-them for an estimate that could not run. Commit 094f750 makes the step read the estimate's own status;
-run by hand on signoff-7's databases, the step then reports the tiles as open, and an estimate
-without its power report still fails. The whole ``make signoff`` was not run again on that commit.
+The three ``decap-estimate`` steps ran the estimate, found the two tiles over the 67.3 mV target
+(A0 84.61 and 77.45 mV, B0 84.66 and 77.49, C0 84.52 and 77.36) and, since ``signoff/pending`` lists
+them, reported ``signoff: OPEN`` for each, as the step should. The routed netlists were proved
+equal to the RTL in 33, 28 and 25 s, and all three hand-offs passed their read-back checks.
 
 Against release 3.0
 ===================
