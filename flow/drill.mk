@@ -1,8 +1,10 @@
 # Metal-only ECO and its drill
-# A fix is a changed RTL (a patch to a copy of rtl/) and the difference written as a small module on
-# the routed netlist's pins (tests/cases/drill). The drill resynthesizes the changed RTL, maps the
-# fix onto the spare masters, reconnects spares of A0's final database in flow/15_metal_eco.tcl and
-# routes only the nets whose pins changed. It is a test of the stage: no hand-off takes its database.
+# A fix is a changed RTL: a patch to a copy of rtl/ (tests/cases/drill). The drill synthesizes the
+# changed RTL as the product is, derives the difference against A0's final routed netlist
+# (scripts/eco_diff: the points whose function changed and the new registers, rewired to nets near
+# each point or cut from the changed netlist's cone), maps it onto the spare masters, reconnects
+# spares of A0's final database in flow/15_metal_eco.tcl and routes only the nets whose pins
+# changed. It is a test of the stage: no hand-off takes its database.
 
 DRILL_DIR := build/drill
 DRILL_CASE := tests/cases/drill
@@ -18,9 +20,9 @@ DRILL_MASTERS := $(addsuffix _ASAP7_75t_L,INVx2 BUFx2 NAND2x1 NOR2x1 AOI21x1 OAI
 # throughput figure) and the record of the product's runs.
 DRILL_SIGNOFF_ONLY := lock,design,logic,timing,layout,decks
 
-.PHONY: drill drill-rtl drill-synth drill-fix drill-eco drill-checks drill-sim drill-signoff
+.PHONY: drill drill-rtl drill-synth drill-diff drill-faults drill-fix drill-eco drill-checks drill-sim drill-signoff
 
-drill: drill-eco drill-checks drill-sim drill-signoff
+drill: drill-eco drill-checks drill-faults drill-sim drill-signoff
 	@echo "drill: every step passed"
 
 # Changed RTL in a copy, then synthesized like the product
@@ -32,19 +34,52 @@ drill-rtl:
 drill-synth: drill-rtl
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(DRILL_DIR)/synth DESIGN_JSON=$(DRILL_JSON)
 
-# The fix on spare masters alone
-drill-fix:
+# The difference between the changed RTL's netlist and the final routed netlist, as a fix module
+# and the table of its connections (scripts/eco_diff), then the fix on spare masters alone
+drill-diff: drill-synth
+	@test -f $(DRILL_START_DIR)/$(DRILL_START_STAGE).v || { echo "drill: no $(DRILL_START_DIR)/$(DRILL_START_STAGE).v (make final writes it)"; exit 1; }
 	mkdir -p $(DRILL_DIR)/fix
-	$(FIX_SYNTHESIS) $(DRILL_DIR)/fix/fix.v $(DRILL_CASE)/fix.sv drill_fix $(PLATFORM_DIR) "$(DRILL_MASTERS)" \
+	$(PYTHON) scripts/eco_diff --old $(DRILL_START_DIR)/$(DRILL_START_STAGE).v --def $(DRILL_START_DIR)/$(DRILL_START_STAGE).def \
+	  --new $(DRILL_DIR)/synth/javari_trb.v --liberty $(PLATFORM_DIR)/lib/NLDM --lef $(PLATFORM_DIR)/lef \
+	  --fix $(DRILL_DIR)/fix/fix.sv --connections $(DRILL_DIR)/fix/connections.txt --report $(DRILL_DIR)/fix/diff.txt
+	cat $(DRILL_DIR)/fix/diff.txt
+
+# The difference on bad inputs, each of which it must refuse: the product's own netlist (no
+# difference), a register of the product taken out, the new register on a gated clock, and a
+# netlist cut short
+DRILL_FAULTS_DIR := $(DRILL_DIR)/faults
+drill-faults:
+	@test -f $(DRILL_DIR)/synth/javari_trb.v || { echo "drill: no changed netlist (make drill-synth)"; exit 1; }
+	@rm -rf $(DRILL_FAULTS_DIR) && mkdir -p $(DRILL_FAULTS_DIR); status=0; \
+	changed=$(DRILL_DIR)/synth/javari_trb.v; \
+	for fault in same removed gated cut; do \
+	  copy=$(DRILL_FAULTS_DIR)/$$fault.v; \
+	  case $$fault in \
+	    same) cp $(SYNTH_DIR)/javari_trb.v $$copy;; \
+	    removed) awk '/^ *DFFHQNx[0-9]_ASAP7_75t_[A-Z]+ .u_counters.gen_counter.3..value.5./ {skip = 1} !skip {print} skip && /\);/ {skip = 0}' \
+	      $$changed > $$copy;; \
+	    gated) awk '/u_counters.output_stall_held/ {held = 1} held && /\.CLK\(clk\)/ {sub(/\.CLK\(clk\)/, ".CLK(\\u_counters._0009_ )"); held = 0} 1' \
+	      $$changed > $$copy;; \
+	    cut) head -c $$(( $$(wc -c < $$changed) / 2 )) $$changed > $$copy;; \
+	  esac; \
+	  $(PYTHON) scripts/eco_diff --old $(DRILL_START_DIR)/$(DRILL_START_STAGE).v --def $(DRILL_START_DIR)/$(DRILL_START_STAGE).def \
+	    --new $$copy --liberty $(PLATFORM_DIR)/lib/NLDM --lef $(PLATFORM_DIR)/lef --fix $$copy.sv \
+	    --connections $$copy.txt --report $$copy.rpt > $$copy.log 2>&1; code=$$?; \
+	  if [ $$code -eq 0 ]; then echo "drill-faults: eco_diff took the $$fault fault"; status=1; \
+	  else echo "drill-faults: $$fault, exit $$code: $$(grep -m1 'FAIL' $$copy.log)"; fi; \
+	done; exit $$status
+
+drill-fix: drill-diff
+	$(FIX_SYNTHESIS) $(DRILL_DIR)/fix/fix.v $(DRILL_DIR)/fix/fix.sv drill_fix $(PLATFORM_DIR) "$(DRILL_MASTERS)" \
 	  > $(DRILL_DIR)/fix/synth.log 2>&1 || { tail -20 $(DRILL_DIR)/fix/synth.log; exit 1; }
 	grep -E '^ +[0-9]+ +[0-9.]+ +[A-Z]' $(DRILL_DIR)/fix/synth.log
 
 # The stage, on A0's final database, then its GDS
-drill-eco: drill-synth drill-fix
+drill-eco: drill-fix
 	@test -f $(DRILL_START_DIR)/$(DRILL_START_STAGE).odb || { echo "drill: no $(DRILL_START_DIR)/$(DRILL_START_STAGE).odb (make final writes it)"; exit 1; }
 	@start=$$(date +%s); \
 	RUN_DIR=$(DRILL_DIR) ECO_START_DIR=$(DRILL_START_DIR) ECO_START_STAGE=$(DRILL_START_STAGE) \
-	  FIX_NETLIST=$(DRILL_DIR)/fix/fix.v FIX_CONNECTIONS=$(DRILL_CASE)/connections.txt SDC_FILE=$(FUNC_SDC) \
+	  FIX_NETLIST=$(DRILL_DIR)/fix/fix.v FIX_CONNECTIONS=$(DRILL_DIR)/fix/connections.txt SDC_FILE=$(FUNC_SDC) \
 	  FLOW_HOME=$(FLOW_HOME) $(ROUTER) flow/15_metal_eco.tcl > $(DRILL_DIR)/15_metal_eco.log 2>&1 \
 	  || { tail -20 $(DRILL_DIR)/15_metal_eco.log; exit 1; }; \
 	grep -E '^metal eco: |^final ' $(DRILL_DIR)/15_metal_eco.log; \
