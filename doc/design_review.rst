@@ -26,7 +26,7 @@ the repair to C0, the drill's DEF with A0's component by component, the drill's 
 netlist, and recomputed the specification's spare, utilization and droop figures; it found every
 spare tied and in place, every decap kept, no base-layer change in the drill, and no timing failure.
 Row R43 comes from run droop-1, which recomputed what the two hot tiles of the droop estimate need
-while trying three fixes for them.
+while trying three fixes for them. Row R44 comes from release 4.0's list of known weaknesses.
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +252,8 @@ while trying three fixes for them.
      - The specification, the README and the open item said that the two hot tiles need about 73 fF (13,7) and 0.64 pF (14,6) more decap, and that a fill ranked by the estimate would close 13,7. By the estimate's own model they need 0.92 and 1.35 pF more, more than their free sites hold as decaps, so no fill closes either.
      - Figures corrected in the specification, the README and ``signoff/pending``; run droop-1 tried the ranked fill and two other fixes.
      - run droop-1
+   * - R44
+     - moderate
+     - The metal-only ECO stage took the fix's difference as a module written by hand on pins of the routed netlist, so the stage did not derive a fix from a changed RTL: a wrong hand-written difference was caught only by the final proof, and a cluster owner could not ask for a fix by an RTL change alone.
+     - ``scripts/eco_diff`` derives the difference from the changed RTL's netlist against the routed one (points matched by name, values on random patterns, new functions rewired to nets near the point or cut from the changed cone); the hand-written module and table are gone from the drill case, and the specification's Metal-only ECO section gives the steps.
+     - ``make drill-faults`` (four bad inputs refused), the drill's equivalence proof and directed simulation; run drill-2

@@ -592,17 +592,22 @@ orientation, tie net and, for the flop, its clock net. No logic cell is farther 
 clusters than the FP32 datapaths. The spares appear in both netlists as cells with tied inputs and
 open outputs, and the timing models do not see them.
 
-A late fix is asked for as a change of the RTL. The block's owner writes the difference as a small
-module on pins of the routed netlist, synthesizes it onto the spare masters, maps it onto the
-nearest cluster that holds it and routes the changed nets (``make drill`` shows the whole procedure
+A late fix is asked for as a change of the RTL. The block's owner synthesizes the changed RTL,
+derives its difference from the routed netlist (the points whose function changed and the new
+registers, rewired to nets near each point where one or two gates serve), synthesizes that onto
+the spare masters, maps it onto the nearest cluster that holds it and routes the changed nets; the
+patched database is then proved equal to the changed RTL (``make drill`` shows the whole procedure
 on a drill change; the specification's section Metal-only ECO gives the steps). Such a fix changes
 only M1 to M7 and the vias between them: every cell, the fill and the decaps keep their place, so
 the base layers and the abstract stay as handed off, and the netlists, SPEF, GDS and timing models
-are delivered again. The drill touched 10 nets and changed shapes on every metal layer from M1 to
-M7, because the router chose its own layers; a fix must be expected to cost a mask of each metal
-and via layer up to M7. A spare flop is on ``clk`` already. A fix that needs a register on
-``axil_clk`` or behind a clock gate moves its clock pin to such a leaf, with that leaf's skew, and a
-spare flop that a fix uses is not in a scan chain unless the fix also stitches it.
+are delivered again. The drill's fix touched 8 nets and changed shapes on M1 to M6 and the vias
+between them, because the router chose its own layers; a fix must be expected to cost a mask of
+each metal and via layer up to M7. The derivation refuses a change that it can't make on the
+spares: a register removed, a new clock gate or latch, or a port changed needs base layers. A spare
+flop is on ``clk`` already; a fix that needs a register on ``axil_clk`` or behind a clock gate could
+still be made in metal by moving the spare flop's clock pin to such a leaf, with that leaf's skew,
+but the stage refuses it as it stands. A spare flop that a fix uses is not in a scan chain unless
+the fix also stitches it.
 
 The block also carries 5,461 decap cells (20.3 pF, 65 nW of leakage at TT), placed before detailed
 routing beside the clock tree's cells and in the densest flop tiles. They are physical cells like

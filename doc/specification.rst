@@ -883,12 +883,31 @@ Metal-only ECO
 --------------
 
 A late fix is made in metal and vias alone: every cell keeps its master, place and orientation,
-fill and decaps included. The fix is given as a patch to the RTL and as the difference written as a
-small module whose ports name pins of the routed netlist (an input reads the net on a pin, an output
-takes a pin off its net, ``clock`` keeps the spare flop's own leaf, ``register`` pairs the fix's
-register with the changed RTL's). ``make drill`` then
+fill and decaps included. The fix is asked for as a patch to the RTL and nothing else. ``make
+drill`` then
 
 #. applies the patch to a copy of the RTL and synthesizes it like the product;
+#. derives the difference (``scripts/eco_diff``). It reads A0's final routed netlist and the changed
+   netlist with the cells' Liberty functions, matches their compare points by name (the inputs of
+   registers, latches, clock gates and macros, and the output ports; the scan pins and scan
+   outputs left out), and simulates both on the same 4,096 random values of the registers, macros
+   and input ports. A point whose input takes other values in the changed netlist, and every
+   register that only the changed netlist has, is part of the fix;
+#. writes each new function as the fix. It is first rewired: one gate of two inputs, or two gates
+   of three (AND or AND-OR, each input and the output in either polarity, or XOR), on nets of the
+   routed netlist within 25 um of the point, from the point's present fan-in (four levels deep),
+   the 32 nearest nets and the new registers; a way that reads only the fan-in and the new
+   registers goes first, then the nearest by summed distance. Where no such gates exist, the
+   changed netlist's cone of the point is taken, cut at the first nets whose values equal or
+   complement those of a net of the routed netlist, the nearest of them taken. Clock nets, tie
+   nets, the spares' nets and nets that are nearly constant on the patterns are never read. The fix
+   is a small module with the table of its connections (an input reads the net on a pin, an output
+   takes a pin off its net, ``clock`` keeps the spare flop's own leaf, ``register`` pairs the fix's
+   register with the changed RTL's). Equal values on random patterns only propose a connection; the
+   equivalence proof below decides. It refuses, with exit 1, a change that it can't make on the
+   spares: no difference, a register removed, a new register that is not a plain flop on the
+   ungated ``clk``, a new clock gate or latch, a changed port, or more than 16 differing points
+   (``make drill-faults`` shows four refusals);
 #. synthesizes the fix onto the spare masters alone (a plain flop stands for the spare scan flop);
 #. maps it in ``flow/15_metal_eco.tcl`` onto ready spares of the nearest cluster that holds all its
    cells, reconnects their pins, lifts dont_touch for the reconnection alone, takes the wires off
@@ -903,10 +922,13 @@ register with the changed RTL's). ``make drill`` then
    ports, pins, pin order and outline against A0's final database.
 
 The drill in ``tests/cases/drill`` counts output stalls from their second cycle, so that a one-cycle
-turnaround of the node writer is not counted: a NAND2, an INV, a NOR2, an OAI21 and one register,
-mapped onto cluster 9, which stands in the bounds unit's area next to the AND-OR whose inputs the
-fix reads; the OAI21's output then runs 56.5 um to the counter's clock gate. It is a test of the stage and is never part of a
-hand-off; the locked bench is not run on it, since it checks the product's counters.
+turnaround of the node writer is not counted. The difference finds one changed point, the
+counter's clock-gate enable, and the new register, and rewires both on nets within 1.0 um of the
+gate: the enable's present net (the stall or the reset) and a reset net. The enable becomes that
+net AND the held stall, OR the reset; the new register takes that net AND NOT the reset. Synthesis
+maps this onto an OAI21, a NAND2, two INVs and the flop of cluster 40, 6.2 um from the centre of
+the pins the fix joins. It is a test of the stage and is never part of a hand-off; the locked bench
+is not run on it, since it checks the product's counters.
 
 Sizes and margins
 =================

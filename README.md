@@ -115,7 +115,7 @@ step each runs), OpenROAD and KLayout for pictures and the GDS, Verilator, Pytho
 | `make equivalence-routed` | proof of the routed A0 netlist (or `ROUTED_DB=build/b0/14_eco.odb`, `build/c0/14_eco.odb`) against the RTL |
 | `make power-groups`, `make hold-buffers`, `make hold-branches` | standard-cell power by group from the sign-off's power report (`POWER_MAX_MW` for a limit), hold buffers by the endpoints they serve (`HOLD_SRAM_MAX`, `HOLD_TOTAL_MAX`), hold into every D pin and through every hold buffer by clock branch |
 | `make check-spares`, `make decap-estimate`, `make spare-faults` | the spares of a DEF against the map of the repair stage (`SPARE_DEFS`); droop at the clock edge by tile from a revision's sign-off power (`DECAP_DEF`, `DECAP_POWER_DIR`, `DECAP_PERIOD_PS`); both checks on faulty copies |
-| `make drill` | the metal-only ECO drill on A0's final database: the changed RTL synthesized, the fix mapped onto spares and routed, its own checks, a directed simulation and the sign-off command in `build/signoff-drill` (47 minutes in release-4.0, most of it the sign-off run) |
+| `make drill` | the metal-only ECO drill on A0's final database: the changed RTL synthesized, its difference from the routed netlist derived and mapped onto spares and routed, the derivation's refusals of four bad inputs (`make drill-faults`), its own checks, a directed simulation and the sign-off command in `build/signoff-drill` (47 minutes in release-4.0, most of it the sign-off run) |
 | `make layout-picture` | the picture above, from the final DEF |
 
 Every stage is redone only when the content of its inputs changes.
@@ -127,13 +127,19 @@ as above. The next lever is a lower register density at the loop band's east end
 over it, which moves the placement or the grid and so needs the hold-buffer count taken down with
 it. These weaknesses are known:
 
-- The metal fix's difference is written by hand as a small module on pins of the routed netlist;
-  the stage synthesizes and maps it, and the equivalence checker proves the patched layout equal to
-  the changed RTL, but no tool derives the difference from the RTL patch.
-- The drill's router changed shapes on every metal layer from M1 to M7 for 10 nets; the stage does
-  not confine a fix to fewer masks.
+- The metal fix's difference is derived from the changed RTL by simulation on random patterns
+  (`scripts/eco_diff`, run [drill-2](runs/drill-2.rst)): equal values only propose a connection,
+  and the equivalence proof of the patched database decides; a proposal that the proof rejects
+  fails the stage, with no second proposal tried. Rewiring tries at most two gates on three nets
+  within 25 um of the point; a larger change takes the changed netlist's cone, which may read nets
+  far from the point. The derivation weighs distance, not the timing of the nets it reads; the
+  stage's patched-path report and the sign-off timing judge that afterwards. It matches registers
+  by the names that synthesis gives them, so a change that renames registers is refused as too
+  many differing points.
+- The stage does not confine a fix to fewer masks: the router takes its own layers (M1 to M6 in
+  drill-2, M1 to M7 in drill-1).
 - A spare flop is on the ungated `clk` and in no scan chain; a fix on `axil_clk` or in a chain needs
-  a clock or scan hookup as well.
+  a clock or scan hookup as well, which the derivation refuses.
 
 - Paths and power through the SRAMs rest on their typical-only views and are estimates, and so
   are the IR-drop figures. The SRAMs have no layout in the GDS (the kit has none), so DRC and LVS
