@@ -279,6 +279,16 @@ uncertainty; before the clock tree the clocks are ideal. The run name is the fol
      - not checked
      - hold buffers 2,152 (attempt 2) and 2,268 (attempt 3)
      - :doc:`droop-1`
+   * - drill-2
+     - d8edf4e
+     - metal-only ECO on A0's final database with the fix derived from the changed RTL, routed and signed
+     - +44.7 (router), patched paths +157.5
+     - 0
+     - +10.5 (router), patched paths +66.4
+     - 0
+     - 0
+     - unchanged, 5 spares used
+     - :doc:`drill-2`
    * - release-4.0
      - b059694 (an earlier run of 69bfebe ended on a misread step)
      - the three revisions to GDS and sign-off from a clean clone, SIGNOFF PASS on each with --release, the droop estimate open; the drill from the same checkout

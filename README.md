@@ -25,9 +25,10 @@ since made before it they reshaped the tree and cost about 500 hold buffers (run
 [spare-1](runs/spare-1.rst)). B0 and C0 were closed again by their timing ECOs on the new A0:
 B0 in 1 round (16 cells), C0 in 3 rounds of Vt swaps, so both together touch
 422 of A0's 54,078 standard cells (spares, decaps, fill and taps left out). The drill counts the
-node writer's output stalls from their second cycle: a NAND2, an INV, a NOR2, an OAI21 and one
-register, mapped onto 5 spares of one cluster and 10 rerouted nets in 21 s, with every cell and the
-fill in place (run [drill-1](runs/drill-1.rst)). The figures below come from the sign-off runs of
+node writer's output stalls from their second cycle. The stage derives the fix from the changed
+RTL (two gates on two nets within 1 um of the counter's clock gate, and one register), maps it onto
+5 spares of one cluster and reroutes 8 nets in 17 s, with every cell and the fill in place (run
+[drill-2](runs/drill-2.rst); [drill-1](runs/drill-1.rst) took a fix written by hand). The figures below come from the sign-off runs of
 [signoff-7](runs/signoff-7.rst) (flow of b546d68, commit 755d12c). The release run
 [release-4.0](runs/release-4.0.rst) (`make signoff SIGNOFF_FLAGS=--release` from a clean clone of
 b059694 with an empty build folder, 116 minutes, 29.8 GB at its peak) rebuilt the three databases
@@ -92,7 +93,7 @@ is open, as above.
 
 The metal-only drill (`make drill`) is judged by the sign-off command in its own configuration
 (`signoff/javari_trb_drill.toml`, `build/signoff-drill`); its verdicts are in
-[drill-1](runs/drill-1.rst) and [release-4.0](runs/release-4.0.rst).
+[drill-1](runs/drill-1.rst), [drill-2](runs/drill-2.rst) and [release-4.0](runs/release-4.0.rst).
 
 ## Building
 
@@ -137,7 +138,9 @@ it. These weaknesses are known:
   by the names that synthesis gives them, so a change that renames registers is refused as too
   many differing points.
 - The stage does not confine a fix to fewer masks: the router takes its own layers (M1 to M6 in
-  drill-2, M1 to M7 in drill-1).
+  drill-2, M1 to M7 in drill-1). Nor does it hold the wires of nets that the fix does not touch:
+  in drill-2 the detailed router moved a jog of one such net (an SRAM read bit) to make room, which
+  `scripts/eco_layers` lists and the drill's sign-off timing covers.
 - A spare flop is on the ungated `clk` and in no scan chain; a fix on `axil_clk` or in a chain needs
   a clock or scan hookup as well, which the derivation refuses.
 
