@@ -8,7 +8,8 @@ writer's normal turnaround, so the counter counts a stall from its second cycle 
 counter's clock-gate enable with it. The difference is written as ``fix.sv`` on three inputs of the
 AND-OR that drives that enable in the routed netlist (the stall, A1 and A2, and the reset, B) and its
 clock-gate pin (``connections.txt``). Figures are from ``make drill`` on A0's final database of
-signoff-7 (flow of b546d68, stage of 5799712 and 755d12c).
+signoff-7 (flow of b546d68, stage of 5799712 and 755d12c). Commit d8edf4e replaced the hand-written
+``fix.sv`` and ``connections.txt`` by a difference derived from the changed RTL (run drill-2).
 
 The stage
 =========

@@ -290,8 +290,8 @@ uncertainty; before the clock tree the clocks are ideal. The run name is the fol
      - unchanged, 5 spares used
      - :doc:`drill-2`
    * - release-4.0
-     - b059694 (an earlier run of 69bfebe ended on a misread step)
-     - the three revisions to GDS and sign-off from a clean clone, SIGNOFF PASS on each with --release, the droop estimate open; the drill from the same checkout
+     - a5f7241 (earlier runs: b059694, the same verdicts with the hand-written drill fix; 69bfebe, ended on a misread step)
+     - the three revisions to GDS and sign-off from a clean clone, SIGNOFF PASS on each with --release, the droop estimate open; the drill, its fix derived, from the same checkout
      - +56.9 (A0), +19.3 (B0), +16.6 (C0)
      - 0
      - +10.1 (FF, both modes)

@@ -2,29 +2,40 @@
 release-4.0: make signoff from a clean clone
 =============================================
 
-``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit b059694, with an empty build
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit a5f7241, with an empty build
 folder and the locked limits beside the checkout. The run rebuilt A0 from synthesis to GDS with the
 spares and decaps, B0 by its ECO on A0 and C0 by its ECO on B0, ran the three sign-off configurations
 at most two at a time (A0 in one lane, B0 and then C0 in the other), every own script on each
-revision and the hand-off views of all three. It took 115 minutes 55 seconds (17:43 UTC on) and
+revision and the hand-off views of all three. It took 127 minutes 22 seconds (22:04 UTC on) and
 ended ``signoff: every step passed but those listed in signoff/pending``, exit 0: the one open step
 on each revision is the droop estimate, whose two tiles ``signoff/pending`` lists.
 
-Once A0's sign-off run had ended, ``make drill`` ran in the same checkout beside C0's run: the
-drill's RTL and fix synthesized, the metal-only ECO on A0's final database (35 s with its GDS), its
-own checks, the directed simulation and the sign-off command in ``build/signoff-drill``.
-``make drill`` took 47 minutes and exited 0 (``drill: every step passed``).
+Once A0's sign-off run had ended (23:10), ``make drill`` ran in the same checkout beside C0's run:
+the drill's RTL synthesized, its difference from A0's routed netlist derived (``scripts/eco_diff``)
+and four bad inputs refused, the fix synthesized onto the spare masters, the metal-only ECO on A0's
+final database (35 s with its GDS), its own checks, the directed simulation and the sign-off command
+in ``build/signoff-drill``. ``make drill`` took 42 minutes 36 seconds and exited 0 (``drill: every
+step passed``).
 
-The rebuilt final DEFs of A0, B0 and C0 and the drill's DEF are byte for byte those of signoff-7 and
-drill-1. The B0 ECO again took one round (16 cells), and the C0 ECO three rounds of Vt swaps (405,
-1 and 2 cells).
+The rebuilt final DEFs of A0, B0 and C0 are byte for byte those of signoff-7, and the drill's DEF
+is byte for byte drill-2's. The B0 ECO again took one round (16 cells), and the C0 ECO three rounds
+of Vt swaps (405, 1 and 2 cells). The derived fix is the one of drill-2: one changed point and one
+new register, rewired on two nets within 1 um of the counter's clock gate, 5 spares of cluster 40,
+8 nets rerouted in 17.1 s, 104 um of wire before and 122 um after, proved equal to the changed RTL
+in 33 s.
 
-An earlier run of the same kind, on commit 69bfebe (130 minutes 27 seconds, 15:12 UTC on), gave the
-same verdicts and figures but ended ``signoff: FAIL``, exit 2: the decap-estimate step read make's
-exit code, which is 2 for any failed recipe, instead of the estimate's own 1, so it took the listed
-tiles for an estimate that could not run. Commit 094f750 makes the step read the estimate's own
-status; this run is the first whole run on it. Commit b059694 differs from 69bfebe in that step and
-in documents and records, none of them an input of a layout stage.
+Commit a5f7241 differs from b059694 in the drill's stage (``scripts/eco_diff`` and
+``flow/drill.mk``, with the hand-written fix module and connection table gone from
+``tests/cases/drill``), and in documents and records; none of them is an input of a layout stage
+of A0, B0 or C0.
+
+Two earlier runs of the same kind stand as history. The run of b059694 (115 minutes 55 seconds,
+17:43 UTC on) gave the same verdicts, figures and DEFs and ended the same way, exit 0; its drill took
+the fix written by hand (drill-1's DEF) and took 47 minutes. The run of 69bfebe (130 minutes 27
+seconds, 15:12 UTC on) gave the same verdicts and figures but ended ``signoff: FAIL``, exit 2: the
+decap-estimate step read make's exit code, which is 2 for any failed recipe, instead of the
+estimate's own 1, so it took the listed tiles for an estimate that could not run. Commit 094f750
+makes the step read the estimate's own status.
 
 Verdicts
 ========
@@ -50,37 +61,38 @@ drill changes on purpose.
 
    PASS  lock         2 of 2 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
-   PASS  size         2 of 2 items passed, 111 s
-   PASS  structure    7 of 7 items passed, 123 s
-   PASS  design       14 of 14 items passed, 129 s
-   PASS  frozen       5 of 5 items passed, 266 s
-   PASS  crossings    6 of 6 items passed, 380 s
-   PASS  lvs          7 of 7 items passed, 388 s
-   PASS  grid         7 of 7 items passed, 408 s
-   PASS  placement    4 of 4 items passed, 422 s
-   PASS  parasitics   3 of 3 items passed, 621 s
-   PASS  electrical   13 of 13 items passed, 621 s
-   PASS  slack        36 of 36 items passed, 625 s
-   PASS  corners      11 of 11 items passed, 625 s
-   PASS  macros       11 of 11 items passed, 936 s
-   PASS  routing      5 of 5 items passed, 1037 s
-   PASS  power        3 of 3 items passed, 1424 s
-   PASS  equiv        6 of 6 items passed, 1464 s
-   PASS  ir           2 of 2 items passed, 1627 s
-   PASS  exceptions   3 of 3 items passed, 1659 s
-   PASS  constrained  19 of 19 items passed, 1659 s
-   PASS  clocks       13 of 13 items passed, 1659 s
-   PASS  sdc          20 of 20 items passed, 1660 s
-   PASS  drc          3 of 3 items passed, 2329 s
-   PASS  rtl          7 of 7 items passed, 2683 s
+   PASS  size         2 of 2 items passed, 102 s
+   PASS  structure    7 of 7 items passed, 111 s
+   PASS  design       14 of 14 items passed, 189 s
+   PASS  placement    4 of 4 items passed, 245 s
+   PASS  frozen       5 of 5 items passed, 294 s
+   PASS  grid         7 of 7 items passed, 356 s
+   PASS  lvs          7 of 7 items passed, 476 s
+   PASS  equiv        6 of 6 items passed, 667 s
+   PASS  routing      5 of 5 items passed, 807 s
+   PASS  parasitics   3 of 3 items passed, 874 s
+   PASS  electrical   13 of 13 items passed, 875 s
+   PASS  slack        36 of 36 items passed, 878 s
+   PASS  corners      11 of 11 items passed, 878 s
+   PASS  crossings    6 of 6 items passed, 906 s
+   PASS  macros       11 of 11 items passed, 962 s
+   PASS  power        3 of 3 items passed, 968 s
+   PASS  ir           2 of 2 items passed, 1214 s
+   PASS  rtl          7 of 7 items passed, 1855 s
+   PASS  exceptions   3 of 3 items passed, 2056 s
+   PASS  constrained  19 of 19 items passed, 2057 s
+   PASS  clocks       13 of 13 items passed, 2057 s
+   PASS  sdc          20 of 20 items passed, 2058 s
+   PASS  drc          3 of 3 items passed, 2265 s
 
 Memory
 ======
 
-The machine's used memory, sampled every 5 s, peaked at 29.8 GB 25 minutes in, with two sign-off
-runs side by side and the trial layouts of run droop-1 beside them (8 threads each, about 3 minutes
-apiece); the drill's sign-off run came later, beside C0's. The largest process, python3, reached
-8.6 GB. The run of 69bfebe peaked at 28.4 GB with its drill beside it.
+The machine's used memory, sampled every 5 s, peaked at 39.4 GB 10 minutes in, with three sign-off
+runs at once: this run's A0 and B0 runs and the sign-off run of drill-2, which was ending its last
+40 minutes in the working tree. The largest process, python3, reached 9.6 GB then. Once drill-2 had
+ended, the peak was 29.4 GB (C0's run and the drill's beside it) and the largest process 7.9 GB. The
+run of b059694 peaked at 29.8 GB, that of 69bfebe at 28.4 GB, each with its drill beside C0's run.
 
 Own scripts
 ===========
@@ -113,9 +125,9 @@ Own scripts
      - pass
      - pass
    * - ``equivalence-routed``
-     - EQUIVALENT, 33 s
-     - EQUIVALENT, 28 s
-     - EQUIVALENT, 25 s
+     - EQUIVALENT, 34 s
+     - EQUIVALENT, 31 s
+     - EQUIVALENT, 30 s
    * - ``power-groups`` (standard-cell power at TT)
      - pass, 7.262 mW (limit 7.62)
      - pass, 7.531 mW (limit 7.90)
@@ -140,7 +152,7 @@ Own scripts
 The three ``decap-estimate`` steps ran the estimate, found the two tiles over the 67.3 mV target
 (A0 84.61 and 77.45 mV, B0 84.66 and 77.49, C0 84.52 and 77.36) and, since ``signoff/pending`` lists
 them, reported ``signoff: OPEN`` for each, as the step should. The routed netlists were proved
-equal to the RTL in 33, 28 and 25 s, and all three hand-offs passed their read-back checks.
+equal to the RTL in 34, 31 and 30 s, and all three hand-offs passed their read-back checks.
 
 Against release 3.0
 ===================

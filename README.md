@@ -31,16 +31,18 @@ RTL (two gates on two nets within 1 um of the counter's clock gate, and one regi
 [drill-2](runs/drill-2.rst); [drill-1](runs/drill-1.rst) took a fix written by hand). The figures below come from the sign-off runs of
 [signoff-7](runs/signoff-7.rst) (flow of b546d68, commit 755d12c). The release run
 [release-4.0](runs/release-4.0.rst) (`make signoff SIGNOFF_FLAGS=--release` from a clean clone of
-b059694 with an empty build folder, 116 minutes, 29.8 GB at its peak) rebuilt the three databases
-byte for byte, gave `SIGNOFF PASS` on all three with `--release` (29, 30 and 30 passed, lock, goals
-and record included), and every figure of its reports equals signoff-7's. Every own script passed on
-each revision and the hand-off views of all three, now with the spare map, were built and read back;
+a5f7241 with an empty build folder, 127 minutes) rebuilt the three databases byte for byte, gave
+`SIGNOFF PASS` on all three with `--release` (29, 30 and 30 passed, lock, goals and record
+included), and every figure of its reports equals signoff-7's. Every own script passed on each
+revision and the hand-off views of all three, now with the spare map, were built and read back;
 the run ended `signoff: every step passed but those listed in signoff/pending`, exit 0, the droop
-estimate being the one open step. An earlier release run of 69bfebe gave the same verdicts but
-ended `signoff: FAIL`, because its droop step read make's exit code instead of the estimate's
-(mended in 094f750). The drill ran in the same checkout (`make drill`, 47 minutes, exit 0): its
+estimate being the one open step. The drill ran in the same checkout (`make drill`, 43 minutes,
+exit 0), with its fix derived from the changed RTL and its DEF byte for byte drill-2's: its
 sign-off run passed 24 checks, `frozen` with `base_layers` among them, with the function group,
-goals and record not run (`SIGNOFF PARTIAL`).
+goals and record not run (`SIGNOFF PARTIAL`). Earlier release runs of b059694 (the same verdicts,
+exit 0, its drill with the fix written by hand) and 69bfebe (the same verdicts, but `signoff: FAIL`
+from a step that read make's exit code instead of the estimate's, mended in 094f750) are in the
+same record.
 
 One own check is open and stands in `signoff/pending`: the first-order droop estimate puts two tiles
 of dense flops at the loop band's east end at 84.6 and 77.5 mV on A0, above the 67.3 mV that C0's
@@ -109,14 +111,14 @@ step each runs), OpenROAD and KLayout for pictures and the GDS, Verilator, Pytho
 | `make b0` | the B0 timing ECO on the final A0 database, its GDS and the touched-cell check (about 1 minute) |
 | `make c0` | the C0 timing ECO on the final B0 database, its GDS and the touched-cell check counted from A0 (about 3 minutes) |
 | `make eco-paths` | setup slack by unit, path classes and the cells on the paths under the target, at the start and end of an ECO (`ECO_REVISION=B0` or `C0`) |
-| `make signoff` | all three revisions rebuilt, the three sign-off configurations run at most two at a time (two side by side peaked at 31.5 GB in signoff-6, at 29.8 GB in release-3.0 and at 29.8 GB in release-4.0; three at once ran out of the machine's 48 GB in signoff-6), every own script on each revision and the hand-off views; `SIGNOFF_FLAGS=--release` for the release bars |
+| `make signoff` | all three revisions rebuilt, the three sign-off configurations run at most two at a time (two side by side peaked at 31.5 GB in signoff-6, at 29.8 GB in release-3.0 and at 29.8 GB in release-4.0's run of b059694; its run of a5f7241 reached 39.4 GB with drill-2's sign-off run as a third beside them; three product runs at once ran out of the machine's 48 GB in signoff-6), every own script on each revision and the hand-off views; `SIGNOFF_FLAGS=--release` for the release bars |
 | `make handoff` | for A0, B0 and C0, in `build/handoff/a0`, `b0` and `c0`: GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes, each read back |
 | `make scan-sim`, `make reset-x`, `make reset-x-netlist` | scan flush of all eight chains; four-state reset runs on the RTL and the routed netlist |
 | `make check-clock-tree`, `make check-slvt`, `make check-floorplan`, `make b0-check`, `make c0-check` | insertion delay and skew, SLVT share, floorplan and scan targets, B0's and C0's cells touched |
 | `make equivalence-routed` | proof of the routed A0 netlist (or `ROUTED_DB=build/b0/14_eco.odb`, `build/c0/14_eco.odb`) against the RTL |
 | `make power-groups`, `make hold-buffers`, `make hold-branches` | standard-cell power by group from the sign-off's power report (`POWER_MAX_MW` for a limit), hold buffers by the endpoints they serve (`HOLD_SRAM_MAX`, `HOLD_TOTAL_MAX`), hold into every D pin and through every hold buffer by clock branch |
 | `make check-spares`, `make decap-estimate`, `make spare-faults` | the spares of a DEF against the map of the repair stage (`SPARE_DEFS`); droop at the clock edge by tile from a revision's sign-off power (`DECAP_DEF`, `DECAP_POWER_DIR`, `DECAP_PERIOD_PS`); both checks on faulty copies |
-| `make drill` | the metal-only ECO drill on A0's final database: the changed RTL synthesized, its difference from the routed netlist derived and mapped onto spares and routed, the derivation's refusals of four bad inputs (`make drill-faults`), its own checks, a directed simulation and the sign-off command in `build/signoff-drill` (47 minutes in release-4.0, most of it the sign-off run) |
+| `make drill` | the metal-only ECO drill on A0's final database: the changed RTL synthesized, its difference from the routed netlist derived and mapped onto spares and routed, the derivation's refusals of four bad inputs (`make drill-faults`), its own checks, a directed simulation and the sign-off command in `build/signoff-drill` (43 minutes in release-4.0's run of a5f7241, most of it the sign-off run) |
 | `make layout-picture` | the picture above, from the final DEF |
 
 Every stage is redone only when the content of its inputs changes.
