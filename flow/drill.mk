@@ -20,7 +20,17 @@ DRILL_MASTERS := $(addsuffix _ASAP7_75t_L,INVx2 BUFx2 NAND2x1 NOR2x1 AOI21x1 OAI
 # throughput figure) and the record of the product's runs.
 DRILL_SIGNOFF_ONLY := lock,design,logic,timing,layout,decks
 
-.PHONY: drill drill-rtl drill-synth drill-diff drill-faults drill-fix drill-eco drill-checks drill-sim drill-signoff
+# Options of the difference; the cone drill takes the changed netlist's cone alone (no rewiring)
+ECO_DIFF_OPTIONS ?=
+
+# The same change through the difference's other path, the changed netlist's cone cut at nets of
+# the routed netlist, to the stage, its own checks and the proof, in a folder of its own. The drill
+# design's file list names the changed RTL in build/drill/rtl, so that copy is made first.
+drill-cone: drill-rtl
+	$(MAKE) --no-print-directory drill-eco drill-checks DRILL_DIR=build/drill-cone ECO_DIFF_OPTIONS="--rewire-nets 0"
+	@echo "drill-cone: every step passed"
+
+.PHONY: drill drill-rtl drill-synth drill-diff drill-faults drill-fix drill-cone drill-eco drill-checks drill-sim drill-signoff
 
 drill: drill-eco drill-checks drill-faults drill-sim drill-signoff
 	@echo "drill: every step passed"
@@ -41,7 +51,8 @@ drill-diff: drill-synth
 	mkdir -p $(DRILL_DIR)/fix
 	$(PYTHON) scripts/eco_diff --old $(DRILL_START_DIR)/$(DRILL_START_STAGE).v --def $(DRILL_START_DIR)/$(DRILL_START_STAGE).def \
 	  --new $(DRILL_DIR)/synth/javari_trb.v --liberty $(PLATFORM_DIR)/lib/NLDM --lef $(PLATFORM_DIR)/lef \
-	  --fix $(DRILL_DIR)/fix/fix.sv --connections $(DRILL_DIR)/fix/connections.txt --report $(DRILL_DIR)/fix/diff.txt
+	  --fix $(DRILL_DIR)/fix/fix.sv --connections $(DRILL_DIR)/fix/connections.txt --report $(DRILL_DIR)/fix/diff.txt \
+	  $(ECO_DIFF_OPTIONS)
 	cat $(DRILL_DIR)/fix/diff.txt
 
 # The difference on bad inputs, each of which it must refuse: the product's own netlist (no
