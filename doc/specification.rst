@@ -907,7 +907,8 @@ drill`` then
    equivalence proof below decides. It refuses, with exit 1, a change that it can't make on the
    spares: no difference, a register removed, a new register that is not a plain flop on the
    ungated ``clk``, a new clock gate or latch, a changed port, or more than 16 differing points
-   (``make drill-faults`` shows four refusals);
+   (``make drill-faults`` shows four refusals; ``make drill-cone`` takes the drill through the
+   cone path alone, to the stage and the proof);
 #. synthesizes the fix onto the spare masters alone (a plain flop stands for the spare scan flop);
 #. maps it in ``flow/15_metal_eco.tcl`` onto ready spares of the nearest cluster that holds all its
    cells, reconnects their pins, lifts dont_touch for the reconnection alone, takes the wires off

@@ -37,13 +37,16 @@ inverted reset 1.0 um from the gate. The fix module it wrote:
    assign n_1 = (in_0 & r_0) | (~in_1); // the enable: the stall held two cycles, or the reset
    always_ff @(posedge clk) r_0 <= n_0;
 
-Two earlier versions of the script, tried on the same inputs before d8edf4e, show why it rewires
-first and ranks the fan-in first. The changed netlist's cone alone (an AO32, an AND3 and an INV)
-read the node port's valid and an inverted ``node_ready`` 155 um from the gate, and the fix routed
-12 nets, 293 um before and 664 um after (patched paths +122.0 ps at SS, +53.1 ps at FF); it was also
-proved equal to the changed RTL. Rewiring by summed distance alone read counter 1's enable
-instead of the present one, which is equal on every pattern as a function of the registers but has
-nothing to do with the change.
+The changed netlist's cone alone, the derivation's other path (``make drill-cone``, which runs the
+difference with ``--rewire-nets 0``, the stage, its own checks and the proof in
+``build/drill-cone``), shows why it rewires first. The cone (an AO32, an AND3 and an INV) reads the
+node port's valid and an inverted ``node_ready`` 155 um from the gate; the stage maps it onto 6
+spares of cluster 10 and routes 12 nets, 293 um before and 664 um after, on M1 to M7 (patched paths
++122.0 ps at SS, +53.1 ps at FF). That patch too is proved equal to the changed RTL (34 s), and
+``check_spares`` and ``eco_layers`` pass on it; it is not signed off. An earlier version of the
+script, tried on the same inputs before d8edf4e, rewired by summed distance alone and read counter
+1's enable instead of the present one, which is equal on every pattern as a function of the
+registers but has nothing to do with the change; the fan-in now goes first.
 
 The stage
 =========

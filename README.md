@@ -118,6 +118,7 @@ step each runs), OpenROAD and KLayout for pictures and the GDS, Verilator, Pytho
 | `make equivalence-routed` | proof of the routed A0 netlist (or `ROUTED_DB=build/b0/14_eco.odb`, `build/c0/14_eco.odb`) against the RTL |
 | `make power-groups`, `make hold-buffers`, `make hold-branches` | standard-cell power by group from the sign-off's power report (`POWER_MAX_MW` for a limit), hold buffers by the endpoints they serve (`HOLD_SRAM_MAX`, `HOLD_TOTAL_MAX`), hold into every D pin and through every hold buffer by clock branch |
 | `make check-spares`, `make decap-estimate`, `make spare-faults` | the spares of a DEF against the map of the repair stage (`SPARE_DEFS`); droop at the clock edge by tile from a revision's sign-off power (`DECAP_DEF`, `DECAP_POWER_DIR`, `DECAP_PERIOD_PS`); both checks on faulty copies |
+| `make drill-cone` | the drill's change through the derivation's other path, the changed netlist's cone without rewiring, to the stage, its own checks and the proof (about 3 minutes, no sign-off) |
 | `make drill` | the metal-only ECO drill on A0's final database: the changed RTL synthesized, its difference from the routed netlist derived and mapped onto spares and routed, the derivation's refusals of four bad inputs (`make drill-faults`), its own checks, a directed simulation and the sign-off command in `build/signoff-drill` (43 minutes in release-4.0's run of a5f7241, most of it the sign-off run) |
 | `make layout-picture` | the picture above, from the final DEF |
 
