@@ -1,6 +1,10 @@
-# Synthesis of javari_trb at the slow corner with gatesyn.
-# Words: output folder, file list (one source a line), functional SDC, platform folder.
-lassign $argv out_dir file_list sdc_file platform
+# Synthesis of javari_trb or its derivative at the slow corner with gatesyn.
+# Words: output folder, file list (one source a line), functional SDC, platform folder and the top
+# module (javari_trb when left out).
+lassign $argv out_dir file_list sdc_file platform top
+if {$top eq ""} {
+  set top javari_trb
+}
 set lib_dir $platform/lib/NLDM
 file mkdir $out_dir
 
@@ -48,7 +52,7 @@ foreach line [split [string trim [read $handle]] "\n"] {
   }
 }
 close $handle
-read_slang -top javari_trb {*}$includes {*}$sources
+read_slang -top $top {*}$includes {*}$sources
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
@@ -104,4 +108,4 @@ foreach unit [lsort [dict keys $units]] {
 puts $report [format "%-44s %8d %12.1f" total $total_cells $total_area]
 close $report
 
-write_netlist -flat -paths $out_dir/javari_trb.v
+write_netlist -flat -paths $out_dir/$top.v
