@@ -7,14 +7,31 @@ export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
+# Design
+# DESIGN=javari_trb5 builds the five-lane derivative in build/trb5, with its own design description,
+# layout settings and period; the four-lane block is the default.
+DESIGN ?= javari_trb
+ifeq ($(DESIGN),javari_trb5)
+DESIGN_JSON ?= designs/javari_trb5.json
+SYNTH_DIR ?= build/trb5/synth
+RUN ?= trb5/place
+DESIGN_SETTINGS := flow/javari_trb5.tcl
+DESIGN_ENV := TOP=javari_trb5 DESIGN_SETTINGS=$(DESIGN_SETTINGS) CLK_PERIOD_PS=1176.5
+else ifeq ($(DESIGN),javari_trb)
 DESIGN_JSON ?= design.json
+SYNTH_DIR ?= build/synth
+RUN ?= place
+DESIGN_SETTINGS :=
+DESIGN_ENV :=
+else
+$(error DESIGN is javari_trb or javari_trb5, not $(DESIGN))
+endif
+TOP := $(DESIGN)
 FUNC_SDC := constraints/javari_trb_func.sdc
 SHIFT_SDC := constraints/javari_trb_shift.sdc
 SDC_FILES := $(FUNC_SDC) constraints/javari_trb_shift.sdc constraints/javari_trb_common.sdc
-SYNTH_DIR ?= build/synth
-RUN ?= place
 RUN_DIR := build/$(RUN)
-NETLIST ?= $(SYNTH_DIR)/javari_trb.v
+NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 
 RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON) 2>/dev/null)
 RTL_INCLUDES = $(shell jq -r '.inc[]?' $(DESIGN_JSON) 2>/dev/null)
@@ -24,8 +41,9 @@ RTL_INCLUDES = $(shell jq -r '.inc[]?' $(DESIGN_JSON) 2>/dev/null)
 # is redone only when the content of something it depends on changes, never for a date alone.
 key = $(firstword $(shell { echo '$(strip $(1))'; cat $(2) /dev/null; } | sha256sum))
 
-SYNTH_KEY := $(call key,synth,$(DESIGN_JSON) $(RTL_FILES) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk $(SDC_FILES))
-LAYOUT_COMMON := flow/settings.tcl flow/load.tcl $(SDC_FILES) $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/router_hooks.tcl
+SYNTH_KEY := $(call key,synth $(DESIGN_ENV),$(DESIGN_JSON) $(RTL_FILES) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk $(SDC_FILES))
+LAYOUT_COMMON := flow/settings.tcl $(DESIGN_SETTINGS) flow/load.tcl $(SDC_FILES) $(TOOLS_DIR)/tools.mk \
+  $(TOOLS_DIR)/router_hooks.tcl
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY) $(NETLIST),flow/1_floorplan.tcl $(LAYOUT_COMMON))
 MACROS_KEY := $(call key,$(FLOORPLAN_KEY),flow/2_macros.tcl $(LAYOUT_COMMON))
 PINS_KEY := $(call key,$(MACROS_KEY),flow/3_pins.tcl $(LAYOUT_COMMON))
@@ -72,7 +90,8 @@ $(SYNTH_DIR)/synth.$(SYNTH_KEY).done:
 	rm -f $(SYNTH_DIR)/*.done
 	mkdir -p $(SYNTH_DIR)
 	printf '%s\n' $(addprefix +incdir+,$(RTL_INCLUDES)) $(RTL_FILES) > $(SYNTH_DIR)/files.txt
-	$(SYNTHESIS) $(SYNTH_DIR) $(SYNTH_DIR)/files.txt $(FUNC_SDC) $(PLATFORM_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(DESIGN_ENV) $(SYNTHESIS) $(SYNTH_DIR) $(SYNTH_DIR)/files.txt $(FUNC_SDC) $(PLATFORM_DIR) $(TOP) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/units.txt
@@ -86,6 +105,7 @@ stage = \
 	rm -f $(foreach later,$(2),$(RUN_DIR)/$(later).*.done) && \
 	mkdir -p $(RUN_DIR) && \
 	RUN_DIR=$(RUN_DIR) NETLIST=$(NETLIST) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) FLOW_HOME=$(FLOW_HOME) \
+	  $(DESIGN_ENV) \
 	  $(ROUTER) flow/$(1).tcl > $(RUN_DIR)/$(1).log 2>&1 \
 	  || { tail -20 $(RUN_DIR)/$(1).log; exit 1; } && \
 	touch $@
@@ -152,17 +172,17 @@ $(RUN_DIR)/picture.$(PICTURE_KEY).done: | $(RUN_DIR)/8_detail_place.$(DETAIL_PLA
 # and waits for input if the script stops, hence the time limit
 $(RUN_DIR)/congestion.$(CONGESTION_KEY).done: | $(RUN_DIR)/11_global_route.$(GLOBAL_ROUTE_KEY).done
 	rm -f $(RUN_DIR)/congestion.*.done
-	QT_QPA_PLATFORM=offscreen RUN_DIR=$(RUN_DIR) FLOW_HOME=$(FLOW_HOME) PICTURE_FILE=build/javari_trb_congestion.png \
+	QT_QPA_PLATFORM=offscreen RUN_DIR=$(RUN_DIR) FLOW_HOME=$(FLOW_HOME) PICTURE_FILE=build/$(TOP)_congestion.png \
 	  timeout 600 openroad -no_splash -gui flow/congestion.tcl > $(RUN_DIR)/congestion.log 2>&1 \
 	  || { tail -20 $(RUN_DIR)/congestion.log; exit 1; }
-	test -s build/javari_trb_congestion.png
+	test -s build/$(TOP)_congestion.png
 	touch $@
 
 # Routed layout picture
 $(RUN_DIR)/routed_picture.$(ROUTED_PICTURE_KEY).done: | $(RUN_DIR)/13_final.$(FINAL_KEY).done
 	rm -f $(RUN_DIR)/routed_picture.*.done
 	QT_QPA_PLATFORM=offscreen RUN_DIR=$(RUN_DIR) FLOW_HOME=$(FLOW_HOME) PICTURE_STAGE=13_final \
-	  PICTURE_FILE=build/javari_trb_routed.png \
+	  PICTURE_FILE=build/$(TOP)_routed.png \
 	  openroad -no_splash -exit flow/picture.tcl > $(RUN_DIR)/routed_picture.log 2>&1 \
 	  || { tail -20 $(RUN_DIR)/routed_picture.log; exit 1; }
 	touch $@
@@ -171,11 +191,11 @@ $(RUN_DIR)/routed_picture.$(ROUTED_PICTURE_KEY).done: | $(RUN_DIR)/13_final.$(FI
 # KLayout, which has the text that OpenROAD's viewer lacks in batch
 $(RUN_DIR)/layout_picture.$(LAYOUT_PICTURE_KEY).done: | $(RUN_DIR)/13_final.$(FINAL_KEY).done
 	rm -f $(RUN_DIR)/layout_picture.*.done
-	QT_QPA_PLATFORM=offscreen RUN_DIR=$(RUN_DIR) FLOW_HOME=$(FLOW_HOME) PICTURE_STAGE=13_final \
-	  PICTURE_FILE=build/javari_trb_layout.png \
+	QT_QPA_PLATFORM=offscreen RUN_DIR=$(RUN_DIR) FLOW_HOME=$(FLOW_HOME) PICTURE_STAGE=13_final TOP=$(TOP) \
+	  PICTURE_FILE=build/$(TOP)_layout.png \
 	  klayout -z -nc -rx -r flow/floorplan_picture.py > $(RUN_DIR)/layout_picture.log 2>&1 \
 	  || { tail -20 $(RUN_DIR)/layout_picture.log; exit 1; }
-	test -s build/javari_trb_layout.png
+	test -s build/$(TOP)_layout.png
 	touch $@
 
 # GDS, merged by KLayout from the final DEF and the kit's cell layouts
@@ -183,7 +203,7 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 $(RUN_DIR)/gds.$(GDS_KEY).done: | $(RUN_DIR)/13_final.$(FINAL_KEY).done
 	rm -f $(RUN_DIR)/gds.*.done
-	$(KLAYOUT_PYTHON) flow/gds.py $(RUN_DIR)/13_final.def $(RUN_DIR)/javari_trb.gds $(PLATFORM_DIR) \
+	$(KLAYOUT_PYTHON) flow/gds.py $(RUN_DIR)/13_final.def $(RUN_DIR)/$(TOP).gds $(PLATFORM_DIR) $(TOP) \
 	  > $(RUN_DIR)/gds.log 2>&1 || { tail -20 $(RUN_DIR)/gds.log; exit 1; }
 	grep '^gds:' $(RUN_DIR)/gds.log
 	touch $@
@@ -468,7 +488,8 @@ check-slvt:
 FLOORPLAN_DEF ?= $(RUN_DIR)/8_detail_place.def
 
 check-floorplan: place
-	$(PYTHON) scripts/check_floorplan $(FLOORPLAN_DEF) --plan $(RUN_DIR)/1_floorplan_plan.txt --settings flow/settings.tcl
+	$(PYTHON) scripts/check_floorplan $(FLOORPLAN_DEF) --plan $(RUN_DIR)/1_floorplan_plan.txt --settings flow/settings.tcl \
+	  $(addprefix --settings ,$(DESIGN_SETTINGS))
 
 # Placement checks
 # Each mode's SDC is read with every query bound to match, then endpoints, macros and supply pins

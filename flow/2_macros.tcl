@@ -30,8 +30,8 @@ foreach role {leaf_queue node_queue area_table} {
     error "no macro found for $role"
   }
 }
-if {[dict size $replicas] != 4} {
-  error "expected four cost lanes with two replicas each, found lanes [dict keys $replicas]"
+if {[dict size $replicas] != $cost_lanes} {
+  error "expected $cost_lanes cost lanes with two replicas each, found lanes [dict keys $replicas]"
 }
 
 set small [$db findMaster fakeram7_256x32]
@@ -57,13 +57,29 @@ place_macro -macro_name [$area_table getName] -orientation MY \
 # Lanes 0 and 1 stand along the top edge and lanes 2 and 3 along the bottom edge, leaving the
 # centre band for the enumerator, the min-cost tree and finalize. In each tile the P replica is
 # mirrored so that both pin edges face the lane logic between them.
+# With five lanes the four tiles move out to the box's corners and lane 4 stands in the middle of
+# the band, between their columns, so that the min-cost tree and finalize in the band reach all
+# five tiles over about the same distance.
 set box_left [expr {$core_left + $west_column_share * $core_width}]
 set box_right [expr {$core_right - $east_column_share * $core_width}]
 set tile_width [expr {2 * $small_width + $lane_logic_width}]
-set tile_gap [expr {($box_right - $box_left - 2 * $tile_width) / 3}]
+if {$cost_lanes == 5} {
+  set tile_gap [expr {($box_right - $box_left - 3 * $tile_width) / 4}]
+  set band_bottom [expr {floor(($core_bottom + $core_top - $small_height) / 2 / $track_step) * $track_step}]
+} else {
+  set tile_gap [expr {($box_right - $box_left - 2 * $tile_width) / 3}]
+}
 dict for {lane sides} $replicas {
-  set tile_left [expr {$box_left + $tile_gap + ($lane % 2) * ($tile_width + $tile_gap)}]
-  set tile_bottom [expr {$lane < 2 ? $small_top : $core_bottom}]
+  if {$cost_lanes == 5 && $lane == 4} {
+    set tile_left [expr {($box_left + $box_right - $tile_width) / 2}]
+    set tile_bottom $band_bottom
+  } elseif {$cost_lanes == 5} {
+    set tile_left [expr {$lane % 2 ? $box_right - $tile_gap - $tile_width : $box_left + $tile_gap}]
+    set tile_bottom [expr {$lane < 2 ? $small_top : $core_bottom}]
+  } else {
+    set tile_left [expr {$box_left + $tile_gap + ($lane % 2) * ($tile_width + $tile_gap)}]
+    set tile_bottom [expr {$lane < 2 ? $small_top : $core_bottom}]
+  }
   place_macro -macro_name [[dict get $sides p] getName] -orientation MY \
     -location [list $tile_left $tile_bottom]
   place_macro -macro_name [[dict get $sides s] getName] -orientation R0 \

@@ -7,6 +7,7 @@ import pya
 
 run_dir = os.environ["RUN_DIR"]
 stage = os.environ.get("PICTURE_STAGE", "13_final")
+design_top = os.environ.get("TOP", "javari_trb")
 image_file = os.environ.get("PICTURE_FILE", os.path.join(run_dir, "javari_trb_layout.png"))
 image_width = int(os.environ.get("PICTURE_WIDTH", "1000"))
 platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
@@ -314,7 +315,7 @@ painter.setFont(font(13))
 painter.setPen(pya.QColor("#606060"))
 painter.drawText(pya.QRectF(margin_left, image_height - 24, image_width - 2 * margin_left, 20),
                  right_aligned,
-                 f"javari_trb, {stage}.def of {run_dir}, die {die_width:.2f} x {die_height:.2f} um")
+                 f"{design_top}, {stage}.def of {run_dir}, die {die_width:.2f} x {die_height:.2f} um")
 painter.end()
 
 # Palette

@@ -1,6 +1,6 @@
 """Merge the final DEF with the kit's cell GDS into the block's GDS.
 
-Run with a Python that has KLayout's module: gds.py DEF GDS_OUT PLATFORM_DIR. The SRAMs have no
+Run with a Python that has KLayout's module: gds.py DEF GDS_OUT PLATFORM_DIR [TOP]. The SRAMs have no
 layout on this machine, so their cells stay empty, as black boxes with the LEF's outline.
 """
 
@@ -9,7 +9,6 @@ import sys
 
 import klayout.db as db
 
-TOP = "javari_trb"
 CELL_VTS = ["L", "R", "SL"]
 MACROS = ["fakeram7_256x32", "fakeram7_64x256"]
 # The platform's layer map puts pins on datatype 251 and drawn metal on 0
@@ -19,6 +18,7 @@ DRAWN_DATATYPE = 0
 
 def main():
     def_path, gds_path, platform_dir = sys.argv[1:4]
+    top_name = sys.argv[4] if len(sys.argv) > 4 else "javari_trb"
 
     # The LEF paths are given whole, since the platform's .lyt counts its own from the DEF's folder
     # and a GDS streamed from elsewhere would lose its vias with only a warning.
@@ -38,9 +38,9 @@ def main():
 
     layout = db.Layout()
     layout.read(def_path, options)
-    top = layout.cell(TOP)
+    top = layout.cell(top_name)
     if top is None:
-        sys.exit(f"gds: {def_path} has no cell {TOP}")
+        sys.exit(f"gds: {def_path} has no cell {top_name}")
 
     # Cells from the LEF are emptied and filled from the kit's GDS; vias stay as the DEF made them
     for cell in layout.each_cell():
@@ -63,10 +63,10 @@ def main():
     # Only the top's tree goes out; a used cell that is still empty must be a macro
     output = db.Layout()
     output.dbu = layout.dbu
-    output.create_cell(TOP).copy_tree(top)
+    output.create_cell(top_name).copy_tree(top)
     misses = []
     for cell in output.each_cell():
-        if cell.name == TOP:
+        if cell.name == top_name:
             continue
         if cell.parent_cells() == 0:
             misses.append(f"orphan cell {cell.name}")

@@ -1,6 +1,9 @@
 # Libraries, the design and its constraints for one stage of the layout
 # A stage sets from_stage to the database it starts from, or leaves it unset to start from the netlist.
 source [file join [file dirname [info script]] settings.tcl]
+if {[info exists ::env(DESIGN_SETTINGS)] && $::env(DESIGN_SETTINGS) ne ""} {
+  source $::env(DESIGN_SETTINGS)
+}
 set run_dir $::env(RUN_DIR)
 set_thread_count $thread_count
 
@@ -36,7 +39,7 @@ if {[info exists from_stage]} {
   read_lef $platform_dir/lef/fakeram7_256x32.lef
   read_lef $platform_dir/lef/fakeram7_64x256.lef
   read_verilog $::env(NETLIST)
-  link_design javari_trb
+  link_design [expr {[info exists ::env(TOP)] ? $::env(TOP) : "javari_trb"}]
 }
 
 read_sdc $::env(SDC_FILE)

@@ -28,6 +28,8 @@ set core_height 135.810
 set tap_cells_per_row 9.5
 
 # Macros
+# Cost lanes of the netlist, each a tile of two replicas
+set cost_lanes 4
 # The halo is kept free of rows and cells around every macro. The west and east columns take these
 # shares of the core width (53 and 43 um of a 196 um die in the plan), the loop box the rest.
 # A lane tile is a replica pair with its lane logic between their pin edges.

@@ -1,0 +1,19 @@
+# Javari-TRB5 layout settings, read after the four-lane ones
+
+# Floorplan
+# The outline is sized from the derivative's first netlist like the four-lane one: 8,473.4 um2 of
+# standard cells at scan size, about 145 um2 of taps, 86.8 um2 of spares (48 clusters) and
+# 6,974.5 um2 of thirteen macros at 52% ask for 30,152 um2 of core. Of the 3:2 dies near that,
+# 522 rows of 3,955 sites come nearest: a core of 213.570 x 140.940 um in a die of
+# 217.890 x 145.260 um (31,650.7 um2), 52.09% planned.
+set cost_lanes 5
+set die_width 217.890
+set die_height 145.260
+set core_width 213.570
+set core_height 140.940
+
+# Power grid
+# The M5 and M6 stripes stand at half the four-lane pitch, which halves the grid's resistance to
+# a tile for the droop at the clock edge (specification, Decap cells).
+set m5_strap_pitch 5.4
+set m6_strap_pitch 5.4
