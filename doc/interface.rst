@@ -333,7 +333,7 @@ write to it or to a read-only register has no effect.
    * - 0x004
      - ``LANES``
      - RO
-     - 4
+     - 4 (``javari_trb``), 5 (``javari_trb5``)
      - number of cost lanes
    * - 0x010 + 4(k-1), k = 1..7
      - ``COLLAPSE_SCALE1`` .. ``COLLAPSE_SCALE7``
@@ -381,6 +381,10 @@ at the ports by at most 8 ``clk`` cycles: a treelet is counted in when the leaf 
 a few cycles after its seventh beat. They are cleared only by
 the core reset. The collapse scales are cleared to their reset values only by the AXI reset, and
 a write changes the bytes whose ``s_axil_wstrb`` bit is high.
+
+Software tells the five-lane derivative ``javari_trb5`` from ``javari_trb`` by ``LANES`` alone (5
+on it, 4 on ``javari_trb``), since their ports, register map and ``VERSION`` are the same and they
+return the same node beats for the same treelets and scales.
 
 AXI4-Lite behaviour
 -------------------

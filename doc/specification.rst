@@ -215,44 +215,97 @@ treelets deep (address bit 7 is the treelet parity). They also need:
 Schedule count
 --------------
 
-Counting slot by slot with these rules at four lanes gives:
+The reference model's schedule counter (``model/trb_schedule.py``, which takes the lane counts as
+arguments) applies these rules slot by slot. Read cycles are the cycles that issue splits of the
+size. The cycles of a size run from its first issue to the cycle in which its last cost is
+readable, and those of the leaf costs from the cycle in which the previous root is readable, since
+the leaf operations overlap the root. At four and five lanes it gives:
 
 .. list-table::
    :header-rows: 1
 
    * - subset size
-     - read cycles
-     - cycles from first issue to last cost readable
+     - read cycles, four lanes
+     - cycles, four lanes
+     - read cycles, five lanes
+     - cycles, five lanes
    * - 1 (leaf costs)
+     - 0
+     - 7
      - 0
      - 7
    * - 2
      - 17
      - 39
+     - 17
+     - 39
    * - 3
+     - 28
+     - 71
      - 28
      - 71
    * - 4
      - 62
      - 103
+     - 49
+     - 88
    * - 5
      - 79
      - 106
+     - 63
+     - 90
    * - 6
      - 55
      - 70
+     - 44
+     - 58
    * - 7
      - 16
      - 25
+     - 13
+     - 22
    * - per treelet in steady state
      -
      - 421
+     -
+     - 375
 
 The sizes follow one another, and the next treelet's leaf costs overlap the root, so the treelet
-takes the sum of the column, 421 cycles. That leaves 59 of the required 480 cycles for stalls on the
-area table and the changeover. At three lanes the same count gives 491, which misses 480; at five it
-gives 375. The testbench's
-workload run measures the real figure (``FIGURE treelet_cycles``).
+takes the sum of the column, 421 cycles at four lanes. That leaves 59 of the required 480 cycles for
+stalls on the area table and the changeover. At three lanes the same count gives 491, which misses
+480, and at five lanes 375. Sizes 2 and 3 take the same time at four and five lanes because the
+write port limits them, not the lanes. Every subset needs a slot of its own, a size-2 split
+completes its subset, and a size-3 subset has only three splits. The testbench's workload run
+measures the real figure (``FIGURE treelet_cycles``).
+
+The loop at five lanes
+----------------------
+
+The five-lane derivative (``javari_trb5``) is the same RTL at ``LANES`` = 5, and it computes the
+same function bit for bit. The enumerator applies the same rules with runs of up to five splits, so
+runs still pack across subset boundaries and a subset continues into the next issue cycle wherever
+its splits run out of lanes. At size 4, for example, the first cycle issues splits 0 to 4 of subset
+0x0F, and the next issues its splits 5 and 6 on lanes 0 and 1 and splits 0 to 2 of 0x17 on lanes 2
+to 4. The root's 63 splits take 13 cycles instead of 16.
+
+The min-cost tree compares every pair of the five lane sums at once (ten compares) and each sum with
+the running minimum (five more), all in cycle 4. Each lane's win is an AND of at most five of those
+results, and the winner of each subset reaches the running register and the FIFO through an AND-OR
+of six sources (five lanes and the running minimum), registered at the end of cycle 4 as at four
+lanes. There is thus a single compare in series at any lane count. The fifth lane adds five
+comparators and one more load on each sum and on the running minimum, but no stage, so the cycle-4
+budget of the timing table holds.
+
+The tie rule does not depend on where a split lands. A lane wins only if it is strictly less than
+every earlier lane of its subset and than the running minimum, so a tie between lane 4 of one cycle
+and lane 0 of the next is kept by the running minimum, which holds the earlier split. The FIFO stays
+at three entries because the slots bound it, not the lanes. A subset enters it at the end of cycle 4
+of its last split and leaves at distance 4 of its slot, and at most three slots fall in that window.
+
+Finalize sends every cost to the write registers of all five lane tiles in the cycle before the
+booked slot (the transport cycle of the timing table), which gives the wider broadcast a whole
+cycle, and the ten replicas write it together in the slot. As at four lanes, the booked cycle takes
+every lane, so no split is issued in it.
 
 Units
 =====

@@ -1,5 +1,7 @@
 """Bit-exact reference model of the Javari-TRB treelet search and node output."""
 
+import trb_schedule
+
 MASK32 = 0xFFFFFFFF
 SIGN = 0x80000000
 INF = 0x7F800000
@@ -148,7 +150,41 @@ def splits_of(mask):
     return [part for part in range(lowest, mask) if part & lowest and part & ~mask == 0]
 
 
-def search(boxes, scales):
+def min_tree(sums, running):
+    """One issue cycle of the min-cost tree.
+
+    sums holds (sum, mask, part, first, last) for each lane in use, and running the (sum, part)
+    of a subset that continues from an earlier cycle. Returns the completed subsets as (mask, sum,
+    part) in lane order and the running minimum for the next cycle.
+    """
+    segments = []
+    for lane in sums:
+        if not segments or segments[-1][-1][4]:
+            segments.append([])
+        segments[-1].append(lane)
+
+    completed = []
+    for segment in segments:
+        carried = running if not segment[0][3] else None
+
+        # a lane must be strictly less than every lane before it and the running minimum, and no
+        # more than every lane after it
+        winner = carried
+        for index, (total, _, part, _, _) in enumerate(segment):
+            if (all(fp32_less(total, earlier[0]) for earlier in segment[:index])
+                    and not any(fp32_less(later[0], total) for later in segment[index + 1:])
+                    and (carried is None or fp32_less(total, carried[0]))):
+                winner = (total, part)
+
+        if segment[-1][4]:
+            completed.append((segment[-1][1],) + winner)
+            running = None
+        else:
+            running = winner
+    return completed, running
+
+
+def search(boxes, scales, lanes=4):
     area = [0] * 128
     cost = [0] * 128
     split = [0] * 128
@@ -156,25 +192,23 @@ def search(boxes, scales):
     for mask in range(1, 128):
         area[mask] = box_area(subset_box(boxes, mask))
 
-    for mask in masks_by_size():
-        size = bin(mask).count("1")
-        collapse_cost = fp32_mul(scales[size - 1], area[mask])
-        if size == 1:
-            cost[mask] = collapse_cost
-            continue
+    for leaf in range(7):
+        cost[1 << leaf] = fp32_mul(scales[0], area[1 << leaf])
 
-        # first enumerated split wins a tie
-        best = None
-        for part in splits_of(mask):
-            total = fp32_add(cost[part], cost[mask ^ part])
-            if best is None or fp32_less(total, best):
-                best = total
-                split[mask] = part
+    # splits as the enumerator issues them, up to lanes a cycle
+    running = None
+    for cycle in trb_schedule.split_cycles(lanes):
+        sums = [(fp32_add(cost[part], cost[mask ^ part]), mask, part, first, last)
+                for mask, part, first, last in cycle]
+        completed, running = min_tree(sums, running)
 
         # collapse only when strictly cheaper
-        split_cost = fp32_add(area[mask], best)
-        collapse[mask] = fp32_less(collapse_cost, split_cost)
-        cost[mask] = collapse_cost if collapse[mask] else split_cost
+        for mask, best, part in completed:
+            collapse_cost = fp32_mul(scales[bin(mask).count("1") - 1], area[mask])
+            split_cost = fp32_add(area[mask], best)
+            split[mask] = part
+            collapse[mask] = fp32_less(collapse_cost, split_cost)
+            cost[mask] = collapse_cost if collapse[mask] else split_cost
 
     return {"area": area, "cost": cost, "split": split, "collapse": collapse}
 
@@ -218,10 +252,10 @@ def emit(boxes, split, collapse):
     return beats
 
 
-def treelet_nodes(leaf_beats, scales):
+def treelet_nodes(leaf_beats, scales, lanes=4):
     """Seven treelet beats (trl_data) and seven scales to the treelet's node beats."""
     boxes = [beat_box(data) for data in leaf_beats]
-    result = search(boxes, scales)
+    result = search(boxes, scales, lanes)
     return emit(boxes, result["split"], result["collapse"])
 
 
@@ -244,11 +278,11 @@ def frame(stream):
     return treelets, errors
 
 
-def run_stream(stream, scales):
+def run_stream(stream, scales, lanes=4):
     """Input beats to (node beats as (node_data, node_last), counts); one scale set throughout."""
     treelets, errors = frame(stream)
     nodes = []
     for leaf_beats in treelets:
-        nodes += [(beat, beat >> 225 & 1) for beat in treelet_nodes(leaf_beats, scales)]
+        nodes += [(beat, beat >> 225 & 1) for beat in treelet_nodes(leaf_beats, scales, lanes)]
     counts = {"treelets": len(treelets), "framing_errors": errors, "nodes": len(nodes)}
     return nodes, counts

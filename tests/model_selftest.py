@@ -280,7 +280,27 @@ for trial in range(int(os.environ.get("MODEL_SELFTEST_TREES", "8"))):
     if len(winners) == 1:
         unique += 1
         check(f"brute force unique tree {trial}", chosen, winners[0])
+    for lanes in (1, 3, 5):
+        check(f"brute force {trial} at {lanes} lanes", m.search(boxes, scales, lanes), result)
 print(f"brute force: {trial + 1} treelets, {len(trees)} trees each, {unique} with one optimum")
+
+
+# Min-cost tree, one issue cycle: lanes are (sum, mask, part, first, last)
+TWO = bits(2.0)
+cycle_tie = [(TWO, 0x0F, 0x01, True, False), (TWO, 0x0F, 0x03, False, False),
+             (ONE, 0x0F, 0x05, False, False), (ONE, 0x0F, 0x07, False, False)]
+check("min tree first of equal lanes", m.min_tree(cycle_tie, None), ([], (ONE, 0x05)))
+check("min tree running keeps a tie", m.min_tree([(ONE, 0x0F, 0x09, False, True)], (ONE, 0x05)),
+      ([(0x0F, ONE, 0x05)], None))
+check("min tree lane under the running one",
+      m.min_tree([(0, 0x0F, 0x09, False, True)], (ONE, 0x05)), ([(0x0F, 0, 0x09)], None))
+packed = [(ONE, 0x07, 0x05, False, True), (TWO, 0x0B, 0x01, True, False),
+          (m.QNAN, 0x0B, 0x03, False, True), (m.QNAN, 0x0D, 0x01, True, False),
+          (m.QNAN, 0x0D, 0x05, False, True)]
+check("min tree segments", m.min_tree(packed, (TWO, 0x03)),
+      ([(0x07, ONE, 0x05), (0x0B, TWO, 0x01), (0x0D, m.QNAN, 0x01)], None))
+check("min tree open segment", m.min_tree(packed[:4], (TWO, 0x03)),
+      ([(0x07, ONE, 0x05), (0x0B, TWO, 0x01)], (m.QNAN, 0x01)))
 
 
 # Framing
