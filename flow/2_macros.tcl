@@ -71,7 +71,7 @@ if {$cost_lanes == 5} {
 }
 dict for {lane sides} $replicas {
   if {$cost_lanes == 5 && $lane == 4} {
-    set tile_left [expr {($box_left + $box_right - $tile_width) / 2}]
+    set tile_left [expr {$box_left + $tile_gap + $band_tile_share * ($box_right - $box_left - 2 * $tile_gap - $tile_width)}]
     set tile_bottom $band_bottom
   } elseif {$cost_lanes == 5} {
     set tile_left [expr {$lane % 2 ? $box_right - $tile_gap - $tile_width : $box_left + $tile_gap}]

@@ -39,8 +39,31 @@ if {[info exists ::env(ROUTER_HOOKS)]} {
 clock_tree_synthesis -buf_list $clock_tree_buffers -root_buf $clock_buffer {*}$clock_tree_options
 report_cts -out_file $run_dir/9_clock_tree_cts.txt
 
-# Nets of a tree that reach registers, from its root net down through the tree's buffers
-proc leaf_nets {root} {
+# Root buffer at the clock pin
+# The tree builder may stand its root buffer partway to its first branch, which leaves the wire from
+# the pin on the port's own driver. With clock_root_at_pin the root moves beside the pin, so that it
+# drives that wire; every sink moves by the same delay, so the balance stays.
+if {$clock_root_at_pin} {
+  set clock_port [$block findBTerm clk]
+  set root ""
+  foreach iterm [[$clock_port getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $clock_buffer} {
+      set root [$iterm getInst]
+    }
+  }
+  if {$root eq ""} {
+    error "no $clock_buffer on the clk port's net"
+  }
+  set pin_box [$clock_port getBBox]
+  lassign [$root getLocation] root_x root_y
+  $root setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
+  puts [format "clock root: %s moved from %.1f, %.1f um to the pin at %.1f um" [$root getName] \
+    [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}] [expr {[$pin_box xMin] / double($dbu)}]]
+}
+
+# Nets of a tree that reach registers, from its root net down through the tree's buffers, and with
+# gates set those that reach a clock gate too
+proc leaf_nets {root {gates 0}} {
   set leaves {}
   set pending [list $root]
   while {[llength $pending]} {
@@ -54,7 +77,7 @@ proc leaf_nets {root} {
       set master [[$pin getInst] getMaster]
       if {[$master getName] in $::clock_tree_buffers && [string match clk* [[$pin getInst] getName]]} {
         lappend pending [[[$pin getInst] findITerm Y] getNet]
-      } elseif {[[$pin getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
+      } elseif {[[$pin getMTerm] getName] eq "CLK" && (![string match ICG* [$master getName]] || $gates)} {
         incr registers
       }
     }
@@ -75,7 +98,10 @@ foreach entry $macro_clocks {
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 0
-  foreach net [leaf_nets $root] {
+  # A macro of macro_feed_gates stands among gated registers, where the nearest ungated register leaf
+  # can be far away, so the nets into nearby clock gates count as its feeds too.
+  set gates [expr {[lsearch -exact $macro_feed_gates [$inst getName]] >= 0}]
+  foreach net [leaf_nets $root $gates] {
     set driver [[$net getFirstOutput] getInst]
     lassign [$driver getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
@@ -212,6 +238,29 @@ dict for {key members} $groups {
   set start_arrival [group_arrival $members]
   set chosen [$block findNet $feed]
   set taken 0
+
+  # A macro fed from the net into a clock gate can start too early for the skew budget; delay
+  # buffers beside it, at most two, bring it back inside.
+  set fed_at_gate [expr {[lsearch -exact $macro_feed_gates [[lindex $members 0 0] getName]] >= 0}]
+  set added 0
+  while {$fed_at_gate && $added < 2 && [group_arrival $members] < $earliest_allowed} {
+    lassign [[[lindex $members 0 1] getInst] getLocation] x y
+    set delay [odb::dbInst_create $block $buffer_master clkbuf_macro_delay_$delay_count]
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set delay_net [odb::dbNet_create $block clknet_macro_delay_$delay_count]
+    $delay_net setSigType CLOCK
+    [$delay findITerm A] connect $chosen
+    [$delay findITerm Y] connect $delay_net
+    connect_group $members $delay_net
+    estimate_parasitics -placement
+    puts [format "macro arrival: %s delayed through %s to SS %.1f ps, hold at FF %.1f ps" $names \
+      [$delay getName] [group_arrival $members] [group_hold $members]]
+    set chosen $delay_net
+    incr delay_count
+    incr added
+  }
+
   while {[group_hold $members] < $sram_hold_target} {
     set driver [[$chosen getFirstOutput] getInst]
     if {[string match ICG* [[$driver getMaster] getName]] || [$driver findITerm A] eq "NULL"} {
@@ -418,7 +467,7 @@ proc connect_gate {gate net} {
 }
 
 set short_gates [dict create]
-foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 100000 \
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max $gate_tap_margin -group_path_count 100000 \
   -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
   if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "D"} {
@@ -430,7 +479,7 @@ foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_ma
   }
 }
 set gate_order [lsort -stride 2 -index 1 -integer -decreasing $short_gates]
-puts "gate taps: [dict size $short_gates] gates with D pins under $hold_margin ps of hold at FF"
+puts "gate taps: [dict size $short_gates] gates with D pins under $gate_tap_margin ps of hold at FF"
 
 lassign [register_spread] earliest_register latest_register
 set earliest_allowed [expr {$latest_register - $sram_skew_budget}]

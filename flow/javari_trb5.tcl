@@ -17,3 +17,27 @@ set core_height 140.940
 # a tile for the droop at the clock edge (specification, Decap cells).
 set m5_strap_pitch 5.4
 set m6_strap_pitch 5.4
+
+# Clock tree
+# The tree builder stood its root buffer 68 um from the pin, on the port driver's wire, which cost
+# about 35 ps of insertion delay (run trb5-place-1).
+set clock_root_at_pin 1
+
+# Band tile: where lane 4 stands along the band, from its west end (0) to its east end (1)
+set band_tile_share 1
+
+# SRAM clock feeds
+# The area table stands in the west column among the bounds unit's gated registers, and the leaf
+# queue in the north-west corner among the treelet input registers, which are gated too. Their
+# nearest ungated register leaves stood 85 um and more away, so the area table arrived 50 ps after
+# the latest register, and the leaf queue could not climb the tree and took 580 hold buffers on its
+# inputs (run trb5-route-1). Both may also take the net into a nearby clock gate, with delay buffers
+# where that is too early for the skew budget.
+set macro_feed_gates {u_area_table.u_macro u_leaf_queue.u_sram.u_macro}
+
+# Clock-gate taps
+# The finalize shadow registers of one bank had over 10 ps of hold on the tree's estimates, so their
+# gate was not tapped, and they took about 600 hold buffers once repaired and routed (run
+# trb5-route-1). The estimates read up to about 10 ps more hold than extraction, so a gate's D pins
+# count as short under 20 ps here.
+set gate_tap_margin 20

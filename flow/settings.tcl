@@ -85,6 +85,8 @@ set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L B
 set clock_wire_layer M5
 set clock_trunk_layers M5-M6
 set clock_gate_master ICGx2_ASAP7_75t_L
+set clock_root_at_pin 0
+set macro_feed_gates {}
 # Macro clocks are tapped higher up the tree until the hold into an SRAM has this slack at FF on
 # placement estimates, never so high that a macro arrives at SS more than the skew budget before the
 # latest register, and never where the tap delays the net's other sinks by more than the load limit
@@ -99,6 +101,8 @@ set tap_load_limit 10
 set clock_max_skew 30
 set gate_hold_target 15
 set gate_tap_min_pins 8
+# D pins count as short for a gate tap under this hold slack at FF (ps)
+set gate_tap_margin 10
 set gate_setup_floor 50
 set macro_gate_masters {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 
