@@ -984,6 +984,90 @@ maps this onto an OAI21, a NAND2, two INVs and the flop of cluster 40, 6.2 um fr
 the pins the fix joins. It is a test of the stage and is never part of a hand-off; the locked bench
 is not run on it, since it checks the product's counters.
 
+The five-lane derivative
+========================
+
+``javari_trb5`` is the same design at ``LANES`` = 5: five cost lanes, ten replicas and thirteen
+macros, one treelet per 375 cycles by the schedule count (435 required), closed once at 850 MHz
+(``clk`` 1,176.5 ps, ``axil_clk`` 2,353 ps) with no ECO step. Its ports, pin edges, modes,
+register map and node beats are those of ``javari_trb``, and software tells the two apart by the
+``LANES`` register (see the interface). Its top module, ``rtl/javari_trb5.sv``, is the four-lane top
+with its own name and ``LANES`` = 5, and ``tests/tops_in_step.py`` fails on any other difference
+between the two files, so a change to one top must be made to both. Every other RTL file is shared,
+and the four-lane netlist synthesized from the derivative's commits is byte for byte that of the
+four-lane freeze. ``make DESIGN=javari_trb5`` builds it in ``build/trb5`` with the layout settings
+of ``flow/settings.tcl`` overridden by ``flow/javari_trb5.tcl``.
+
+Size
+----
+
+Synthesis gives 50,795 cells, 11,789 of them registers, against an estimate of 50,652 formed from
+the four-lane netlist: a fifth lane of about 1,360 cells, a min-cost tree 1.5 times as large (ten
+pair compares and five against the running minimum, against six and four) and an enumerator a
+quarter larger (run trb5-synth-1). The lanes come to 1,375 to 1,408 cells each, the min tree to
+2,125 and the enumerator to 2,655.
+
+Floorplan
+---------
+
+The outline is sized as the four-lane one: 8,473.4 um2 of standard cells at scan size, about
+145 um2 of taps, 86.8 um2 of spares and 6,974.5 um2 of macros at 52% ask for 30,152 um2 of core.
+Of the 3:2 dies near that, 522 rows of 3,955 sites come nearest: a core of 213.570 x 140.940 um in
+a die of 217.890 x 145.260 um (31,650.7 um2), 52.09% planned. ``make check-floorplan`` holds the
+die to these figures.
+
+The columns keep their shares of the core width: west 57.7 um (leaf queue, bounds unit, area
+table), east 47.0 um (split store, emitter, node queue), and the loop box the 108.9 um between. A
+lane tile is 29.7 um wide, as at four lanes. Lanes 0 and 1 stand along the top edge and lanes 2 and
+3 along the bottom edge, at the box's corners, 5.0 um inside it. Lane 4 stands in the band's row at
+its east end, above lane 3 and below lane 1, with 7.4 um between the tiles of that column.
+
+The place of lane 4 was chosen from three placed floorplans (run trb5-place-1). In the middle of the
+band it stood where the tree builder puts its first branch points, and the builder's latency rose
+by about 23 ps. At the west end it closed a wall of three tiles with lanes 0 and 2, and the placer
+put the enumerator, the min tree and finalize west of it, outside the loop box. At the east end the
+band's logic stays in the middle of the box, within about the same reach of all five tiles. The
+tiles of lanes 1, 4 and 3 then stand between that logic and the split store, which takes only
+finalize's one write a cycle. Finalize's writes reach the ten replicas through the write registers
+of each tile in the transport cycle, and the min tree reads five lane sums registered in the tiles.
+
+Clock plan
+----------
+
+The clock plan is the four-lane one with three settings of the derivative's own. The tree builder
+stood its root buffer 68 um from the pin, on the port driver's wire, so the root moves beside the
+pin after the tree is built (``clock_root_at_pin``). The area table stands among the bounds unit's
+gated registers and the leaf queue among the gated treelet input registers, so their nearest
+ungated register leaves are far away. They may also take the net into a nearby clock gate, with up
+to two delay buffers that bring them back into the skew budget (``macro_feed_gates``). The leaf
+queue then arrives at 311 ps instead of 358 ps on placement estimates, and its inputs take 385
+hold buffers at the final stage instead of 586. Clock-gate taps count a D pin as short under 20 ps of hold at FF instead of
+10 ps (``gate_tap_margin``), since the estimates read up to about 10 ps more hold than extraction;
+both banks of finalize's shadow registers then move up, against one at 10 ps (run trb5-route-1).
+
+Grid and droop
+--------------
+
+The grid is the four-lane grid with the M5 and M6 stripes at 5.4 um instead of 10.8 um, which
+halves the grid's resistance to a tile. The droop target is derived from this block's own smallest
+setup margin at sign-off, as the four-lane one is from C0's (Decap cells). Decaps go in by the
+four-lane plan: beside every clock buffer and gate, then in the quarter of the tiles with the most
+flops.
+
+Spares
+------
+
+The spares follow the four-lane plan unchanged: a 7 x 5 grid over the core and 13 clusters in the
+control units, 48 clusters of 15 cells (86.8 um2). The grid's pitch grows with the die, from 29.4 x
+27.2 um to 30.5 x 28.2 um.
+
+RTL freeze
+----------
+
+The derivative's RTL is frozen at commit f6ad003, which adds its top to the four-lane RTL of the
+freeze c15963d: placed timing met 1,176.5 ps with 3.5% to 4.9% of it to spare in every floorplan
+tried, so no RTL change was needed. The outline above is fixed with it.
+
 Sizes and margins
 =================
 

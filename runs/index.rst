@@ -2,7 +2,7 @@
 Runs
 ====
 
-One row for each run that reached a stage, newest last. The CI script's own runs are in :doc:`ci-1`, :doc:`ci-2`, :doc:`ci-3`, :doc:`ci-4`, :doc:`ci-5`, :doc:`ci-6`, :doc:`ci-7`, :doc:`ci-8`, :doc:`ci-9` and :doc:`ci-10`, the release runs in :doc:`release-1.0`, :doc:`release-1.1`, :doc:`release-2.0`, :doc:`release-3.0` and :doc:`release-4.0`, and the records of single fixes or measurements without a layout row are :doc:`reset-x-1`, :doc:`outline-1`, :doc:`scan-en-1`, :doc:`eco-dev`, :doc:`axil-mc-1` and :doc:`power-1`. Slack is at SS in ``func`` with OCV and
+One row for each run that reached a stage, newest last. The derivative's runs are under ``build/trb5``. The CI script's own runs are in :doc:`ci-1`, :doc:`ci-2`, :doc:`ci-3`, :doc:`ci-4`, :doc:`ci-5`, :doc:`ci-6`, :doc:`ci-7`, :doc:`ci-8`, :doc:`ci-9` and :doc:`ci-10`, the release runs in :doc:`release-1.0`, :doc:`release-1.1`, :doc:`release-2.0`, :doc:`release-3.0` and :doc:`release-4.0`, and the records of single fixes or measurements without a layout row are :doc:`reset-x-1`, :doc:`outline-1`, :doc:`scan-en-1`, :doc:`eco-dev`, :doc:`axil-mc-1` and :doc:`power-1`. Slack is at SS in ``func`` with OCV and
 uncertainty; before the clock tree the clocks are ideal. The run name is the folder under
 ``build/`` and the commit is the one whose files made it.
 
@@ -299,3 +299,73 @@ uncertainty; before the clock tree the clocks are ideal. The run name is the fol
      - 0
      - 8,849 (54,798 cells), 54.6%
      - :doc:`release-4.0`
+   * - trb5/synth (trb5-synth-1)
+     - f6ad003
+     - synthesis of ``javari_trb5`` at 1,176.5 ps
+     - +23 (estimate)
+     - 0
+     - --
+     - --
+     - --
+     - 14,432.9 with macros (50,795 cells)
+     - :doc:`trb5-synth-1`
+   * - trb5/p1
+     - 0414488
+     - clock tree, lane 4 in the middle of the band
+     - +58.2 (placed)
+     - 0
+     - not repaired
+     - not routed
+     - not routed
+     - 16,076 with macros
+     - :doc:`trb5-place-1`
+   * - trb5/bt0
+     - 0414488 with the root at the pin
+     - repair, lane 4 at the band's west end
+     - +40.3
+     - 0
+     - +10.0 (FF)
+     - not routed
+     - not routed
+     - 16,206 with macros
+     - :doc:`trb5-place-1`
+   * - trb5/bt1
+     - 0414488 with the root at the pin and the area table fed at a gate
+     - clock tree, lane 4 at the band's east end
+     - +40.7 (placed)
+     - 0
+     - not repaired
+     - not routed
+     - not routed
+     - 16,092 with macros
+     - :doc:`trb5-place-1`
+   * - trb5/place (first)
+     - 0414488 with the band tile, root and area-table settings of 0ebcdbf
+     - final and GDS; hold buffers over both limits
+     - +26.0 (router)
+     - 0
+     - +10.5 (router, FF)
+     - 1 track
+     - 0 (router)
+     - 16,381 with macros
+     - :doc:`trb5-route-1`
+   * - trb5/h2
+     - the same and the leaf queue fed at a gate
+     - global route
+     - +20.6 (router)
+     - 0
+     - +10.2 (router, FF)
+     - 0
+     - not routed
+     - --
+     - :doc:`trb5-route-1`
+   * - trb5/h3
+     - 0ebcdbf
+     - final and GDS
+     - +37.5 (router)
+     - 0
+     - +10.6 (router, FF)
+     - 0
+     - 0 (router)
+     - 16,320 with macros
+     - :doc:`trb5-route-1`
