@@ -9,22 +9,47 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # Design
 # DESIGN=javari_trb5 builds the five-lane derivative in build/trb5, with its own design description,
-# layout settings and period; the four-lane block is the default.
+# layout settings and period; the four-lane block is the default. The derivative's folders and
+# period are set for either value, because the whole sign-off and the hand-off reach both blocks.
 DESIGN ?= javari_trb
+TRB5_SYNTH_DIR := build/trb5/synth
+TRB5_RUN := trb5/place
+TRB5_RUN_DIR := build/$(TRB5_RUN)
+TRB5_PERIOD_PS := 1176.5
 ifeq ($(DESIGN),javari_trb5)
 DESIGN_JSON ?= designs/javari_trb5.json
-SYNTH_DIR ?= build/trb5/synth
-RUN ?= trb5/place
+SYNTH_DIR ?= $(TRB5_SYNTH_DIR)
+RUN ?= $(TRB5_RUN)
 DESIGN_SETTINGS := flow/javari_trb5.tcl
-DESIGN_ENV := TOP=javari_trb5 DESIGN_SETTINGS=$(DESIGN_SETTINGS) CLK_PERIOD_PS=1176.5
+DESIGN_ENV := TOP=javari_trb5 DESIGN_SETTINGS=$(DESIGN_SETTINGS) CLK_PERIOD_PS=$(TRB5_PERIOD_PS)
+DESIGN_PERIOD_PS := $(TRB5_PERIOD_PS)
+DESIGN_BUILD := build/trb5
+DESIGN_SUFFIX := _trb5
+DESIGN_SIGNOFF_DIR := build/signoff/javari_trb5
+SIM_TOP_DEFINE := +define+TOP_MODULE=javari_trb5
 else ifeq ($(DESIGN),javari_trb)
 DESIGN_JSON ?= design.json
 SYNTH_DIR ?= build/synth
 RUN ?= place
 DESIGN_SETTINGS :=
 DESIGN_ENV :=
+DESIGN_PERIOD_PS := 1219.5
+DESIGN_BUILD := build
+DESIGN_SUFFIX :=
+DESIGN_SIGNOFF_DIR := build/signoff/javari_trb
+SIM_TOP_DEFINE :=
 else
 $(error DESIGN is javari_trb or javari_trb5, not $(DESIGN))
+endif
+
+# The revisions, the drill and the targets over every block start from the four-lane run, so they
+# refuse the derivative
+FOUR_LANE_GOALS := ci signoff handoff handoff-a0 handoff-faults b0 c0 b0-check c0-check b0-check-faults eco-paths \
+  drill drill-%
+ifneq ($(DESIGN),javari_trb)
+ifneq ($(filter $(FOUR_LANE_GOALS),$(MAKECMDGOALS)),)
+$(error the targets $(filter $(FOUR_LANE_GOALS),$(MAKECMDGOALS)) start from the four-lane run; leave DESIGN unset)
+endif
 endif
 TOP := $(DESIGN)
 FUNC_SDC := constraints/javari_trb_func.sdc
@@ -215,10 +240,11 @@ include flow/eco.mk
 include flow/drill.mk
 
 # Hand-off views
-# Each revision's views go to a folder of its own: A0 from the final stage of RUN_DIR, B0 and C0 from
-# their timing ECOs. A hand-off reads the database files as they stand and never starts a layout stage, so
-# its stamps key on the content of those files, and a missing file fails. The sessions run one after
-# another on HANDOFF_THREADS threads.
+# Each block's views go to a folder of its own: A0 from the final stage of RUN_DIR, B0 and C0 from
+# their timing ECOs, and the derivative from its final stage, with its own top name in every file. A
+# hand-off reads the database files as they stand and never starts a layout stage, so its stamps key on
+# the content of those files, and a missing file fails. The sessions run one after another on
+# HANDOFF_THREADS threads.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := ss tt ff
@@ -228,31 +254,46 @@ HANDOFF_A0_STAGE ?= 13_final
 HANDOFF_A0_PERIOD_PS ?= 1219.5
 HANDOFF_A0_DIR ?= $(HANDOFF_DIR)/a0
 HANDOFF_A0_MAKER := make final gds
+HANDOFF_A0_TOP := javari_trb
+HANDOFF_A0_TITLE := Javari-TRB hand-off views, revision A0
 # B0's folder and period are those of the ECO's make include where it comes first
 HANDOFF_B0_RUN_DIR ?= $(if $(B0_DIR),$(B0_DIR),build/b0)
 HANDOFF_B0_STAGE ?= 14_eco
 HANDOFF_B0_PERIOD_PS ?= $(if $(B0_PERIOD_PS),$(B0_PERIOD_PS),1176.5)
 HANDOFF_B0_DIR ?= $(HANDOFF_DIR)/b0
 HANDOFF_B0_MAKER := the B0 timing ECO
+HANDOFF_B0_TOP := javari_trb
+HANDOFF_B0_TITLE := Javari-TRB hand-off views, revision B0
 HANDOFF_C0_RUN_DIR ?= $(if $(C0_DIR),$(C0_DIR),build/c0)
 HANDOFF_C0_STAGE ?= 14_eco
 HANDOFF_C0_PERIOD_PS ?= $(if $(C0_PERIOD_PS),$(C0_PERIOD_PS),1111.1)
 HANDOFF_C0_DIR ?= $(HANDOFF_DIR)/c0
 HANDOFF_C0_MAKER := the C0 timing ECO
+HANDOFF_C0_TOP := javari_trb
+HANDOFF_C0_TITLE := Javari-TRB hand-off views, revision C0
+HANDOFF_TRB5_RUN_DIR ?= $(TRB5_RUN_DIR)
+HANDOFF_TRB5_STAGE ?= 13_final
+HANDOFF_TRB5_PERIOD_PS ?= $(TRB5_PERIOD_PS)
+HANDOFF_TRB5_DIR ?= $(HANDOFF_DIR)/trb5
+HANDOFF_TRB5_MAKER := make DESIGN=javari_trb5 final gds
+HANDOFF_TRB5_TOP := javari_trb5
+HANDOFF_TRB5_TITLE := Javari-TRB5 hand-off views, the five-lane derivative
+HANDOFF_TRB5_SPARE_MAP := $(HANDOFF_TRB5_RUN_DIR)/10_repair_spares.txt
 # scan shift runs at 100 MHz in every revision
 HANDOFF_SHIFT_PERIOD_PS := 10000
-HANDOFF_FILES := javari_trb.gds javari_trb.lef $(foreach corner,$(HANDOFF_CORNERS),javari_trb_$(corner).lib) \
-  javari_trb.v javari_trb_physical.v $(foreach corner,$(HANDOFF_CORNERS),javari_trb_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),javari_trb_$(mode).sdc) javari_trb_spares.tsv
+# handoff_files,TOP: the views of a block
+handoff_files = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
+  $(1).v $(1)_physical.v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $(1)_spares.tsv
 
 # Stamps
 # The database files come to over 400 MB, so they are hashed only when a hand-off is asked for, and
 # their checksums stand in the keys.
-HANDOFF_GOALS := $(filter handoff handoff-a0 handoff-b0 handoff-c0 handoff-faults,$(MAKECMDGOALS))
+HANDOFF_GOALS := $(filter handoff handoff-a0 handoff-b0 handoff-c0 handoff-trb5 handoff-faults,$(MAKECMDGOALS))
 HANDOFF_COMMON := flow/handoff_load.tcl flow/settings.tcl $(TOOLS_DIR)/tools.mk
 HANDOFF_CHECKS := flow/handoff_check_abstract.tcl flow/handoff_check_views.tcl flow/handoff_check_sdc.tcl \
   flow/handoff_check_netlist.tcl
-handoff_sources = $(addprefix $(HANDOFF_$(1)_RUN_DIR)/,$(HANDOFF_$(1)_STAGE).odb $(HANDOFF_$(1)_STAGE).spef javari_trb.gds)
+handoff_sources = $(addprefix $(HANDOFF_$(1)_RUN_DIR)/,$(HANDOFF_$(1)_STAGE).odb $(HANDOFF_$(1)_STAGE).spef $(HANDOFF_$(1)_TOP).gds)
 handoff_sums = $(if $(HANDOFF_GOALS),$(shell sha256sum $(wildcard $(call handoff_sources,$(1)))))
 handoff_views_key = $(call key,$(HANDOFF_$(1)_SUMS),flow/handoff_abstract.tcl $(HANDOFF_COMMON))
 handoff_timed_key = $(call key,$(call handoff_views_key,$(1)) $(HANDOFF_$(1)_PERIOD_PS),$(2) $(SDC_FILES) $(HANDOFF_COMMON))
@@ -275,10 +316,17 @@ HANDOFF_C0_TIMING := $(HANDOFF_C0_DIR)/timing.$(call handoff_timed_key,C0,flow/h
 HANDOFF_C0_SDC := $(HANDOFF_C0_DIR)/sdc.$(call handoff_timed_key,C0,flow/handoff_sdc.tcl).done
 HANDOFF_C0_CHECK := $(HANDOFF_C0_DIR)/check.$(call key,$(HANDOFF_C0_TIMING) $(HANDOFF_C0_SDC),$(HANDOFF_CHECKS)).done
 
-handoff: handoff-a0 handoff-b0 handoff-c0
+HANDOFF_TRB5_SUMS := $(call handoff_sums,TRB5)
+HANDOFF_TRB5_VIEWS := $(HANDOFF_TRB5_DIR)/views.$(call handoff_views_key,TRB5).done
+HANDOFF_TRB5_TIMING := $(HANDOFF_TRB5_DIR)/timing.$(call handoff_timed_key,TRB5,flow/handoff_timing.tcl).done
+HANDOFF_TRB5_SDC := $(HANDOFF_TRB5_DIR)/sdc.$(call handoff_timed_key,TRB5,flow/handoff_sdc.tcl).done
+HANDOFF_TRB5_CHECK := $(HANDOFF_TRB5_DIR)/check.$(call key,$(HANDOFF_TRB5_TIMING) $(HANDOFF_TRB5_SDC),$(HANDOFF_CHECKS)).done
+
+handoff: handoff-a0 handoff-b0 handoff-c0 handoff-trb5
 handoff-a0: $(HANDOFF_A0_CHECK)
 handoff-b0: $(HANDOFF_B0_CHECK)
 handoff-c0: $(HANDOFF_C0_CHECK)
+handoff-trb5: $(HANDOFF_TRB5_CHECK)
 
 $(HANDOFF_A0_VIEWS) $(HANDOFF_A0_TIMING) $(HANDOFF_A0_SDC) $(HANDOFF_A0_CHECK): handoff_revision := A0
 $(HANDOFF_A0_TIMING) $(HANDOFF_A0_SDC): | $(HANDOFF_A0_VIEWS)
@@ -289,34 +337,39 @@ $(HANDOFF_B0_CHECK): | $(HANDOFF_B0_TIMING) $(HANDOFF_B0_SDC)
 $(HANDOFF_C0_VIEWS) $(HANDOFF_C0_TIMING) $(HANDOFF_C0_SDC) $(HANDOFF_C0_CHECK): handoff_revision := C0
 $(HANDOFF_C0_TIMING) $(HANDOFF_C0_SDC): | $(HANDOFF_C0_VIEWS)
 $(HANDOFF_C0_CHECK): | $(HANDOFF_C0_TIMING) $(HANDOFF_C0_SDC)
+$(HANDOFF_TRB5_VIEWS) $(HANDOFF_TRB5_TIMING) $(HANDOFF_TRB5_SDC) $(HANDOFF_TRB5_CHECK): handoff_revision := TRB5
+$(HANDOFF_TRB5_TIMING) $(HANDOFF_TRB5_SDC): | $(HANDOFF_TRB5_VIEWS)
+$(HANDOFF_TRB5_CHECK): | $(HANDOFF_TRB5_TIMING) $(HANDOFF_TRB5_SDC)
 
 # The revision's settings, for the recipes
 handoff_run_dir = $(HANDOFF_$(handoff_revision)_RUN_DIR)
 handoff_stage = $(HANDOFF_$(handoff_revision)_STAGE)
 handoff_period = $(HANDOFF_$(handoff_revision)_PERIOD_PS)
+handoff_top = $(HANDOFF_$(handoff_revision)_TOP)
+handoff_spare_map = $(or $(HANDOFF_$(handoff_revision)_SPARE_MAP),$(SPARE_MAP))
 handoff_unchanged = test "$$(echo $$(sha256sum $(call handoff_sources,$(handoff_revision))))" = \
   "$(strip $(HANDOFF_$(handoff_revision)_SUMS))"
 HANDOFF_ENV = HANDOFF_DIR=$(@D) HANDOFF_THREADS=$(HANDOFF_THREADS) RUN_DIR=$(handoff_run_dir) \
-  HANDOFF_STAGE=$(handoff_stage) CLK_PERIOD_PS=$(handoff_period) FLOW_HOME=$(FLOW_HOME)
+  HANDOFF_STAGE=$(handoff_stage) HANDOFF_TOP=$(handoff_top) CLK_PERIOD_PS=$(handoff_period) FLOW_HOME=$(FLOW_HOME)
 
 # GDS and SPEF copied, abstract and netlists written
 # ASAP7 has one extraction rule set, so the one SPEF serves every corner and is copied under each
 # corner's name.
-$(HANDOFF_A0_VIEWS) $(HANDOFF_B0_VIEWS) $(HANDOFF_C0_VIEWS):
+$(HANDOFF_A0_VIEWS) $(HANDOFF_B0_VIEWS) $(HANDOFF_C0_VIEWS) $(HANDOFF_TRB5_VIEWS):
 	@for file in $(call handoff_sources,$(handoff_revision)); do \
 	  test -s $$file || { echo "handoff: FAIL, no $$file ($(HANDOFF_$(handoff_revision)_MAKER) writes it)"; exit 1; }; \
 	done
 	@$(handoff_unchanged) || { echo "handoff: FAIL, the $(handoff_revision) database changed after make read it"; exit 1; }
-	rm -f $(@D)/*.done $(addprefix $(@D)/,$(HANDOFF_FILES) README.txt javari_trb.sha256)
+	rm -f $(@D)/*.done $(addprefix $(@D)/,$(call handoff_files,$(handoff_top)) README.txt $(handoff_top).sha256)
 	mkdir -p $(@D)
-	cp $(handoff_run_dir)/javari_trb.gds $(@D)/javari_trb.gds
-	cmp $(handoff_run_dir)/javari_trb.gds $(@D)/javari_trb.gds
+	cp $(handoff_run_dir)/$(handoff_top).gds $(@D)/$(handoff_top).gds
+	cmp $(handoff_run_dir)/$(handoff_top).gds $(@D)/$(handoff_top).gds
 	for corner in $(HANDOFF_CORNERS); do \
-	  cp $(handoff_run_dir)/$(handoff_stage).spef $(@D)/javari_trb_$$corner.spef && \
-	    cmp $(handoff_run_dir)/$(handoff_stage).spef $(@D)/javari_trb_$$corner.spef || exit 1; \
+	  cp $(handoff_run_dir)/$(handoff_stage).spef $(@D)/$(handoff_top)_$$corner.spef && \
+	    cmp $(handoff_run_dir)/$(handoff_stage).spef $(@D)/$(handoff_top)_$$corner.spef || exit 1; \
 	done
-	$(PYTHON) scripts/check_spares $(SPARE_MAP) $(handoff_run_dir)/$(handoff_stage).def \
-	  --write-map $(@D)/javari_trb_spares.tsv > $(@D)/spares.log 2>&1 || { tail -20 $(@D)/spares.log; exit 1; }
+	$(PYTHON) scripts/check_spares $(handoff_spare_map) $(handoff_run_dir)/$(handoff_stage).def \
+	  --write-map $(@D)/$(handoff_top)_spares.tsv > $(@D)/spares.log 2>&1 || { tail -20 $(@D)/spares.log; exit 1; }
 	$(HANDOFF_ENV) $(ROUTER) flow/handoff_abstract.tcl > $(@D)/abstract.log 2>&1 \
 	  || { tail -20 $(@D)/abstract.log; exit 1; }
 	grep '^handoff:' $(@D)/abstract.log
@@ -325,7 +378,7 @@ $(HANDOFF_A0_VIEWS) $(HANDOFF_B0_VIEWS) $(HANDOFF_C0_VIEWS):
 # Timing models, one session a corner
 # The models are timed with a copy of the functional SDC made here without set_driving_cell, since
 # the model writer can add the clock port's driver to every arc.
-$(HANDOFF_A0_TIMING) $(HANDOFF_B0_TIMING) $(HANDOFF_C0_TIMING):
+$(HANDOFF_A0_TIMING) $(HANDOFF_B0_TIMING) $(HANDOFF_C0_TIMING) $(HANDOFF_TRB5_TIMING):
 	rm -f $(@D)/timing.*.done $(@D)/check.*.done
 	rm -rf $(@D)/model_sdc && mkdir -p $(@D)/model_sdc
 	for sdc in $(FUNC_SDC) constraints/javari_trb_common.sdc; do \
@@ -342,7 +395,7 @@ $(HANDOFF_A0_TIMING) $(HANDOFF_B0_TIMING) $(HANDOFF_C0_TIMING):
 	touch $@
 
 # SDC of each mode, written back by the timer from the hand-off netlist
-$(HANDOFF_A0_SDC) $(HANDOFF_B0_SDC) $(HANDOFF_C0_SDC):
+$(HANDOFF_A0_SDC) $(HANDOFF_B0_SDC) $(HANDOFF_C0_SDC) $(HANDOFF_TRB5_SDC):
 	rm -f $(@D)/sdc.*.done $(@D)/check.*.done
 	@for mode in $(HANDOFF_MODES); do \
 	  log=$(@D)/sdc_$$mode.log; \
@@ -353,7 +406,7 @@ $(HANDOFF_A0_SDC) $(HANDOFF_B0_SDC) $(HANDOFF_C0_SDC):
 	done
 	touch $@
 
-# GDS read-back by KLayout: one top cell, javari_trb, with the abstract's outline, and no cell
+# GDS read-back by KLayout: one top cell, the block's, with the abstract's outline, and no cell
 # without layout but the SRAMs, whose layout the kit lacks
 define HANDOFF_GDS_CHECK
 import re
@@ -361,7 +414,7 @@ import sys
 
 import klayout.db as db
 
-gds_path, lef_path = sys.argv[1:3]
+gds_path, lef_path, top = sys.argv[1:4]
 with open(lef_path) as lef:
     size = re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)", lef.read())
 outline = (float(size[1]), float(size[2])) if size else (0.0, 0.0)
@@ -371,7 +424,7 @@ tops = [cell.name for cell in layout.top_cells()]
 box = layout.top_cell().dbbox() if len(tops) == 1 else db.DBox()
 empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty())
 checks = [
-    (tops == ["javari_trb"], f"GDS top cells: {', '.join(tops)}"),
+    (tops == [top], f"GDS top cells: {', '.join(tops)}"),
     (abs(box.width() - outline[0]) < 0.001 and abs(box.height() - outline[1]) < 0.001,
      f"GDS top cell {box.width():.3f} x {box.height():.3f} um, abstract {outline[0]:.3f} x {outline[1]:.3f} um"),
     (empty == ["fakeram7_256x32", "fakeram7_64x256"], f"GDS cells without layout: {', '.join(empty)}"),
@@ -388,8 +441,8 @@ export HANDOFF_GDS_CHECK
 # netlist ports, the models, each mode's SDC (whose functional session lists the ports that the
 # block times), the SPEF and arcs against the netlist, and the GDS. Every part runs, and any failure
 # fails the target. The README and checksums are written once all pass.
-$(HANDOFF_A0_CHECK) $(HANDOFF_B0_CHECK) $(HANDOFF_C0_CHECK):
-	rm -f $(@D)/check.*.done $(@D)/README.txt $(@D)/javari_trb.sha256
+$(HANDOFF_A0_CHECK) $(HANDOFF_B0_CHECK) $(HANDOFF_C0_CHECK) $(HANDOFF_TRB5_CHECK):
+	rm -f $(@D)/check.*.done $(@D)/README.txt $(@D)/$(handoff_top).sha256
 	rm -rf $(@D)/check && mkdir -p $(@D)/check
 	@export $(HANDOFF_ENV); failed=0; \
 	part() { \
@@ -400,14 +453,14 @@ $(HANDOFF_A0_CHECK) $(HANDOFF_B0_CHECK) $(HANDOFF_C0_CHECK):
 	    echo "handoff check: FAIL, exit $$status, log in $$log"; failed=1; \
 	  fi; \
 	}; \
-	for file in $(HANDOFF_FILES); do \
+	for file in $(call handoff_files,$(handoff_top)); do \
 	  if [ -s $(@D)/$$file ]; then echo "handoff check: pass $$file, $$(wc -c < $(@D)/$$file) bytes"; \
 	  else echo "handoff check: FAIL $$file is missing or empty"; failed=1; fi; \
 	done; \
 	for corner in $(HANDOFF_CORNERS); do \
-	  if cmp -s $(handoff_run_dir)/$(handoff_stage).spef $(@D)/javari_trb_$$corner.spef; then \
-	    echo "handoff check: pass javari_trb_$$corner.spef equals $(handoff_stage).spef"; \
-	  else echo "handoff check: FAIL javari_trb_$$corner.spef differs from $(handoff_stage).spef"; failed=1; fi; \
+	  if cmp -s $(handoff_run_dir)/$(handoff_stage).spef $(@D)/$(handoff_top)_$$corner.spef; then \
+	    echo "handoff check: pass $(handoff_top)_$$corner.spef equals $(handoff_stage).spef"; \
+	  else echo "handoff check: FAIL $(handoff_top)_$$corner.spef differs from $(handoff_stage).spef"; failed=1; fi; \
 	done; \
 	part abstract.log $(ROUTER) flow/handoff_check_abstract.tcl; \
 	part models.log $(ROUTER) flow/handoff_check_views.tcl; \
@@ -417,32 +470,33 @@ $(HANDOFF_A0_CHECK) $(HANDOFF_B0_CHECK) $(HANDOFF_C0_CHECK):
 	  part sdc_$$mode.log $(ROUTER) flow/handoff_check_sdc.tcl; \
 	done; \
 	part netlist.log tclsh flow/handoff_check_netlist.tcl; \
-	part gds.log $(KLAYOUT_PYTHON) -c "$$HANDOFF_GDS_CHECK" $(@D)/javari_trb.gds $(@D)/javari_trb.lef; \
+	part gds.log $(KLAYOUT_PYTHON) -c "$$HANDOFF_GDS_CHECK" $(@D)/$(handoff_top).gds $(@D)/$(handoff_top).lef $(handoff_top); \
 	if $(handoff_unchanged); then echo "handoff check: pass $(handoff_stage) database unchanged"; \
 	else echo "handoff check: FAIL $(handoff_stage) database changed during the hand-off"; failed=1; fi; \
 	if [ $$failed -ne 0 ]; then echo "handoff check: $(handoff_revision) FAIL, logs in $(@D)/check"; exit 1; fi
-	printf '%s\n' "Javari-TRB hand-off views, revision $(handoff_revision)" "" \
+	{ printf '%s\n' "$(HANDOFF_$(handoff_revision)_TITLE)" "" \
 	  "Made from $(handoff_run_dir), stage $(handoff_stage) ($(handoff_stage).odb, $(handoff_stage).spef and" \
-	  "javari_trb.gds), with clk at $(handoff_period) ps in the functional mode and $(HANDOFF_SHIFT_PERIOD_PS) ps in scan shift." \
-	  "Every view was read back against the database, the netlist or the kit (logs in check/)." "" \
-	  "javari_trb.gds          layout, top cell javari_trb; the SRAM cells fakeram7_256x32 and" \
-	  "                        fakeram7_64x256 are referenced without layout, since the kit has none" \
-	  "javari_trb.lef          abstract: signal pins, VDD and VSS straps on M7, M1 to M7 blocked" \
-	  "javari_trb_ss.lib       timing models of the functional mode at SS, TT and FF, each written" \
-	  "javari_trb_tt.lib       in a session with its corner alone, from the SDC without port" \
-	  "javari_trb_ff.lib       driving cells; the SRAMs' typical view stands for every corner" \
-	  "javari_trb.v            netlist without fillers and taps" \
-	  "javari_trb_physical.v   netlist with every instance and the supply connections" \
-	  "javari_trb_ss.spef      parasitics: the kit has one extraction rule set, so one extraction" \
-	  "javari_trb_tt.spef      serves every corner, and the three files are the same file under" \
-	  "javari_trb_ff.spef      each corner's name" \
-	  "javari_trb_func.sdc     constraints of the functional and scan shift modes, written back by" \
-	  "javari_trb_shift.sdc    the timer from the project's constraints on this netlist" \
-	  "javari_trb_spares.tsv   spare cells: cluster, cell, function, master, place, tie net and clock" \
-	  "                        net, for a metal-only fix (written by scripts/check_spares)" \
-	  "javari_trb.sha256       checksums of these files" > $(@D)/README.txt
-	cd $(@D) && sha256sum README.txt $(HANDOFF_FILES) > javari_trb.sha256
-	cd $(@D) && ls -l $(HANDOFF_FILES)
+	  "$(handoff_top).gds), with clk at $(handoff_period) ps in the functional mode and $(HANDOFF_SHIFT_PERIOD_PS) ps in scan shift." \
+	  "Every view was read back against the database, the netlist or the kit (logs in check/)." ""; \
+	  printf '%-23s %s\n' \
+	  $(handoff_top).gds "layout, top cell $(handoff_top); the SRAM cells fakeram7_256x32 and" \
+	  "" "fakeram7_64x256 are referenced without layout, since the kit has none" \
+	  $(handoff_top).lef "abstract: signal pins, VDD and VSS straps on M7, M1 to M7 blocked" \
+	  $(handoff_top)_ss.lib "timing models of the functional mode at SS, TT and FF, each written" \
+	  $(handoff_top)_tt.lib "in a session with its corner alone, from the SDC without port" \
+	  $(handoff_top)_ff.lib "driving cells; the SRAMs' typical view stands for every corner" \
+	  $(handoff_top).v "netlist without fillers and taps" \
+	  $(handoff_top)_physical.v "netlist with every instance and the supply connections" \
+	  $(handoff_top)_ss.spef "parasitics: the kit has one extraction rule set, so one extraction" \
+	  $(handoff_top)_tt.spef "serves every corner, and the three files are the same file under" \
+	  $(handoff_top)_ff.spef "each corner's name" \
+	  $(handoff_top)_func.sdc "constraints of the functional and scan shift modes, written back by" \
+	  $(handoff_top)_shift.sdc "the timer from the project's constraints on this netlist" \
+	  $(handoff_top)_spares.tsv "spare cells: cluster, cell, function, master, place, tie net and clock" \
+	  "" "net, for a metal-only fix (written by scripts/check_spares)" \
+	  $(handoff_top).sha256 "checksums of these files"; } > $(@D)/README.txt
+	cd $(@D) && sha256sum README.txt $(call handoff_files,$(handoff_top)) > $(handoff_top).sha256
+	cd $(@D) && ls -l $(call handoff_files,$(handoff_top))
 	touch $@
 
 # Read-back seen to fail
@@ -469,13 +523,13 @@ handoff-faults: $(HANDOFF_A0_CHECK)
 	  echo "handoff-faults: the read-back failed the $$fault fault, as it must"; \
 	done
 
-.PHONY: handoff handoff-a0 handoff-b0 handoff-c0 handoff-faults
+.PHONY: handoff handoff-a0 handoff-b0 handoff-c0 handoff-trb5 handoff-faults
 
 # Clock tree and SLVT targets, on the final database unless CHECK_STAGE names another
 CHECK_STAGE ?= 13_final
 
 check-clock-tree:
-	RUN_DIR=$(RUN_DIR) CHECK_STAGE=$(CHECK_STAGE) SDC_FILE=$(FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
+	RUN_DIR=$(RUN_DIR) CHECK_STAGE=$(CHECK_STAGE) SDC_FILE=$(FUNC_SDC) FLOW_HOME=$(FLOW_HOME) $(DESIGN_ENV) \
 	  $(ROUTER) scripts/check_clock_tree > $(RUN_DIR)/check_clock_tree_$(CHECK_STAGE).log 2>&1; \
 	  status=$$?; grep '^check_clock_tree:' $(RUN_DIR)/check_clock_tree_$(CHECK_STAGE).log \
 	  || tail -5 $(RUN_DIR)/check_clock_tree_$(CHECK_STAGE).log; exit $$status
@@ -541,7 +595,10 @@ equivalence-routed:
 
 # CI
 # Every step is counted. The steps after the flow need its database, so they count as failed
-# without running when the flow fails.
+# without running when the flow fails. The derivative takes only its short steps: its top against
+# the four-lane one, the model at both lane counts, its synthesis and its reset from X on the RTL.
+# Its sign-off bench has no step yet, since its time is still being measured; CI says so where the
+# step will go, after the derivative's reset run.
 SIGNOFF_CONFIG := signoff/javari_trb.toml
 SIGNOFF_JOBS ?= 4
 
@@ -554,6 +611,8 @@ ci:
 	  [ $$result = pass ]; \
 	}; \
 	step "model self-test" $(PYTHON) tests/model_selftest.py; \
+	step "derivative's top in step with the four-lane top" $(PYTHON) tests/tops_in_step.py; \
+	step "model and schedule at four and five lanes" $(PYTHON) tests/model_lanes.py; \
 	step "sign-off of lock, design, bench, coverage and mutants" \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-ci; \
 	if step "flow through placement, with the placement checks" $(MAKE) --no-print-directory synth place; then \
@@ -566,6 +625,9 @@ ci:
 	    echo "ci: FAIL $$name (not run, no placed design)"; failed=$$((failed + 1)); \
 	  done; \
 	fi; \
+	step "derivative's synthesis" $(MAKE) --no-print-directory DESIGN=javari_trb5 synth; \
+	step "derivative's reset from X on the RTL" $(MAKE) --no-print-directory DESIGN=javari_trb5 reset-x; \
+	echo "ci: not run: the derivative's sign-off of lock, design and bench, whose step waits for its measured time"; \
 	echo "ci: $$(($$(date +%s) - ci_start)) s in all"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -573,17 +635,18 @@ ci:
 .PHONY: check-faults equivalence equivalence-routed ci
 
 # Whole sign-off
-# Rebuilds A0 to GDS, B0 by its ECO and C0 by its ECO on B0, runs the sign-off command on the three
-# configurations and the project's own checks on each revision, then the hand-off views with their
-# read-back. Each step is run even when one before it fails, and any failure fails the target.
-# SIGNOFF_FLAGS=--release runs the release bars.
+# Rebuilds A0 to GDS, B0 by its ECO and C0 by its ECO on B0, and the five-lane derivative to GDS,
+# runs the sign-off command on the four configurations and the project's own checks on each block,
+# then the hand-off views with their read-back. Each step is run even when one before it fails, and
+# any failure fails the target. SIGNOFF_FLAGS=--release runs the release bars.
 #
 # At most two sign-off runs go side by side: two peaked at 31.5 GB, and three at once ran the
-# machine's 48 GB out of memory (signoff-6). A0's run, its own checks and the hand-off views of A0
-# and B0 take one lane, and B0's and C0's runs the other, one after the other. The last hand-off
-# step then builds only C0's views.
+# machine's 48 GB out of memory (signoff-6). A0's run, the derivative's run, A0's own checks, the
+# hand-off views of A0 and B0, and the derivative's own checks and views take one lane, and B0's and
+# C0's runs the other, one after the other. The last hand-off step then builds only C0's views.
 SIGNOFF_B0_CONFIG := signoff/javari_trb_b0.toml
 SIGNOFF_C0_CONFIG := signoff/javari_trb_c0.toml
+SIGNOFF_TRB5_CONFIG := signoff/javari_trb5.toml
 SIGNOFF_FLAGS ?=
 # Release 2.0 targets: standard-cell power on the workload at TT at most 2% above release 1.1
 # (7.47 mW A0, 7.75 mW B0), the hold buffers on SRAM inputs as release 1.1 asked (half of the hold
@@ -595,6 +658,64 @@ POWER_B0_MAX_MW := 7.90
 POWER_C0_MAX_MW := 8.30
 HOLD_SRAM_LIMIT := 740
 HOLD_TOTAL_LIMIT := 2163
+
+# The derivative's targets
+# Hold buffers: at most 4.0% of the standard cells of its final DEF, with spares, decaps, fill and
+# taps left out, the share that gives A0's 2,163 of 54,078; on SRAM inputs 67 a macro, A0's 740 over
+# its eleven, so 871 for thirteen. Standard-cell power on the workload at TT: no more energy a
+# treelet than B0's in release 4.0, 7.531 mW x 421 cycles / 850 MHz = 3.730 nJ, so at the
+# derivative's 850 MHz and N cycles a treelet the limit is 7.531 mW x 421 / N (8.455 mW at N = 375).
+# Both limits follow from the derivative's own results, the cell count and the bench's cycles in its
+# sign-off report, so they are worked out when the check runs, and a count or figure that can't be
+# read fails it.
+TRB5_HOLD_PERCENT := 4.0
+TRB5_HOLD_SRAM_LIMIT := 871
+TRB5_POWER_B0_MW := 7.531
+TRB5_POWER_B0_CYCLES := 421
+TRB5_CELLS_DEF ?= $(TRB5_RUN_DIR)/13_final.def
+TRB5_REPORT ?= build/signoff/javari_trb5/report.json
+
+# standard_cells,DEF: the standard cells of a DEF as the ECO check counts them, spares, decaps, fill,
+# taps and macros left out (54,078 in A0's final DEF), or a failure where COMPONENTS is not whole
+standard_cells = awk '/^COMPONENTS / {declared = $$2; inside = 1; next} /^END COMPONENTS/ {whole = inside; exit} \
+  inside && $$1 == "-" {listed++; if ($$2 !~ /^spare_/ && $$3 !~ /^(FILLER|DECAP|TAPCELL|fakeram)/) cells++} \
+  END {if (whole && listed == declared && cells > 0) print cells; else exit 1}' $(1)
+
+trb5-hold-buffers:
+	@cells=$$($(call standard_cells,$(TRB5_CELLS_DEF))) \
+	  || { echo "hold-buffers: FAIL, no whole COMPONENTS section in $(TRB5_CELLS_DEF)"; exit 1; }; \
+	limit=$$(awk "BEGIN {print int($$cells * $(TRB5_HOLD_PERCENT) / 100)}"); \
+	echo "hold-buffers: $$cells standard cells in $(TRB5_CELLS_DEF), $(TRB5_HOLD_PERCENT)% of them $$limit"; \
+	$(MAKE) --no-print-directory DESIGN=javari_trb5 hold-buffers HOLD_SRAM_MAX=$(TRB5_HOLD_SRAM_LIMIT) HOLD_TOTAL_MAX=$$limit
+
+trb5-power-groups:
+	@cycles=$$($(PYTHON) -c 'import json, sys; cycles = float(json.load(open(sys.argv[1]))["figures"]["bench_treelet_cycles"]); print(f"{cycles:g}") if cycles > 0 else sys.exit(1)' \
+	  $(TRB5_REPORT) 2> /dev/null) || { echo "power-groups: FAIL, no bench_treelet_cycles in $(TRB5_REPORT)"; exit 1; }; \
+	limit=$$(awk "BEGIN {printf \"%.4f\", $(TRB5_POWER_B0_MW) * $(TRB5_POWER_B0_CYCLES) / $$cycles}"); \
+	echo "power-groups: $$cycles cycles a treelet in $(TRB5_REPORT), standard-cell power at most $$limit mW"; \
+	$(MAKE) --no-print-directory DESIGN=javari_trb5 power-groups POWER_MAX_MW=$$limit
+
+# The derivative's own checks on its final database
+# Each runs even when one before it fails. The floorplan check and the proof of the placed netlist
+# bring placement up to date first, so the layout must be current (make DESIGN=javari_trb5 final gds).
+# Its droop estimate runs in the whole sign-off, beside those of the revisions.
+TRB5_CHECKS := check-floorplan check-clock-tree check-slvt scan-sim reset-x reset-x-netlist equivalence \
+  equivalence-routed check-spares
+
+trb5-checks:
+	@failed=0; \
+	for check in $(TRB5_CHECKS); do \
+	  echo "trb5-checks: $$check"; \
+	  $(MAKE) --no-print-directory DESIGN=javari_trb5 $$check FLOORPLAN_DEF=$(TRB5_RUN_DIR)/13_final.def \
+	    || { echo "trb5-checks: FAIL $$check"; failed=1; }; \
+	done; \
+	for check in trb5-power-groups trb5-hold-buffers; do \
+	  echo "trb5-checks: $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "trb5-checks: FAIL $$check"; failed=1; }; \
+	done; \
+	[ $$failed -eq 0 ]
+
+.PHONY: trb5-hold-buffers trb5-power-groups trb5-checks
 
 # eco_signoff_checks,REV,rev: the own checks of an ECO revision, a part of the recipe below
 eco_signoff_checks = \
@@ -631,8 +752,10 @@ signoff:
 	$(MAKE) --no-print-directory final gds || failed=1; \
 	$(MAKE) --no-print-directory b0 || failed=1; \
 	$(MAKE) --no-print-directory c0 || failed=1; \
+	$(MAKE) --no-print-directory DESIGN=javari_trb5 final gds || failed=1; \
 	( failed=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_a0.log 2>&1 || failed=1; \
+	  signoff run $(SIGNOFF_TRB5_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_trb5.log 2>&1 || failed=1; \
 	  for check in check-floorplan check-clock-tree check-slvt scan-sim reset-x reset-x-netlist equivalence-routed; do \
 	    echo "signoff: A0 $$check"; \
 	    $(MAKE) --no-print-directory $$check FLOORPLAN_DEF=$(RUN_DIR)/13_final.def || { echo "signoff: FAIL A0 $$check"; failed=1; }; \
@@ -646,35 +769,44 @@ signoff:
 	  $(MAKE) --no-print-directory check-spares || { echo "signoff: FAIL A0 check-spares"; failed=1; }; \
 	  echo "signoff: hand-off views of A0 and B0"; \
 	  $(MAKE) --no-print-directory handoff-a0 handoff-b0 || { echo "signoff: FAIL handoff of A0 and B0"; failed=1; }; \
+	  { echo "signoff: TRB5 own checks"; \
+	    $(MAKE) --no-print-directory trb5-checks || { echo "signoff: FAIL TRB5 own checks"; failed=1; }; \
+	    echo "signoff: hand-off views of TRB5"; \
+	    $(MAKE) --no-print-directory handoff-trb5 || { echo "signoff: FAIL handoff of TRB5"; failed=1; }; \
+	  } > build/signoff_trb5_checks.log 2>&1; \
 	  exit $$failed ) > build/signoff_a0_checks.log 2>&1 & a0=$$!; \
 	( failed=0; \
 	  signoff run $(SIGNOFF_B0_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_b0.log 2>&1 || failed=1; \
 	  signoff run $(SIGNOFF_C0_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_c0.log 2>&1 || failed=1; \
 	  exit $$failed ) & eco=$$!; \
 	wait $$a0 || failed=1; wait $$eco || failed=1; \
-	for log in build/signoff_a0.log build/signoff_b0.log build/signoff_c0.log; do \
+	for log in build/signoff_a0.log build/signoff_b0.log build/signoff_c0.log build/signoff_trb5.log; do \
 	  grep -E '^(PASS|FAIL|N/A|OPEN) |^SIGNOFF' $$log || { echo "signoff: no verdict in $$log"; failed=1; }; \
 	done; \
 	cat build/signoff_a0_checks.log; \
+	cat build/signoff_trb5_checks.log; \
 	$(call eco_signoff_checks,B0,b0); \
 	$(call eco_signoff_checks,C0,c0); \
-	for revision in A0 B0 C0; do \
+	for revision in A0 B0 C0 TRB5; do \
+	  run_dir=$(RUN_DIR); \
 	  case $$revision in \
 	    A0) args="DECAP_DEF=$(RUN_DIR)/13_final.def DECAP_POWER_DIR=build/signoff/javari_trb/power DECAP_PERIOD_PS=1219.5";; \
 	    B0) args="DECAP_DEF=$(B0_DIR)/14_eco.def DECAP_POWER_DIR=build/signoff/javari_trb_b0/power DECAP_PERIOD_PS=$(B0_PERIOD_PS)";; \
 	    C0) args="DECAP_DEF=$(C0_DIR)/14_eco.def DECAP_POWER_DIR=build/signoff/javari_trb_c0/power DECAP_PERIOD_PS=$(C0_PERIOD_PS)";; \
+	    TRB5) run_dir=$(TRB5_RUN_DIR); args="DESIGN=javari_trb5 DECAP_DEF=$(TRB5_RUN_DIR)/13_final.def \
+	      DECAP_POWER_DIR=build/signoff/javari_trb5/power DECAP_PERIOD_PS=$(TRB5_PERIOD_PS)";; \
 	  esac; \
 	  echo "signoff: $$revision decap-estimate"; \
 	  $(MAKE) --no-print-directory decap-estimate $$args DECAP_NAME=$$revision; \
-	  status=$$(cat $(RUN_DIR)/decap_estimate_$$revision.status 2>/dev/null || echo 2); \
+	  status=$$(cat $$run_dir/decap_estimate_$$revision.status 2>/dev/null || echo 2); \
 	  if [ $$status -ne 0 ]; then \
 	    if [ $$status -eq 1 ] && grep -q '^decap_estimate ' signoff/pending \
-	        && grep -q '^decap_estimate: FAIL, .* tiles droop more than' $(RUN_DIR)/decap_estimate_$$revision.txt; then \
+	        && grep -q '^decap_estimate: FAIL, .* tiles droop more than' $$run_dir/decap_estimate_$$revision.txt; then \
 	      echo "signoff: OPEN $$revision decap-estimate, tiles over the target, listed in signoff/pending"; open=1; \
 	    else echo "signoff: FAIL $$revision decap-estimate"; failed=1; fi; \
 	  fi; \
 	done; \
-	echo "signoff: hand-off views of A0, B0 and C0"; \
+	echo "signoff: hand-off views of A0, B0, C0 and TRB5"; \
 	$(MAKE) --no-print-directory handoff || { echo "signoff: FAIL handoff"; failed=1; }; \
 	if [ $$failed -ne 0 ]; then echo "signoff: FAIL"; \
 	elif [ $$open -ne 0 ]; then echo "signoff: every step passed but those listed in signoff/pending"; \
@@ -701,9 +833,10 @@ cell_models = \
 
 # Scan shift
 # SCAN_BREAK=CHAIN:POSITION bypasses one flop in the netlist copy (CHAIN:POSITION:open leaves its
-# scan input open), which the check must fail; such a run goes to its own folder.
+# scan input open), which the check must fail; such a run goes to its own folder. The derivative's
+# runs go to folders of their own too, and the testbench takes its top by a define.
 SCAN_BREAK ?=
-SCAN_RUN ?= $(if $(SCAN_BREAK),scan_sim_break,scan_sim)
+SCAN_RUN ?= $(if $(SCAN_BREAK),scan_sim_break,scan_sim)$(DESIGN_SUFFIX)
 SCAN_DIR = $(BUILD_REAL)/$(SCAN_RUN)
 # The chains are listed as the clock tree stage last ordered them, and the netlist is the final one.
 PLACE_DB ?= $(RUN_DIR)/13_final.odb
@@ -718,15 +851,15 @@ scan-sim:
 	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR) && cp $(SCAN_CHAINS) $(SCAN_DIR)/scan_chains.txt && \
 	echo "scan-sim: netlist from $(PLACE_DB)$(if $(SCAN_BREAK), with SCAN_BREAK=$(SCAN_BREAK))" && \
 	PLACE_DB=$(PLACE_DB) SCAN_CHAINS=$(SCAN_DIR)/scan_chains.txt SCAN_BREAK=$(SCAN_BREAK) \
-	  NETLIST_OUT=$(SCAN_DIR)/javari_trb.v $(ROUTER) tests/scan/write_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
+	  NETLIST_OUT=$(SCAN_DIR)/$(TOP).v $(ROUTER) tests/scan/write_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
 	  || { tail -20 $(SCAN_DIR)/netlist.log; echo "scan-sim: FAIL, the netlist was not written"; exit 1; }; \
-	test -s $(SCAN_DIR)/javari_trb.v || { echo "scan-sim: FAIL, empty netlist"; exit 1; }; \
+	test -s $(SCAN_DIR)/$(TOP).v || { echo "scan-sim: FAIL, empty netlist"; exit 1; }; \
 	grep '^scan break' $(SCAN_DIR)/netlist.log; \
 	$(call cell_models,$(SCAN_DIR)/cells) || { echo "scan-sim: FAIL, no cell models"; exit 1; }; \
-	{ ls $(SCAN_DIR)/cells/*.v; realpath $(SRAM_MODELS) tests/scan/scan_tb.sv; echo $(SCAN_DIR)/javari_trb.v; } \
+	{ ls $(SCAN_DIR)/cells/*.v; realpath $(SRAM_MODELS) tests/scan/scan_tb.sv; echo $(SCAN_DIR)/$(TOP).v; } \
 	  > $(SCAN_DIR)/files.f; \
 	netlist_time=$$(($$(date +%s) - start)); \
-	$(call simulate,$(SCAN_DIR)/files.f,scan_tb,$(SIM_NO_TIMING) +chains=$(SCAN_DIR)/scan_chains.txt) \
+	$(call simulate,$(SCAN_DIR)/files.f,scan_tb,$(SIM_NO_TIMING) $(SIM_TOP_DEFINE) +chains=$(SCAN_DIR)/scan_chains.txt) \
 	  > $(SCAN_DIR)/sim.log 2>&1; status=$$?; \
 	grep -E '^(scan:|ERROR|FATAL)' $(SCAN_DIR)/sim.log; \
 	echo "scan-sim: $$netlist_time s for the netlist, $$(($$(date +%s) - start)) s in all"; \
@@ -735,19 +868,20 @@ scan-sim:
 	fi
 
 # Reset from X
-# reset-x runs the RTL, reset-x-netlist the routed netlist of the run (RESET_NETLIST names another).
+# reset-x runs the RTL, reset-x-netlist the routed netlist of the run (RESET_NETLIST names another),
+# each for the DESIGN's top.
 # RESET_CYCLES sets the reset length (8, the specification's minimum; 4 must fail) and RESET_LEAD
 # the cycles with both resets high before they are asserted (0 is a reset from power-on).
 RESET_NETLIST ?= $(RUN_DIR)/13_final.v
 RESET_CYCLES ?= 8
 RESET_LEAD ?= 0
-RESET_RUN ?= reset_x
+RESET_RUN ?= reset_x$(DESIGN_SUFFIX)
 RESET_DIR = $(BUILD_REAL)/$(RESET_RUN)
 RESET_PLUSARGS = +reset_cycles=$(RESET_CYCLES) +lead_cycles=$(RESET_LEAD)
 
 # reset_run,NAME: runs the file list in RESET_DIR/NAME and checks its verdict
 reset_run = \
-	$(call simulate,$(RESET_DIR)/$(1)/files.f,reset_x_tb,$(SIM_NO_TIMING) $(RESET_PLUSARGS)) \
+	$(call simulate,$(RESET_DIR)/$(1)/files.f,reset_x_tb,$(SIM_NO_TIMING) $(SIM_TOP_DEFINE) $(RESET_PLUSARGS)) \
 	  > $(RESET_DIR)/$(1)/sim.log 2>&1; status=$$?; \
 	grep -E '^(reset_x:|ERROR|FATAL)' $(RESET_DIR)/$(1)/sim.log; \
 	echo "reset-x: $(1) run $$(($$(date +%s) - start)) s"; \
@@ -784,7 +918,7 @@ reset-x-netlist:
 # power. hold-buffers counts the hold buffers of HOLD_DB by the endpoints they serve; HOLD_SRAM_MAX,
 # where set, limits those on SRAM inputs, and HOLD_TOTAL_MAX all of them. For B0: RUN=b0
 # CHECK_STAGE=14_eco with the B0 power folder and database; for C0 the same with c0.
-POWER_DIR ?= build/signoff/javari_trb/power
+POWER_DIR ?= $(DESIGN_SIGNOFF_DIR)/power
 POWER_MAX_MW ?=
 HOLD_DB ?= $(RUN_DIR)/13_final.odb
 HOLD_SRAM_MAX ?=
@@ -822,18 +956,26 @@ hold-branches:
 # check-spares holds the spares of SPARE_DEFS to the map that the repair stage wrote when it made
 # them; SPARE_MAP_OUT, where set, receives the hand-off spare map. decap-estimate gives the droop at
 # the clock edge by 10.8 um tile from a revision's sign-off power (folder DECAP_POWER_DIR) and DEF,
-# against a target derived from the smallest setup margin that the three revisions keep at SS and
-# from the SS delay of what switches within the edge: a leaf clock buffer (25.6 ps) and an SDFHx1's
-# clock-to-output (62.2 ps), the launch of C0's worst register path in release 3.0.
+# against a target derived from the smallest setup margin that the three revisions keep at SS (the
+# derivative's own margin for the derivative) and from the SS delay of what switches within the
+# edge: a leaf clock buffer (25.6 ps) and an SDFHx1's clock-to-output (62.2 ps), the launch of C0's
+# worst register path in release 3.0.
 SPARE_MAP ?= $(RUN_DIR)/10_repair_spares.txt
 SPARE_DEFS ?= $(RUN_DIR)/13_final.def
 SPARE_MAP_OUT ?=
 DECAP_DEF ?= $(RUN_DIR)/13_final.def
-DECAP_POWER_DIR ?= build/signoff/javari_trb/power
-DECAP_PERIOD_PS ?= 1219.5
+DECAP_POWER_DIR ?= $(DESIGN_SIGNOFF_DIR)/power
+DECAP_PERIOD_PS ?= $(DESIGN_PERIOD_PS)
 DECAP_STAGES_PS := 87.8
+DECAP_OUT_DIR := $(DESIGN_BUILD)/decap
+ifeq ($(DESIGN),javari_trb5)
+DECAP_REPORTS := $(DESIGN_SIGNOFF_DIR)/report.json
+DECAP_MARGIN_OF := the derivative
+else
 DECAP_REPORTS := build/signoff/javari_trb/report.json build/signoff/javari_trb_b0/report.json \
   build/signoff/javari_trb_c0/report.json
+DECAP_MARGIN_OF := the three revisions
+endif
 DECAP_NAME ?= $(basename $(notdir $(DECAP_DEF)))
 
 check-spares:
@@ -843,8 +985,8 @@ decap-estimate:
 	@rm -f $(RUN_DIR)/decap_estimate_$(DECAP_NAME).txt $(RUN_DIR)/decap_estimate_$(DECAP_NAME).status; \
 	margin=$$($(PYTHON) -c 'import json, sys; print(min(1000 * json.load(open(path))["figures"]["setup_slack_ns"] for path in sys.argv[1:]))' \
 	  $(DECAP_REPORTS)) || { echo "decap-estimate: FAIL, no setup margin from $(DECAP_REPORTS)"; exit 1; }; \
-	echo "decap-estimate: smallest setup margin of the three revisions $$margin ps"; \
-	$(PYTHON) scripts/decap_estimate build/decap --def $(DECAP_DEF) --power $(DECAP_POWER_DIR) --period-ps $(DECAP_PERIOD_PS) \
+	echo "decap-estimate: smallest setup margin of $(DECAP_MARGIN_OF) $$margin ps"; \
+	$(PYTHON) scripts/decap_estimate $(DECAP_OUT_DIR) --def $(DECAP_DEF) --power $(DECAP_POWER_DIR) --period-ps $(DECAP_PERIOD_PS) \
 	  --margin-ps $$margin --stages-ps $(DECAP_STAGES_PS) --tsv $(RUN_DIR)/decap_estimate_$(DECAP_NAME).tsv \
 	  > $(RUN_DIR)/decap_estimate_$(DECAP_NAME).txt 2>&1; status=$$?; \
 	echo $$status > $(RUN_DIR)/decap_estimate_$(DECAP_NAME).status; \
@@ -854,7 +996,7 @@ decap-estimate:
 # moved one site, one resized, one whose output a logic net took, a DEF cut short, a spare flop on a
 # gated clock, and a used spare with a floating input; a DEF cut inside its components and a power
 # folder without its report for the estimate
-SPARE_FAULTS_DIR := build/spare_faults
+SPARE_FAULTS_DIR := $(DESIGN_BUILD)/spare_faults
 
 spare-faults:
 	@rm -rf $(SPARE_FAULTS_DIR) && mkdir -p $(SPARE_FAULTS_DIR); status=0; \
@@ -882,7 +1024,7 @@ spare-faults:
 	    decap_cut) def=$(SPARE_FAULTS_DIR)/decap_cut.def; power=$(DECAP_POWER_DIR);; \
 	    power_empty) def=$(DECAP_DEF); power=$(SPARE_FAULTS_DIR)/power_empty;; \
 	  esac; \
-	  $(PYTHON) scripts/decap_estimate build/decap --def $$def --power $$power --period-ps $(DECAP_PERIOD_PS) \
+	  $(PYTHON) scripts/decap_estimate $(DECAP_OUT_DIR) --def $$def --power $$power --period-ps $(DECAP_PERIOD_PS) \
 	    --margin-ps 19 --stages-ps $(DECAP_STAGES_PS) > $(SPARE_FAULTS_DIR)/$$fault.log 2>&1; code=$$?; \
 	  if [ $$code -eq 0 ]; then echo "spare-faults: decap_estimate passed the $$fault fault"; status=1; \
 	  else echo "spare-faults: $$fault, exit $$code: $$(grep -m1 'FAIL' $(SPARE_FAULTS_DIR)/$$fault.log)"; fi; \

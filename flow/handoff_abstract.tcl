@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 # Abstract
 # Every layer that the block routes on is blocked whole, so the top routes over it on M8 and M9
 # only. The supply pins are the M7 straps of the core grid.
-write_abstract_lef -bloat_occupied_layers $handoff_dir/javari_trb.lef
+write_abstract_lef -bloat_occupied_layers $handoff_dir/$handoff_top.lef
 
 # Netlists
 # The logic netlist leaves out fillers and taps, which have no timing view. The physical one keeps
@@ -20,8 +20,8 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical_only $handoff_dir/javari_trb.v
-write_verilog -include_pwr_gnd $handoff_dir/javari_trb_physical.v
+write_verilog -remove_cells $physical_only $handoff_dir/$handoff_top.v
+write_verilog -include_pwr_gnd $handoff_dir/${handoff_top}_physical.v
 
 set counts {}
 foreach inst [$block getInsts] {

@@ -30,9 +30,9 @@ foreach bterm [$block getBTerms] {
 }
 check [expr {[dict size $database_ports] > 0}] "database $::env(HANDOFF_STAGE).odb has [dict size $database_ports] ports"
 
-read_lef $handoff_dir/javari_trb.lef
-set master [[ord::get_db] findMaster javari_trb]
-check [expr {$master ne "NULL" && $master ne ""}] "abstract holds the macro javari_trb"
+read_lef $handoff_dir/$handoff_top.lef
+set master [[ord::get_db] findMaster $handoff_top]
+check [expr {$master ne "NULL" && $master ne ""}] "abstract holds the macro $handoff_top"
 if {$master eq "NULL" || $master eq ""} {
   error "handoff check: $failures failed"
 }
@@ -102,7 +102,7 @@ check [expr {![llength $open]}] "abstract blocks the whole outline on [join [lso
 
 # Netlist ports against the database's signal ports
 set netlist_bits {}
-set netlist [open $handoff_dir/javari_trb.v]
+set netlist [open $handoff_dir/$handoff_top.v]
 while {[gets $netlist line] >= 0} {
   if {[regexp {^\s*(input|output|inout)\s+(\[(\d+):(\d+)\]\s+)?([^\s;]+)\s*;} $line -> direction - msb lsb name]} {
     if {$msb eq ""} {

@@ -1,6 +1,7 @@
 # Read-back of the hand-off SPEF, physical netlist and timing arcs against the hand-off netlist
-# Plain Tcl on the files' text: run with tclsh and HANDOFF_DIR set.
+# Plain Tcl on the files' text: run with tclsh and HANDOFF_DIR and HANDOFF_TOP set.
 set handoff_dir $::env(HANDOFF_DIR)
+set handoff_top $::env(HANDOFF_TOP)
 set failures 0
 
 proc check {passed text} {
@@ -57,14 +58,14 @@ proc read_netlist {path} {
   return [list $ports $nets $instances]
 }
 
-lassign [read_netlist $handoff_dir/javari_trb.v] ports nets instances
+lassign [read_netlist $handoff_dir/$handoff_top.v] ports nets instances
 check [expr {[dict size $ports] && [dict size $instances]}] \
   "netlist has [dict size $ports] port bits, [dict size $nets] nets, [dict size $instances] instances"
 
 # SPEF
 # Names come through the name map. Every net, instance and port must be the netlist's, and every
 # instance of the cell that the netlist gives it.
-set spef_path $handoff_dir/javari_trb_ss.spef
+set spef_path $handoff_dir/${handoff_top}_ss.spef
 set name_map {}
 proc resolve {word} {
   if {[dict exists $::name_map $word]} {
@@ -133,7 +134,7 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-check [expr {$design eq "javari_trb"}] "SPEF of design '$design'"
+check [expr {$design eq $handoff_top}] "SPEF of design '$design'"
 check [expr {[dict size $spef_nets] > 0 && ![llength $unknown_nets]}] \
   "SPEF has [dict size $spef_nets] nets, [llength $unknown_nets] not in the netlist [lrange $unknown_nets 0 4]"
 check [expr {![llength $unknown_instances] && ![llength $other_cells]}] "SPEF instances:\
@@ -157,7 +158,7 @@ check [expr {![llength $unextracted]}] "[llength $unextracted] nets of two pins 
 # Physical netlist
 # It has the same ports with the supplies beside them, and every instance of the logic netlist with
 # the same cell.
-lassign [read_netlist $handoff_dir/javari_trb_physical.v] physical_ports - physical_instances
+lassign [read_netlist $handoff_dir/${handoff_top}_physical.v] physical_ports - physical_instances
 set supplies [lmap name [dict keys $physical_ports] {expr {[dict exists $ports $name] ? [continue] : $name}}]
 set lost [lmap name [dict keys $ports] {expr {[dict exists $physical_ports $name] ? [continue] : $name}}]
 check [expr {![llength $lost] && [lsort $supplies] eq {VDD VSS}}] "physical netlist has\
@@ -218,7 +219,7 @@ check [expr {[dict size $timed] > 0}] "[dict size $timed] ports in the functiona
 # times, setup with a late path and hold with an early one, and the same arcs at every corner.
 set reference ""
 foreach corner {ss tt ff} {
-  set arcs [liberty_arcs $handoff_dir/javari_trb_$corner.lib]
+  set arcs [liberty_arcs $handoff_dir/${handoff_top}_$corner.lib]
   set label "[string toupper $corner] model"
   set clock_types [lsort -unique [lmap arc [expr {[dict exists $arcs clk] ? [dict get $arcs clk] : {}}] {lindex $arc 1}]]
   set absent {}

@@ -48,7 +48,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     ::handoff_COMMAND {*}$args
   }]
 }
-read_constraints $handoff_dir/javari_trb_$mode.sdc $handoff_dir/javari_trb_ss.spef
+read_constraints $handoff_dir/${handoff_top}_$mode.sdc $handoff_dir/${handoff_top}_ss.spef
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename ::$command {}
   rename ::handoff_$command ::$command

@@ -15,7 +15,7 @@ proc check {passed text} {
 # Ports of the netlist
 # The port declarations come first in the module and end where the wires begin.
 set ports {}
-set netlist [open $handoff_dir/javari_trb.v]
+set netlist [open $handoff_dir/$handoff_top.v]
 while {[gets $netlist line] >= 0} {
   if {[regexp {^\s*(input|output|inout)\s+(\[(\d+):(\d+)\]\s+)?([^\s;]+)\s*;} $line -> direction - msb lsb name]} {
     dict set ports $name [list $direction $msb $lsb]
@@ -78,13 +78,13 @@ proc operating_point {path} {
 # Timing models, one corner each
 define_corners {*}$corners
 foreach corner $corners {
-  set model $handoff_dir/javari_trb_$corner.lib
+  set model $handoff_dir/${handoff_top}_$corner.lib
   set kit [glob $lib_dir/asap7sc7p5t_SEQ_LVT_[string toupper $corner]_nldm_*.lib]
   check [expr {[operating_point $model] eq [operating_point $kit]}] "[string toupper $corner] model at\
     [join [operating_point $model] {, }] (process, temperature, voltage), kit library at [join [operating_point $kit] {, }]"
   read_liberty -corner $corner $model
   set lib_bits {}
-  foreach pin [get_lib_pins javari_trb_$corner/javari_trb/*] {
+  foreach pin [get_lib_pins ${handoff_top}_$corner/$handoff_top/*] {
     dict set lib_bits [get_name $pin] [get_property $pin direction]
   }
   compare_ports "[string toupper $corner] model" $lib_bits
@@ -94,18 +94,18 @@ foreach corner $corners {
 # The block is instantiated alone with every port on a top port of the same name, so that the
 # arrival at an output is the model's clock-to-output.
 file mkdir $handoff_dir/check
-set top_file $handoff_dir/check/javari_trb_model_top.v
+set top_file $handoff_dir/check/${handoff_top}_model_top.v
 set top [open $top_file w]
-puts $top "module javari_trb_model_top ([join [dict keys $ports] {, }]);"
+puts $top "module ${handoff_top}_model_top ([join [dict keys $ports] {, }]);"
 dict for {name declaration} $ports {
   lassign $declaration direction msb lsb
   puts $top "  $direction [expr {$msb eq {} ? {} : "\[$msb:$lsb\] "}]$name;"
 }
-puts $top "  javari_trb u_block ([join [lmap name [dict keys $ports] {string cat ".$name\($name\)"}] {, }]);"
+puts $top "  $handoff_top u_block ([join [lmap name [dict keys $ports] {string cat ".$name\($name\)"}] {, }]);"
 puts $top "endmodule"
 close $top
 read_verilog $top_file
-link_design javari_trb_model_top
+link_design ${handoff_top}_model_top
 
 create_clock -name clk -period 10000 [get_ports clk]
 set_output_delay 0 -clock clk [all_outputs]

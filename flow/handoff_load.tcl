@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $::env(HANDOFF_THREADS)
 set handoff_dir $::env(HANDOFF_DIR)
+set handoff_top $::env(HANDOFF_TOP)
 
 # Liberty of one corner (SS, TT or FF)
 # The SRAMs have a typical view alone, which stands for every corner. Of the two issues of the fast
@@ -26,8 +27,8 @@ proc read_handoff_netlist {} {
   }
   read_lef $::platform_dir/lef/fakeram7_256x32.lef
   read_lef $::platform_dir/lef/fakeram7_64x256.lef
-  read_verilog $::handoff_dir/javari_trb.v
-  link_design javari_trb
+  read_verilog $::handoff_dir/$::handoff_top.v
+  link_design $::handoff_top
 }
 
 # Constraints on the extracted block

@@ -7,7 +7,7 @@ set mode $::env(HANDOFF_MODE)
 
 read_corner_liberty SS
 read_handoff_netlist
-read_constraints $::env(SDC_FILE) $handoff_dir/javari_trb_ss.spef
+read_constraints $::env(SDC_FILE) $handoff_dir/${handoff_top}_ss.spef
 report_parasitic_annotation -report_unannotated
 lassign [period_matches] matches period
 if {!$matches} {
@@ -18,4 +18,4 @@ lassign [worst_slacks] setup hold
 puts [format "handoff: %s mode at SS on the hand-off netlist, clk %.1f ps, %d ports, %d instances,\
   setup WNS %.1f, hold WNS %.1f" $mode $period [llength [get_ports *]] [llength [get_cells *]] $setup $hold]
 
-write_sdc -no_timestamp $handoff_dir/javari_trb_$mode.sdc
+write_sdc -no_timestamp $handoff_dir/${handoff_top}_$mode.sdc

@@ -9,7 +9,7 @@ read_corner_liberty [string toupper $corner]
 read_db $::env(RUN_DIR)/$::env(HANDOFF_STAGE).odb
 
 # ASAP7 has one extraction rule set, so the corner's SPEF is the one extraction under its name.
-read_constraints $::env(SDC_FILE) $handoff_dir/javari_trb_$corner.spef
+read_constraints $::env(SDC_FILE) $handoff_dir/${handoff_top}_$corner.spef
 report_parasitic_annotation
 lassign [period_matches] matches period
 if {!$matches} {
@@ -21,4 +21,4 @@ lassign [worst_slacks] setup hold
 puts [format "handoff: %s model at clk %.1f ps, block setup WNS %.1f, hold WNS %.1f" \
   [string toupper $corner] $period $setup $hold]
 
-write_timing_model -library_name javari_trb_$corner -cell_name javari_trb $handoff_dir/javari_trb_$corner.lib
+write_timing_model -library_name ${handoff_top}_$corner -cell_name $handoff_top $handoff_dir/${handoff_top}_$corner.lib

@@ -2,6 +2,12 @@
 // Power-on reset from X in four states: both resets held low from time 0 for the specification's
 // minimum length, then idle inputs, and every control output must be known from the release on.
 // The same bench runs on the RTL and on a netlist.
+
+// top under test, javari_trb unless +define+TOP_MODULE=NAME names another
+`ifndef TOP_MODULE
+`define TOP_MODULE javari_trb
+`endif
+
 module reset_x_tb;
 
   localparam time HALF_PERIOD = 5ns;
@@ -41,7 +47,7 @@ module reset_x_tb;
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
-  javari_trb dut (
+  `TOP_MODULE dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .axil_rst_n     (axil_rst_n),

@@ -3,6 +3,12 @@
 // The chains start from X, so the first known bit at scan_out[i] comes after exactly as many
 // shifts as the chain has flops. Behind that front the output must repeat scan_in, inverted once
 // per SDFH (lockup latches and port buffers keep the polarity).
+
+// top under test, javari_trb unless +define+TOP_MODULE=NAME names another
+`ifndef TOP_MODULE
+`define TOP_MODULE javari_trb
+`endif
+
 module scan_tb;
 
   localparam int CHAINS = 8;
@@ -47,7 +53,7 @@ module scan_tb;
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
-  javari_trb dut (
+  `TOP_MODULE dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .axil_rst_n     (axil_rst_n),
