@@ -627,7 +627,7 @@ ci:
 	fi; \
 	step "derivative's synthesis" $(MAKE) --no-print-directory DESIGN=javari_trb5 synth; \
 	step "derivative's reset from X on the RTL" $(MAKE) --no-print-directory DESIGN=javari_trb5 reset-x; \
-	echo "ci: not run: the derivative's sign-off of lock, design and bench, whose step waits for its measured time"; \
+	step "derivative's bench with its loop probe" $(MAKE) --no-print-directory loop-probe; \
 	echo "ci: $$(($$(date +%s) - ci_start)) s in all"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -700,7 +700,7 @@ trb5-power-groups:
 # bring placement up to date first, so the layout must be current (make DESIGN=javari_trb5 final gds).
 # Its droop estimate runs in the whole sign-off, beside those of the revisions.
 TRB5_CHECKS := check-floorplan check-clock-tree check-slvt scan-sim reset-x reset-x-netlist equivalence \
-  equivalence-routed check-spares
+  equivalence-routed check-spares loop-probe
 
 trb5-checks:
 	@failed=0; \
@@ -889,6 +889,37 @@ reset_run = \
 	  tail -5 $(RESET_DIR)/$(1)/sim.log; echo "reset-x: FAIL on the $(1) (exit $$status), log in $(RESET_DIR)/$(1)/sim.log"; \
 	  exit 1; \
 	fi
+
+# Five-lane bench with its loop probe
+# The derivative's bench binds a probe to the cost loop only under JAVARI_TRB5_LOOP_PROBE, since the
+# sign-off's bench may not reach inside the design. This runs the design description's twelve tests
+# with the probe: replica writes, their slots and costs, the lanes' reads and the schedule rule.
+LOOP_PROBE_DIR = $(BUILD_REAL)/loop_probe
+TRB5_DESIGN_JSON := designs/javari_trb5.json
+
+loop-probe:
+	@test -n "$(BUILD_REAL)" || { echo "loop-probe: FAIL, no build folder"; exit 1; }
+	@rm -rf $(LOOP_PROBE_DIR) && mkdir -p $(LOOP_PROBE_DIR) && \
+	realpath $$(jq -r '.files[]' $(TRB5_DESIGN_JSON)) $(SRAM_MODELS) \
+	  $(wildcard $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_*.v $(KIT_VERILOG)/asap7sc7p5t_AO_RVT_*.v) \
+	  $$(jq -r '.bench.files[]' $(TRB5_DESIGN_JSON)) > $(LOOP_PROBE_DIR)/files.f \
+	  || { echo "loop-probe: FAIL, missing sources"; exit 1; }; \
+	jq -r '.bench.plusargs[]' $(TRB5_DESIGN_JSON) > $(LOOP_PROBE_DIR)/tests.txt && test -s $(LOOP_PROBE_DIR)/tests.txt \
+	  || { echo "loop-probe: FAIL, no tests in $(TRB5_DESIGN_JSON)"; exit 1; }; \
+	failed=0; count=0; \
+	while read -r args; do \
+	  count=$$((count + 1)); log=$(LOOP_PROBE_DIR)/test_$$count.log; \
+	  $(call simulate,$(LOOP_PROBE_DIR)/files.f,javari_trb5_tb,+define+JAVARI_TRB5_LOOP_PROBE $$args) \
+	    > $$log 2>&1 < /dev/null; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'built without JAVARI_TRB5_LOOP_PROBE' $$log; then \
+	    echo "loop-probe: pass $$args, $$(grep -m1 -E '^loop: ' $$log)"; \
+	  else \
+	    echo "loop-probe: FAIL $$args (exit $$status), log in $$log"; tail -3 $$log; failed=1; \
+	  fi; \
+	done < $(LOOP_PROBE_DIR)/tests.txt; \
+	[ $$failed -eq 0 ] && echo "loop-probe: PASS, $$count tests"
+
+.PHONY: loop-probe
 
 reset-x:
 	@test -n "$(BUILD_REAL)" || { echo "reset-x: FAIL, no build folder"; exit 1; }
