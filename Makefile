@@ -644,6 +644,8 @@ ci:
 # machine's 48 GB out of memory (signoff-6). A0's run, the derivative's run, A0's own checks, the
 # hand-off views of A0 and B0, and the derivative's own checks and views take one lane, and B0's and
 # C0's runs the other, one after the other. The last hand-off step then builds only C0's views.
+# A droop estimate that misses is open only under its block's own row of signoff/pending,
+# decap_estimate for the four-lane revisions and trb5_decap_estimate for the derivative.
 SIGNOFF_B0_CONFIG := signoff/javari_trb_b0.toml
 SIGNOFF_C0_CONFIG := signoff/javari_trb_c0.toml
 SIGNOFF_TRB5_CONFIG := signoff/javari_trb5.toml
@@ -788,19 +790,20 @@ signoff:
 	$(call eco_signoff_checks,B0,b0); \
 	$(call eco_signoff_checks,C0,c0); \
 	for revision in A0 B0 C0 TRB5; do \
-	  run_dir=$(RUN_DIR); \
+	  run_dir=$(RUN_DIR); pending_key=decap_estimate; \
 	  case $$revision in \
 	    A0) args="DECAP_DEF=$(RUN_DIR)/13_final.def DECAP_POWER_DIR=build/signoff/javari_trb/power DECAP_PERIOD_PS=1219.5";; \
 	    B0) args="DECAP_DEF=$(B0_DIR)/14_eco.def DECAP_POWER_DIR=build/signoff/javari_trb_b0/power DECAP_PERIOD_PS=$(B0_PERIOD_PS)";; \
 	    C0) args="DECAP_DEF=$(C0_DIR)/14_eco.def DECAP_POWER_DIR=build/signoff/javari_trb_c0/power DECAP_PERIOD_PS=$(C0_PERIOD_PS)";; \
-	    TRB5) run_dir=$(TRB5_RUN_DIR); args="DESIGN=javari_trb5 DECAP_DEF=$(TRB5_RUN_DIR)/13_final.def \
+	    TRB5) run_dir=$(TRB5_RUN_DIR); pending_key=trb5_decap_estimate; \
+	      args="DESIGN=javari_trb5 DECAP_DEF=$(TRB5_RUN_DIR)/13_final.def \
 	      DECAP_POWER_DIR=build/signoff/javari_trb5/power DECAP_PERIOD_PS=$(TRB5_PERIOD_PS)";; \
 	  esac; \
 	  echo "signoff: $$revision decap-estimate"; \
 	  $(MAKE) --no-print-directory decap-estimate $$args DECAP_NAME=$$revision; \
 	  status=$$(cat $$run_dir/decap_estimate_$$revision.status 2>/dev/null || echo 2); \
 	  if [ $$status -ne 0 ]; then \
-	    if [ $$status -eq 1 ] && grep -q '^decap_estimate ' signoff/pending \
+	    if [ $$status -eq 1 ] && grep -q "^$$pending_key " signoff/pending \
 	        && grep -q '^decap_estimate: FAIL, .* tiles droop more than' $$run_dir/decap_estimate_$$revision.txt; then \
 	      echo "signoff: OPEN $$revision decap-estimate, tiles over the target, listed in signoff/pending"; open=1; \
 	    else echo "signoff: FAIL $$revision decap-estimate"; failed=1; fi; \
@@ -894,6 +897,7 @@ reset_run = \
 # The derivative's bench binds a probe to the cost loop only under JAVARI_TRB5_LOOP_PROBE, since the
 # sign-off's bench may not reach inside the design. This runs the design description's twelve tests
 # with the probe: replica writes, their slots and costs, the lanes' reads and the schedule rule.
+# Four runs with one expected value broken (+break) must then fail.
 LOOP_PROBE_DIR = $(BUILD_REAL)/loop_probe
 TRB5_DESIGN_JSON := designs/javari_trb5.json
 
@@ -917,7 +921,15 @@ loop-probe:
 	    echo "loop-probe: FAIL $$args (exit $$status), log in $$log"; tail -3 $$log; failed=1; \
 	  fi; \
 	done < $(LOOP_PROBE_DIR)/tests.txt; \
-	[ $$failed -eq 0 ] && echo "loop-probe: PASS, $$count tests"
+	for fault in replica_write cost schedule loop_checker; do \
+	  log=$(LOOP_PROBE_DIR)/break_$$fault.log; \
+	  $(call simulate,$(LOOP_PROBE_DIR)/files.f,javari_trb5_tb,+define+JAVARI_TRB5_LOOP_PROBE +test=workload +break=$$fault) \
+	    > $$log 2>&1 < /dev/null; status=$$?; \
+	  if [ $$status -ne 0 ] && ! grep -q '^BENCH PASS' $$log; then \
+	    echo "loop-probe: pass, +break=$$fault fails as it must: $$(grep -m1 -iE 'error|fail' $$log | cut -c1-120)"; \
+	  else echo "loop-probe: FAIL, +break=$$fault passed (exit $$status), log in $$log"; failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ] && echo "loop-probe: PASS, $$count tests and 4 broken ones"
 
 .PHONY: loop-probe
 

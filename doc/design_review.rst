@@ -27,6 +27,16 @@ netlist, and recomputed the specification's spare, utilization and droop figures
 spare tied and in place, every decap kept, no base-layer change in the drill, and no timing failure.
 Row R43 comes from run droop-1, which recomputed what the two hot tiles of the droop estimate need
 while trying three fixes for them. Row R44 comes from release 4.0's list of known weaknesses.
+Rows R45 to R52 come from the review of the five-lane derivative, given the specification, the
+derivative's configuration and flow, its testbench and model, and its records, by a reviewer who
+had no part in it. It worked the schedule cycle by cycle at five lanes (sizes 2, 3 and 4 and the
+root) against the model and the enumerator's widths, checked the tie rule in the min tree and the
+model, ran the bench with its loop probe and mutants of the enumerator and the min tree, measured
+the distances and the worst SS paths from finalize and the min tree to the ten replicas, checked
+the clock's insertion, the periods and port budgets, every figure of the records against the build,
+and the four-lane netlist and stages. It found no fault in the design at five lanes: the schedule,
+the 12-cycle bound, the ties and the replica writes hold, and the worst loop path has +59.9 ps.
+Its eight rows are faults of the checks, the documents and the configuration.
 
 .. list-table::
    :header-rows: 1
@@ -257,3 +267,43 @@ while trying three fixes for them. Row R44 comes from release 4.0's list of know
      - The metal-only ECO stage took the fix's difference as a module written by hand on pins of the routed netlist, so the stage did not derive a fix from a changed RTL: a wrong hand-written difference was caught only by the final proof, and a cluster owner could not ask for a fix by an RTL change alone.
      - ``scripts/eco_diff`` derives the difference from the changed RTL's netlist against the routed one (points matched by name, values on random patterns, new functions rewired to nets near the point or cut from the changed cone); the hand-written module and table are gone from the drill case, and the specification's Metal-only ECO section gives the steps.
      - ``make drill-faults`` (four bad inputs refused), the drill's equivalence proof and directed simulation; run drill-2
+   * - R45
+     - moderate
+     - The derivative's bench checks the cost loop from inside (127 writes on each of the ten replicas per treelet, the same address and data on all ten, the run length of each issue cycle, the 9 to 11 cycle gap, the write order, the loop checker's records) only under ``JAVARI_TRB5_LOOP_PROBE``, which nothing defined: the sign-off's bench printed "built without JAVARI_TRB5_LOOP_PROBE" in 108 logs, so no flow ran those checks.
+     - ``make loop-probe`` runs the design description's twelve tests with the probe and fails on a failed test or a log built without it, then runs four with one expected value broken (replica write, cost, schedule, loop checker), which must fail. It is a step of ``make ci`` and of the derivative's own checks.
+     - ``make loop-probe`` (12 tests pass, 4 broken ones fail)
+   * - R46
+     - moderate
+     - At f0da58b the derivative's own checks reached the four-lane block's inputs: ``make DESIGN=javari_trb5 decap-estimate`` took A0's power at 1,219.5 ps and the margins of A0, B0 and C0, ``reset-x`` failed to elaborate (its bench named ``javari_trb``), ``scan-sim`` wrote A0's folder, and ``make ci`` ran no derivative step.
+     - Commit 40a4f32: each own check takes the derivative's files, period and folders with ``DESIGN=javari_trb5``, the scan and reset benches take the top by a define, and ``make ci`` runs the derivative's steps.
+     - ``make -n DESIGN=javari_trb5 decap-estimate``; ``make trb5-checks``; ``make ci``
+   * - R47
+     - moderate
+     - The derivative's own limits (standard-cell power at most 7.531 mW x 421 / N, hold buffers at most 4.0% of the standard cells and 871 on SRAM inputs) stood only in a Makefile comment and a run record, and the power limit decides the verdict by 0.0067 mW (8.448 against 8.4547 mW).
+     - The specification's derivative section states the rules and their derivation (Targets of the derivative's own), and the README lists the 0.08% margin among the weaknesses.
+     - ``make trb5-power-groups`` and ``make trb5-hold-buffers`` (both seen failing on bad inputs: N = 500, a cut DEF)
+   * - R48
+     - moderate
+     - The derivative's sign-off ended ``SIGNOFF FAIL ... failed: record``: ``runs/signoff.csv`` had no row for ``javari_trb5``.
+     - The derivative's figures were recorded with ``--record`` (run trb5-signoff-1) and the row committed.
+     - the sign-off of ``javari_trb5`` in release-5.0
+   * - R49
+     - minor
+     - ``make signoff`` took any droop miss of the derivative as open under the pending row ``decap_estimate``, which describes A0's two tiles only: a forced miss printed ``signoff: OPEN TRB5 decap-estimate``.
+     - A miss is open only under its block's own row: ``decap_estimate`` for the four-lane revisions, ``trb5_decap_estimate`` for the derivative, which has none.
+     - by reading: ``signoff/pending`` has no ``trb5_decap_estimate`` row, so a miss of the derivative fails ``make signoff``; the derivative's estimate passes (27.6 mV against 154.4 mV)
+   * - R50
+     - minor
+     - The reason given for ``clock_root_at_pin`` (root 68 um from the pin, about 35 ps) was that of floorplan p1, which was not taken; in the floorplan built the root stood 5.4 um from the pin, and in p1 the move took 9.4 ps off, not 35.
+     - The specification and ``flow/javari_trb5.tcl`` give p1's 9.5 ps and say that the move is small in the floorplan taken; it stays so that the root never hangs on the port's wire.
+     - run trb5-place-1
+   * - R51
+     - minor
+     - Run trb5-route-1 held h3's hold buffers to the first run's limit (2,304, from 57,618 cells); h3's own 56,993 cells allow 2,279.
+     - The record gives each database's own limit; h3 passes either way (2,057).
+     - ``make trb5-hold-buffers``
+   * - R52
+     - minor
+     - ``flow/2_macros.tcl`` said lane 4 stands in the middle of the band; with ``band_tile_share`` 1 it stands at the band's east end.
+     - The comment says that ``band_tile_share`` places lane 4 along the band.
+     - none needed; ``make check-floorplan``

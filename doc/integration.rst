@@ -613,3 +613,95 @@ The block also carries 5,461 decap cells (20.3 pF, 65 nW of leakage at TT), plac
 routing beside the clock tree's cells and in the densest flop tiles. They are physical cells like
 fill: they appear in the physical netlist and the GDS, not in the timing models, and the sign-off's
 power leaves their leakage out.
+
+Javari-TRB5
+===========
+
+``javari_trb5`` is the five-lane derivative: the same ports, pin edges, modes, register map and
+node beats, thirteen macros instead of eleven, and one treelet per 375 cycles instead of 421. It
+is closed at 850 MHz (``clk`` 1,176.5 ps) with no ECO, and a cluster takes it in place of B0 where
+it needs the throughput. Software tells the two apart by the ``LANES`` register. Its figures come
+from the sign-off run trb5-signoff-1 (routed database of the flow of 0ebcdbf).
+
+``make handoff`` writes its views to ``build/handoff/trb5`` under the top's name
+(``javari_trb5.gds``, ``javari_trb5.lef``, ``javari_trb5_ss.lib`` and so on, and
+``javari_trb5_spares.tsv``), made and read back as the four-lane ones.
+
+What a cluster changes to take it:
+
+* The outline, 217.890 x 145.260 um (31,650.7 um2), 7.722 um wider and 5.130 um taller, with a core
+  of 213.570 x 140.940 um, 2.16 um inside the die on every side. Routing inside is M1 to M7 as
+  before.
+* The pins keep their edges and layers. The node pins stand at the same heights as on the
+  four-lane die, and the other edges' ranges move with the wider die.
+* The supply straps: 20 M7 straps instead of 19, at the same pitch and the same left edges
+  (``VSS`` at x = 4.888 + 21.6 k, ``VDD`` at x = 15.688 + 21.6 k, k = 0 to 9), from y = 2.151 to
+  143.109 um.
+* The block's power, about 8 mW more than B0's at the same frequency (two more 256x32 macros at
+  their stated 1.5 mW, and the fifth lane).
+* The Liberty models and the SDC of the new top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 8 8 34
+
+   * - ports
+     - pins
+     - edge
+     - layer
+     - position (um)
+   * - ``trl_valid``, ``trl_data``, ``trl_last``, ``trl_ready``
+     - 259
+     - north
+     - M5
+     - x = 2.17 to 108.92
+   * - ``node_valid``, ``node_data``, ``node_last``, ``node_ready``
+     - 259
+     - east
+     - M4
+     - y = 51.13 to 100.67
+   * - ``clk``
+     - 1
+     - south
+     - M5
+     - x = 4.33 (0.024 x 0.5 um)
+   * - AXI4-Lite, ``rst_n``, ``axil_rst_n``
+     - 109
+     - south
+     - M5
+     - x = 8.70 to 87.04
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 18
+     - south
+     - M5
+     - x = 87.23 to 215.68
+
+Below M7 the grid has the M1 and M2 rails, M5 stripes (0.120 um wide) and M6 stripes (0.288 um) at
+5.4 um pitch, half the four-lane pitch, and the M5 straps over the SRAMs.
+
+.. list-table:: Javari-TRB5 figures (trb5-signoff-1)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - setup slack, functional mode (ps)
+     - +38.2
+     - +193.2
+     - +275.4
+   * - hold slack, both modes (ps)
+     - +31.2
+     - +17.2
+     - +10.4
+   * - mean clock arrival at the registers, ``clk`` / ``axil_clk`` (ps)
+     - 299.1 / 293.7
+     - 221.0 / 216.4
+     - 176.7 / 172.4
+
+The latest clock pin at SS is 342.7 ps on ``clk`` and 321.6 ps on ``axil_clk``, with 64.0 and 8.1 ps
+of skew (``make DESIGN=javari_trb5 check-clock-tree``). On the workload at TT the block draws
+60.4 mW (estimate), 52.0 mW of it the SRAMs and 8.45 mW the standard cells (0.054 mW of that
+leakage).
+The static drop is 1.27% (8.9 mV) on VDD and 0.67% (4.7 mV) on VSS (estimates, supplies ideal at
+the M7 straps). The SRAM figures are estimates, as for the four-lane block.

@@ -1034,9 +1034,11 @@ of each tile in the transport cycle, and the min tree reads five lane sums regis
 Clock plan
 ----------
 
-The clock plan is the four-lane one with three settings of the derivative's own. The tree builder
-stood its root buffer 68 um from the pin, on the port driver's wire, so the root moves beside the
-pin after the tree is built (``clock_root_at_pin``). The area table stands among the bounds unit's
+The clock plan is the four-lane one with three settings of the derivative's own. With lane 4 in
+the middle of the band the tree builder stood its root buffer 68 um from the pin, on the port
+driver's wire, and moving the root beside the pin after the tree is built (``clock_root_at_pin``)
+took 9.5 ps off the mean arrival. In the floorplan taken the builder stands it 5.4 um away, so the
+move gains little there, but the root never hangs on the port's wire. The area table stands among the bounds unit's
 gated registers and the leaf queue among the gated treelet input registers, so their nearest
 ungated register leaves are far away. They may also take the net into a nearby clock gate, with up
 to two delay buffers that bring them back into the skew budget (``macro_feed_gates``). The leaf
@@ -1053,6 +1055,22 @@ halves the grid's resistance to a tile. The droop target is derived from this bl
 setup margin at sign-off, as the four-lane one is from C0's (Decap cells). Decaps go in by the
 four-lane plan: beside every clock buffer and gate, then in the quarter of the tiles with the most
 flops.
+
+Targets of the derivative's own
+-------------------------------
+
+Beside the four-lane targets, which it keeps, the derivative has these, held by its own checks
+(``make trb5-checks``):
+
+* Hold buffers at most 4.0% of the standard cells, with spares, their ties, decaps, fill and taps
+  left out, as A0's 2,163 are of its 54,078, and at most 67 per macro on SRAM inputs, 871 for
+  thirteen macros (A0's 740 for eleven).
+* Standard-cell energy per treelet on the workload at TT no more than B0's in release 4.0. The
+  energy is the standard-cell power of the sign-off's power report times the treelet interval, N
+  cycles of the workload's ``FIGURE treelet_cycles`` over the clock frequency. B0 gives 7.531 mW x
+  421 / 850 MHz = 3.730 nJ, so at the same frequency the derivative's power may be at most
+  7.531 mW x 421 / N, 8.455 mW at N = 375.
+* The droop target from its own smallest setup margin, as above.
 
 Spares
 ------

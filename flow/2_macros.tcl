@@ -57,9 +57,8 @@ place_macro -macro_name [$area_table getName] -orientation MY \
 # Lanes 0 and 1 stand along the top edge and lanes 2 and 3 along the bottom edge, leaving the
 # centre band for the enumerator, the min-cost tree and finalize. In each tile the P replica is
 # mirrored so that both pin edges face the lane logic between them.
-# With five lanes the four tiles move out to the box's corners and lane 4 stands in the middle of
-# the band, between their columns, so that the min-cost tree and finalize in the band reach all
-# five tiles over about the same distance.
+# With five lanes the four tiles move out to the box's corners and lane 4 stands in the band's row,
+# at the share band_tile_share of its length from the west end.
 set box_left [expr {$core_left + $west_column_share * $core_width}]
 set box_right [expr {$core_right - $east_column_share * $core_width}]
 set tile_width [expr {2 * $small_width + $lane_logic_width}]

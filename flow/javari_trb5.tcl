@@ -19,11 +19,15 @@ set m5_strap_pitch 5.4
 set m6_strap_pitch 5.4
 
 # Clock tree
-# The tree builder stood its root buffer 68 um from the pin, on the port driver's wire, which cost
-# about 35 ps of insertion delay (run trb5-place-1).
+# With lane 4 in the middle of the band the tree builder stood its root buffer 68 um from the pin,
+# on the port driver's wire, and moving it to the pin took 9.5 ps off the mean arrival (run
+# trb5-place-1). In the floorplan taken the builder stands it 5.4 um away, so the move is small
+# there; it stays so that the root never hangs on the port's wire.
 set clock_root_at_pin 1
 
 # Band tile: where lane 4 stands along the band, from its west end (0) to its east end (1)
+# In the middle it took the tree's first branch points, and at the west end the placer put the
+# loop's logic outside the box (run trb5-place-1).
 set band_tile_share 1
 
 # SRAM clock feeds

@@ -6,7 +6,8 @@ The first routed ``javari_trb5`` (floorplan bt1 of trb5-place-1, flow of 0414488
 tile, root and area-table settings, ``make DESIGN=javari_trb5 final gds``) met timing in the
 router's own sessions and its clock targets, but took more hold buffers than the derivative's
 limits allow: 4.0% of its standard cells (57,618 with spares, ties, decaps, fill and taps left
-out, so 2,304) and 67 per macro on SRAM inputs (871).
+out, so 2,304) and 67 per macro on SRAM inputs (871). The limit follows each database's own count:
+h3's 56,993 standard cells allow 2,279.
 
 ::
 
@@ -42,7 +43,7 @@ Two fixes followed, each run from the clock tree to the stage shown in a folder 
 
    * - run
      - stage
-     - hold buffers (limit 2,304)
+     - hold buffers (limit 2,304; h3 2,279)
      - on SRAM inputs (limit 871)
      - functional D pins
      - clk insertion / skew (ps)

@@ -2,12 +2,14 @@
 
 Javari-TRB is the treelet-restructuring unit of a ray-tracing GPU's acceleration-structure engine.
 It takes seven-leaf treelets cut from a fast linear BVH build on a 256-bit stream, computes the
-surface-area cost of every subset of their leaves by dynamic programming over four cost lanes, and
-returns the cost-optimal topology as up to six internal nodes per treelet. It is one flat block
-(`javari_trb`) in ASAP7 with eleven SRAM macros, in three revisions from one database: A0 closed at
-820 MHz, B0 taken to 850 MHz by a timing ECO on it, and C0 taken to 900 MHz by a timing ECO on B0.
+surface-area cost of every subset of their leaves by dynamic programming over parallel cost lanes,
+and returns the cost-optimal topology as up to six internal nodes per treelet. It is one flat block
+(`javari_trb`) in ASAP7 with four lanes and eleven SRAM macros, in three revisions from one
+database: A0 closed at 820 MHz, B0 taken to 850 MHz by a timing ECO on it, and C0 taken to 900 MHz
+by a timing ECO on B0. A derivative, `javari_trb5`, is the same design at five lanes with thirteen
+macros on its own outline, closed at 850 MHz.
 
-![Layout by unit: SRAM macros by role, standard cells coloured by top-level unit, spare clusters in magenta (A0 database of signoff-7, flow of b546d68)](doc/images/javari_trb_layout.png)
+![Layout of javari_trb by unit: SRAM macros by role, standard cells coloured by top-level unit, spare clusters in magenta (A0 database of signoff-7, flow of b546d68)](doc/images/javari_trb_layout.png)
 
 The design is described in [the specification](doc/specification.rst), its ports and registers in
 [the interface](doc/interface.rst), what the cluster needs to place and time it in
@@ -15,83 +17,75 @@ The design is described in [the specification](doc/specification.rst), its ports
 Every run that decided something has a record in [runs/](runs/index.rst). The routed layout and the
 congestion map in doc/images/ are release 2.0's (signoff-5); this release's congestion is given in spare-1.
 
-## Status: Release 4.0
+## Status: Release 5.0
 
-Release 4.0 makes the block ready for late fixes. It keeps the netlist frozen at c15963d, the
-outline, pins, macros, power grid and clock plan, and adds 48 clusters of spare cells (720 cells,
-86.8 um2, LVT) and 5,461 decap cells (20.3 pF) to the layout of all three revisions, with a
-metal-only ECO stage proved on a drill change. The spares are made once the clock tree is built,
-since made before it they reshaped the tree and cost about 500 hold buffers (run
-[spare-1](runs/spare-1.rst)). B0 and C0 were closed again by their timing ECOs on the new A0:
-B0 in 1 round (16 cells), C0 in 3 rounds of Vt swaps, so both together touch
-422 of A0's 54,078 standard cells (spares, decaps, fill and taps left out). The drill counts the
-node writer's output stalls from their second cycle. The stage derives the fix from the changed
-RTL (two gates on two nets within 1 um of the counter's clock gate, and one register), maps it onto
-5 spares of one cluster and reroutes 8 nets in 17 s, with every cell and the fill in place (run
-[drill-2](runs/drill-2.rst); [drill-1](runs/drill-1.rst) took a fix written by hand). The figures below come from the sign-off runs of
-[signoff-7](runs/signoff-7.rst) (flow of b546d68, commit 755d12c). The release run
-[release-4.0](runs/release-4.0.rst) (`make signoff SIGNOFF_FLAGS=--release` from a clean clone of
-a5f7241 with an empty build folder, 127 minutes) rebuilt the three databases byte for byte, gave
-`SIGNOFF PASS` on all three with `--release` (29, 30 and 30 passed, lock, goals and record
-included), and every figure of its reports equals signoff-7's. Every own script passed on each
-revision and the hand-off views of all three, now with the spare map, were built and read back;
-the run ended `signoff: every step passed but those listed in signoff/pending`, exit 0, the droop
-estimate being the one open step. The drill ran in the same checkout (`make drill`, 43 minutes,
-exit 0), with its fix derived from the changed RTL and its DEF byte for byte drill-2's: its
-sign-off run passed 24 checks, `frozen` with `base_layers` among them, with the function group,
-goals and record not run (`SIGNOFF PARTIAL`). Earlier release runs of b059694 (the same verdicts,
-exit 0, its drill with the fix written by hand) and 69bfebe (the same verdicts, but `signoff: FAIL`
-from a step that read make's exit code instead of the estimate's, mended in 094f750) are in the
-same record.
+Release 5.0 adds Javari-TRB5 (`javari_trb5`), the same design at five cost lanes: ten cost-table
+replicas and thirteen macros on an outline of its own, one treelet per 375 cycles (435 allowed),
+closed at 850 MHz in one closure with no ECO. Its top is the four-lane top with its own name and
+`LANES` = 5 (a test keeps the two in step), its RTL freeze is f6ad003, and software tells the
+blocks apart by the `LANES` register. The derivative's model gives the four-lane node stream bit
+for bit on every case, ties included, and its own testbench, written from the specification,
+passes with coverage and mutants. Its floorplan puts lane 4 in the band's row at the east end,
+chosen from three placed floorplans ([trb5-place-1](runs/trb5-place-1.rst)); the clock root moves
+to the pin, the area table and leaf queue may take their clock from a nearby gate's net, and the
+gate taps count D pins under 20 ps as short, which took the hold buffers from 2,555 to 2,057
+([trb5-route-1](runs/trb5-route-1.rst)). The M5 and M6 stripes at half the four-lane pitch leave
+the droop estimate at 27.6 mV against its 154.4 mV target.
 
-One own check is open and stands in `signoff/pending`: the first-order droop estimate puts two tiles
-of dense flops at the loop band's east end at 84.6 and 77.5 mV on A0, above the 67.3 mV that C0's
-setup margin of +16.6 ps allows. Three attempts missed it (run [droop-1](runs/droop-1.rst)): the
-release's fill by flop count, a fill ranked by edge charge (82.4 and 74.3 mV) and a clock-cell
-density limit (worst tile 73.8 mV, and 2,268 hold buffers against the limit of 2,163). By the
-estimate's model the two tiles need 1.35 and 0.92 pF more decap, more than their free sites hold,
-because a tile refills from the grid in 4 to 7 ps against a 25 ps edge; their edge charge limits
-them (specification, Decap cells). Releases 1.0 (f6243b2), 1.1 (9b97c50), 2.0
-(44fba8f) and 3.0 (5cbc1e8) stay buildable from their commits. Release 3.0 passes the current lock
-(its limits file is the current one); release 2.0's die passes the die limit, but its copy of the
-limits file is older, so `signoff lock` in its checkout fails until the current copy is put in;
-releases 1.0 and 1.1 keep their old die, so their lock check and outline goal fail.
+The four-lane block is unchanged: its RTL netlist (freeze c15963d, synthesized byte for byte as
+before), the locked testbench and limits, and A0, B0 and C0, whose final DEF A0 rebuilds byte for
+byte from this release's flow. Its figures below are release 4.0's (signoff-7, release-4.0).
+The `javari_trb5` column comes from the sign-off run [trb5-signoff-1](runs/trb5-signoff-1.rst)
+(routed database of the flow of 0ebcdbf) and its own checks.
 
-| target | limit | A0, 820 MHz | B0, 850 MHz | C0, 900 MHz | run |
-|---|---|---|---|---|---|
-| verdict | SIGNOFF PASS | PASS, 29 passed | PASS, 30 passed | PASS, 30 passed | signoff-7 |
-| clock period, SS | 1.2195 / 1.1765 / 1.1111 ns | setup +56.9 ps (func SS), TNS 0 | setup +19.3 ps, TNS 0 | setup +16.6 ps, TNS 0 | signoff-7 |
-| hold, SS and FF, both modes | >= 0 | +10.1 ps worst (FF) | +10.1 ps | +10.1 ps | signoff-7 |
-| scan shift, 100 MHz | timed, `scan_en` at 40% | setup +1.64 ns, hold +10.1 ps | the same | the same | signoff-7 |
-| throughput | <= 480 cycles a treelet | 421 | 421 (same logic) | 421 (same logic) | testbench workload run |
-| outline | die 29,449.8 to 29,451.8 um2 | die 210.168 x 140.130 um (29,450.8 um2), 52.28% planned with the spares, 54.6% after routing | unchanged (`frozen` passes) | unchanged (`frozen` passes) | signoff-7, `make check-floorplan` |
-| hold buffers | all <= 2,163, SRAM inputs <= 740 | 2,149, of them 651 on SRAM inputs | 2,149 and 651 | 2,149 and 651 (none added) | `make hold-buffers` |
-| standard-cell power on the workload, TT | 7.62 / 7.90 / 8.30 mW | 7.26 mW, 0.050 mW of it the spares; decaps add 0.000065 mW of leakage, not in the sign-off's power | 7.53 mW, 0.052 mW of it the spares | 7.97 mW, 0.068 mW of it leakage, 0.055 mW the spares | `make power-groups`, signoff-7 |
-| insertion delay `clk` / `axil_clk` | <= 350 / 420 ps | 333.5 / 330.1 ps | 333.5 / 330.1 ps | 333.5 / 330.1 ps | `make check-clock-tree` |
-| skew `clk` / `axil_clk` | <= 80 ps | 64.3 / 26.1 ps | 64.3 / 26.1 ps | 64.3 / 26.1 ps | `make check-clock-tree` |
-| port budgets | 40% treelet, 50% node, 45% AXI | from the mean clock arrival; `sdc` and `clocks` pass | the same shares of the shorter period | the same shares of the shorter period | signoff-7 |
-| SLVT share | <= 35% of cells | 4.26% | 4.28% | 4.62% | `make check-slvt` |
-| ECO size, counted from A0 | <= 5% of standard cells, B0 and C0 together | -- | 16 of 54,078 (0.03%), 1 round | 422 (0.78%, B0's 16 and C0's 408 Vt swaps, 2 cells in both), 3 rounds | `make b0-check`, `make c0-check` |
-| spares | inputs tied, none used, moved or resized | 48 clusters, 720 cells; at most 30.8 um from any logic cell | all 720 kept | all 720 kept | `make check-spares` |
-| decaps | kept by the ECO rounds | 5,461, 20.3 pF at TT | all 5,461 kept | all 5,461 kept | `make c0-check` |
-| droop at the clock edge (own estimate) | <= 67.3 mV a tile (from C0's +16.6 ps) | 84.6 mV worst, 2 of 199 tiles over (open) | 84.7 mV worst, the same 2 tiles (open) | 84.5 mV worst, the same 2 tiles (open) | `make decap-estimate` |
-| equivalence | ECO netlists equal to the frozen netlist | routed netlist proved equal to the RTL | proved equal to the frozen netlist and to the RTL | proved equal to the frozen netlist and to the RTL | signoff-7, `make equivalence-routed` |
-| pins | treelet north, node east, AXI and clock south | `make check-floorplan` passes | passes | passes | signoff-7 |
-| signal layers | M1 to M7 | no wire above M7 | the same | the same | signoff-7 |
-| static IR drop | <= 3% per rail | VDD 2.42%, VSS 1.40% (estimate) | VDD 2.47%, VSS 1.45% (estimate) | VDD 2.56%, VSS 1.54% (estimate) | signoff-7 |
-| power on the workload, TT | -- | 51.1 mW (estimate), 43.9 mW of it the SRAMs | 52.2 mW (estimate), 44.7 mW the SRAMs | 54.0 mW (estimate), 46.1 mW the SRAMs | signoff-7 |
-| DRC, LVS, routing | no error class beyond a stock block's | 0 judged markers, LVS and router clean | the same | the same | signoff-7 |
-| size | about 50,000 instances | 47,853 cells at synthesis; 54,798 standard cells (720 of them spares) and 11 macros placed | the same counts | the same counts | signoff-7 |
-| coverage | 90% lines and branches | 99.8% lines, 99.8% branches | the same bench | the same bench | signoff-7 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% and 100% | the same | the same | signoff-7 |
+![Javari-TRB5 layout by unit (routed database of trb5-signoff-1)](doc/images/javari_trb5_layout.png)
 
-The own scripts that stand beside the sign-off pass on all three revisions: scan shift through all
+| target | limit | A0, 820 MHz | B0, 850 MHz | C0, 900 MHz | javari_trb5, 850 MHz | run |
+|---|---|---|---|---|---|---|
+| verdict | SIGNOFF PASS | PASS, 29 passed | PASS, 30 passed | PASS, 30 passed | trb5-signoff-1: FAIL, 28 passed, only `record` failed (no row yet); trb5-record-1 adds it | signoff-7 |
+| clock period, SS | 1.2195 / 1.1765 / 1.1111 ns | setup +56.9 ps (func SS), TNS 0 | setup +19.3 ps, TNS 0 | setup +16.6 ps, TNS 0 | 1.1765 ns: setup +38.2 ps (func SS), TNS 0 | signoff-7 |
+| hold, SS and FF, both modes | >= 0 | +10.1 ps worst (FF) | +10.1 ps | +10.1 ps | +10.4 ps worst (FF) | signoff-7 |
+| scan shift, 100 MHz | timed, `scan_en` at 40% | setup +1.64 ns, hold +10.1 ps | the same | the same | setup +1.46 ns, hold +10.4 ps | signoff-7 |
+| throughput | <= 480 cycles a treelet | 421 | 421 (same logic) | 421 (same logic) | 375 (limit 435) | testbench workload run |
+| outline | die 29,449.8 to 29,451.8 um2 | die 210.168 x 140.130 um (29,450.8 um2), 52.28% planned with the spares, 54.6% after routing | unchanged (`frozen` passes) | unchanged (`frozen` passes) | die 217.890 x 145.260 um (31,650.7 um2), 52.09% planned with the spares, 54.2% after routing (`make check-floorplan` holds it) | signoff-7, `make check-floorplan` |
+| hold buffers | all <= 2,163, SRAM inputs <= 740 | 2,149, of them 651 on SRAM inputs | 2,149 and 651 | 2,149 and 651 (none added) | 2,057, 668 on SRAM inputs (limits 4.0% of 56,993 = 2,279, and 871) | `make hold-buffers` |
+| standard-cell power on the workload, TT | 7.62 / 7.90 / 8.30 mW | 7.26 mW, 0.050 mW of it the spares; decaps add 0.000065 mW of leakage, not in the sign-off's power | 7.53 mW, 0.052 mW of it the spares | 7.97 mW, 0.068 mW of it leakage, 0.055 mW the spares | 8.448 mW at 375 cycles, 3.727 nJ a treelet (limit 8.455 mW, B0's 3.730 nJ) | `make power-groups`, signoff-7 |
+| insertion delay `clk` / `axil_clk` | <= 350 / 420 ps | 333.5 / 330.1 ps | 333.5 / 330.1 ps | 333.5 / 330.1 ps | 342.7 / 321.6 ps | `make check-clock-tree` |
+| skew `clk` / `axil_clk` | <= 80 ps | 64.3 / 26.1 ps | 64.3 / 26.1 ps | 64.3 / 26.1 ps | 64.0 / 8.1 ps | `make check-clock-tree` |
+| port budgets | 40% treelet, 50% node, 45% AXI | from the mean clock arrival; `sdc` and `clocks` pass | the same shares of the shorter period | the same shares of the shorter period | the same shares of 1,176.5 ps; `sdc` and `clocks` pass | signoff-7 |
+| SLVT share | <= 35% of cells | 4.26% | 4.28% | 4.62% | 0.79% | `make check-slvt` |
+| ECO size, counted from A0 | <= 5% of standard cells, B0 and C0 together | -- | 16 of 54,078 (0.03%), 1 round | 422 (0.78%, B0's 16 and C0's 408 Vt swaps, 2 cells in both), 3 rounds | -- (no ECO) | `make b0-check`, `make c0-check` |
+| spares | inputs tied, none used, moved or resized | 48 clusters, 720 cells; at most 30.8 um from any logic cell | all 720 kept | all 720 kept | 48 clusters, 720 cells; at most 32.4 um from any logic cell | `make check-spares` |
+| decaps | kept by the ECO rounds | 5,461, 20.3 pF at TT | all 5,461 kept | all 5,461 kept | 5,613, by the four-lane plan | `make c0-check` |
+| droop at the clock edge (own estimate) | <= 67.3 mV a tile (from C0's +16.6 ps) | 84.6 mV worst, 2 of 199 tiles over (open) | 84.7 mV worst, the same 2 tiles (open) | 84.5 mV worst, the same 2 tiles (open) | 27.6 mV worst, target 154.4 mV from its own +38.2 ps (passes) | `make decap-estimate` |
+| equivalence | ECO netlists equal to the frozen netlist | routed netlist proved equal to the RTL | proved equal to the frozen netlist and to the RTL | proved equal to the frozen netlist and to the RTL | routed netlist proved equal to the RTL | signoff-7, `make equivalence-routed` |
+| pins | treelet north, node east, AXI and clock south | `make check-floorplan` passes | passes | passes | passes, same edges | signoff-7 |
+| signal layers | M1 to M7 | no wire above M7 | the same | the same | no wire above M7 | signoff-7 |
+| static IR drop | <= 3% per rail | VDD 2.42%, VSS 1.40% (estimate) | VDD 2.47%, VSS 1.45% (estimate) | VDD 2.56%, VSS 1.54% (estimate) | VDD 1.27%, VSS 0.67% (estimate) | signoff-7 |
+| power on the workload, TT | -- | 51.1 mW (estimate), 43.9 mW of it the SRAMs | 52.2 mW (estimate), 44.7 mW the SRAMs | 54.0 mW (estimate), 46.1 mW the SRAMs | 60.4 mW (estimate), 52.0 mW of it the SRAMs | signoff-7 |
+| DRC, LVS, routing | no error class beyond a stock block's | 0 judged markers, LVS and router clean | the same | the same | 0 judged markers, LVS and router clean | signoff-7 |
+| size | about 50,000 instances | 47,853 cells at synthesis; 54,798 standard cells (720 of them spares) and 11 macros placed | the same counts | the same counts | 50,795 cells at synthesis, 57,713 placed with 13 macros | signoff-7 |
+| coverage | 90% lines and branches | 99.8% lines, 99.8% branches | the same bench | the same bench | 99.8% lines, 99.8% branches (its own bench) | signoff-7 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% and 100% | the same | the same | 90.0% (27 of 30) and 100% in that run; 93.3% with the bench's fifo5 case | signoff-7 |
+
+The own scripts that stand beside the sign-off pass on all four blocks: scan shift through all
 eight chains, four-state reset from power-on on the RTL and the routed netlists, clock-tree
 insertion and skew per clock, SLVT share, floorplan and scan targets, the ECOs' touched-cell count
 with the spares and decaps kept, the spares' ties and places, a proof of each routed netlist
-against the RTL, standard-cell power by group and the hold buffers by endpoint class; the hand-off
-views of all three revisions, now with the spare map, are built and read back. The droop estimate
-is open, as above.
+against the RTL, standard-cell power by group and the hold buffers by endpoint class, and on the
+derivative its bench with the loop probe (`make loop-probe`); the hand-off views of all four are
+built and read back. One own estimate is open and stands in `signoff/pending`: the four-lane
+droop estimate puts two tiles of dense flops at the loop band's east end at 84.6 and 77.5 mV on
+A0, above the 67.3 mV that C0's setup margin of +16.6 ps allows, after three attempts (run
+[droop-1](runs/droop-1.rst)); by the estimate's model their edge charge limits them, and the
+levers left, register density and grid straps, are fixed in the four-lane outline. Release 4.0's
+own account of its spares, decaps and metal-only drill is in [release-4.0](runs/release-4.0.rst).
+Releases 1.0 (f6243b2), 1.1 (9b97c50), 2.0 (44fba8f), 3.0 (5cbc1e8) and 4.0 (2f1b4b1) stay
+buildable from their commits. Release 4.0 and 3.0 pass the current lock as far as their own
+configurations go, but the lock now holds the derivative's limits as well, which their checkouts
+lack, so `signoff lock` in them fails until that file is put in; release 2.0's copy of the
+four-lane limits is older as well, and releases 1.0 and 1.1 keep their old die, so their lock
+check and outline goal fail.
 
 The metal-only drill (`make drill`) is judged by the sign-off command in its own configuration
 (`signoff/javari_trb_drill.toml`, `build/signoff-drill`); its verdicts are in
@@ -106,13 +100,15 @@ step each runs), OpenROAD and KLayout for pictures and the GDS, Verilator, Pytho
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test; sign-off of lock, design, bench, coverage and mutants; synthesis and the flow through detailed placement with its checks; equivalence of that netlist with the RTL; early sign-off of the placed DEF; the floorplan and scan check |
+| `make ci` | the test command: model self-test; the two tops in step; the model and schedule at four and five lanes; sign-off of lock, design, bench, coverage and mutants; synthesis and the flow through detailed placement with its checks; equivalence of that netlist with the RTL; early sign-off of the placed DEF; the floorplan and scan check; the derivative's synthesis, its reset from X on the RTL and its bench with the loop probe |
+| `make DESIGN=javari_trb5 final gds` | the derivative from synthesis to GDS in `build/trb5` (about 10 minutes); every own check target takes `DESIGN=javari_trb5` too |
+| `make trb5-checks`, `make loop-probe` | every own check on the derivative with its own limits (`trb5-hold-buffers`, `trb5-power-groups`); its bench's twelve tests with the probe on the cost loop |
 | `make final gds` | A0 from synthesis to GDS (about 3 minutes) |
 | `make b0` | the B0 timing ECO on the final A0 database, its GDS and the touched-cell check (about 1 minute) |
 | `make c0` | the C0 timing ECO on the final B0 database, its GDS and the touched-cell check counted from A0 (about 3 minutes) |
 | `make eco-paths` | setup slack by unit, path classes and the cells on the paths under the target, at the start and end of an ECO (`ECO_REVISION=B0` or `C0`) |
-| `make signoff` | all three revisions rebuilt, the three sign-off configurations run at most two at a time (two side by side peaked at 31.5 GB in signoff-6, at 29.8 GB in release-3.0 and at 29.8 GB in release-4.0's run of b059694; its run of a5f7241 reached 39.4 GB with drill-2's sign-off run as a third beside them; three product runs at once ran out of the machine's 48 GB in signoff-6), every own script on each revision and the hand-off views; `SIGNOFF_FLAGS=--release` for the release bars |
-| `make handoff` | for A0, B0 and C0, in `build/handoff/a0`, `b0` and `c0`: GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes, each read back |
+| `make signoff` | all three revisions and the derivative rebuilt, the four sign-off configurations run at most two at a time (two side by side peaked at 31.5 GB in signoff-6, at 29.8 GB in release-3.0 and at 29.8 GB in release-4.0's run of b059694; its run of a5f7241 reached 39.4 GB with drill-2's sign-off run as a third beside them; three product runs at once ran out of the machine's 48 GB in signoff-6), every own script on each revision and the hand-off views; `SIGNOFF_FLAGS=--release` for the release bars |
+| `make handoff` | for A0, B0, C0 and the derivative, in `build/handoff/a0`, `b0`, `c0` and `trb5`: GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes, the spare map, each read back |
 | `make scan-sim`, `make reset-x`, `make reset-x-netlist` | scan flush of all eight chains; four-state reset runs on the RTL and the routed netlist |
 | `make check-clock-tree`, `make check-slvt`, `make check-floorplan`, `make b0-check`, `make c0-check` | insertion delay and skew, SLVT share, floorplan and scan targets, B0's and C0's cells touched |
 | `make equivalence-routed` | proof of the routed A0 netlist (or `ROUTED_DB=build/b0/14_eco.odb`, `build/c0/14_eco.odb`) against the RTL |
@@ -126,10 +122,23 @@ Every stage is redone only when the content of its inputs changes.
 
 ## Open items
 
-One own estimate is open (`signoff/pending`): two tiles over the droop target after three attempts,
-as above. The next lever is a lower register density at the loop band's east end or more straps
-over it, which moves the placement or the grid and so needs the hold-buffer count taken down with
-it. These weaknesses are known:
+One own estimate is open (`signoff/pending`): two tiles of A0 over the droop target after three
+attempts, as above. The next lever is a lower register density at the loop band's east end or more
+straps over it, which moves the placement or the grid and so needs the hold-buffer count taken
+down with it; the derivative, with its own outline, took the straps (M5 and M6 at 5.4 um) and
+passes with room. These weaknesses are known:
+
+- The derivative's standard-cell power is 8.448 mW against 8.455 mW, 0.08% under the energy per
+  treelet of B0; any change of its layout that adds power must be weighed against it. Its insertion
+  delay is 7.3 ps under the limit, and its hold buffers 222 under theirs.
+- The derivative's top is a second copy of the four-lane top with its name and lane count
+  changed; `tests/tops_in_step.py` fails on any other difference, so a change must go into both.
+- The derivative's bench checks the cost loop from inside (every replica written once per subset
+  with the model's cost, in its slot, the lanes' reads and the schedule rule) only under a define,
+  since the sign-off's bench may only use the ports; `make loop-probe` runs it in CI and in the
+  derivative's own checks, but the sign-off's coverage and mutants do not see it.
+- In the derivative the placer put the enumerator between lanes 0 and 1 rather than in the band;
+  its worst path has +59.9 ps.
 
 - The metal fix's difference is derived from the changed RTL by simulation on random patterns
   (`scripts/eco_diff`, run [drill-2](runs/drill-2.rst)): equal values only propose a connection,
