@@ -1054,7 +1054,11 @@ The grid is the four-lane grid with the M5 and M6 stripes at 5.4 um instead of 1
 halves the grid's resistance to a tile. The droop target is derived from this block's own smallest
 setup margin at sign-off, as the four-lane one is from C0's (Decap cells). Decaps go in by the
 four-lane plan: beside every clock buffer and gate, then in the quarter of the tiles with the most
-flops.
+flops (5,613 in all). The register density is left at the four-lane placement's, since the grid
+alone brings the estimate far under its target: the fitted resistance is 3.32 ohm against A0's
+7.1 ohm, the target 154.4 mV from the derivative's +38.2 ps, and the worst tile 27.6 mV, with
+248 fC at the edge (run trb5-signoff-1). The stripes cost about 4% of M5's and 7% of M6's tracks,
+and global routing left no overflow. The static drop is 1.27% on VDD and 0.67% on VSS.
 
 Targets of the derivative's own
 -------------------------------

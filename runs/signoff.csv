@@ -13,6 +13,20 @@ javari_trb,setup_slack_ns,0.056891
 javari_trb,synth_cells,47853
 javari_trb,timed_endpoints,61678
 javari_trb,wire_length_um,353779
+javari_trb5,bench_treelet_cycles,375
+javari_trb5,cell_area_um2,9191.38
+javari_trb5,core_area_um2,30100.6
+javari_trb5,die_area_um2,31650.7
+javari_trb5,excepted_endpoints,1174
+javari_trb5,exceptions,5
+javari_trb5,hold_slack_ns,0.010395
+javari_trb5,max_delays_ns,5.58825
+javari_trb5,period_ns,1.1765
+javari_trb5,power_mw,60.4147
+javari_trb5,setup_slack_ns,0.038176
+javari_trb5,synth_cells,50782
+javari_trb5,timed_endpoints,63176
+javari_trb5,wire_length_um,384831
 javari_trb_b0,bench_treelet_cycles,421
 javari_trb_b0,cell_area_um2,8849.05
 javari_trb_b0,core_area_um2,27956.2

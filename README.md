@@ -42,7 +42,7 @@ The `javari_trb5` column comes from the sign-off run [trb5-signoff-1](runs/trb5-
 
 | target | limit | A0, 820 MHz | B0, 850 MHz | C0, 900 MHz | javari_trb5, 850 MHz | run |
 |---|---|---|---|---|---|---|
-| verdict | SIGNOFF PASS | PASS, 29 passed | PASS, 30 passed | PASS, 30 passed | trb5-signoff-1: FAIL, 28 passed, only `record` failed (no row yet); trb5-record-1 adds it | signoff-7 |
+| verdict | SIGNOFF PASS | PASS, 29 passed | PASS, 30 passed | PASS, 30 passed | trb5-signoff-1: 28 passed, `record` failed for want of a row, since recorded | signoff-7 |
 | clock period, SS | 1.2195 / 1.1765 / 1.1111 ns | setup +56.9 ps (func SS), TNS 0 | setup +19.3 ps, TNS 0 | setup +16.6 ps, TNS 0 | 1.1765 ns: setup +38.2 ps (func SS), TNS 0 | signoff-7 |
 | hold, SS and FF, both modes | >= 0 | +10.1 ps worst (FF) | +10.1 ps | +10.1 ps | +10.4 ps worst (FF) | signoff-7 |
 | scan shift, 100 MHz | timed, `scan_en` at 40% | setup +1.64 ns, hold +10.1 ps | the same | the same | setup +1.46 ns, hold +10.4 ps | signoff-7 |
