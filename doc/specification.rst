@@ -1047,6 +1047,11 @@ hold buffers at the final stage instead of 586. Clock-gate taps count a D pin as
 10 ps (``gate_tap_margin``), since the estimates read up to about 10 ps more hold than extraction;
 both banks of finalize's shadow registers then move up, against one at 10 ps (run trb5-route-1).
 
+The die is 7.7 um wider and 5.1 um taller than the four-lane one, so the east macros stand farther
+from the clock pin: the node queue's clock pin about 8 um more. On the routed database the latest
+``clk`` pin at SS arrives at 342.7 ps (limit 350) with 64.0 ps of skew, and ``axil_clk`` at
+321.6 ps with 8.1 ps (run trb5-signoff-1), against 333.5 and 330.1 ps on A0.
+
 Grid and droop
 --------------
 
@@ -1057,8 +1062,8 @@ four-lane plan: beside every clock buffer and gate, then in the quarter of the t
 flops (5,613 in all). The register density is left at the four-lane placement's, since the grid
 alone brings the estimate far under its target: the fitted resistance is 3.32 ohm against A0's
 7.1 ohm, the target 154.4 mV from the derivative's +38.2 ps, and the worst tile 27.6 mV, with
-248 fC at the edge (run trb5-signoff-1). The stripes cost about 4% of M5's and 7% of M6's tracks,
-and global routing left no overflow. The static drop is 1.27% on VDD and 0.67% on VSS.
+248 fC at the edge (run trb5-signoff-1). The stripes take twice the four-lane share of the M5 and
+M6 tracks, and global routing left no overflow. The static drop is 1.27% on VDD and 0.67% on VSS.
 
 Targets of the derivative's own
 -------------------------------
