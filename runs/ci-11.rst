@@ -1,6 +1,6 @@
-=================================================
+================================================
 ci-11: the CI script on a clean clone of 0e1b1c5
-=================================================
+================================================
 
 ``bash .ci/run`` in a fresh clone of commit 0e1b1c5, the first with the five-lane derivative's
 steps, started with an empty environment apart from PATH (so an empty HOME) and no standard input,

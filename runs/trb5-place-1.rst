@@ -1,6 +1,6 @@
-=========================================================
+==================================================================
 trb5-place-1: where the fifth lane tile stands, and the clock root
-=========================================================
+==================================================================
 
 The derivative's first floorplans, placed and given a clock tree at 1,176.5 ps (``make
 DESIGN=javari_trb5 cts`` in ``build/trb5/p1``, ``bt0`` and ``bt1``, the netlist of trb5-synth-1,

@@ -1,6 +1,6 @@
-=====================================================
+=========================================================
 trb5-route-1: hold buffers of the first routed derivative
-=====================================================
+=========================================================
 
 The first routed ``javari_trb5`` (floorplan bt1 of trb5-place-1, flow of 0414488 with the band
 tile, root and area-table settings, ``make DESIGN=javari_trb5 final gds``) met timing in the

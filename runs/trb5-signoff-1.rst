@@ -1,6 +1,6 @@
-=====================================================
+===============================================
 trb5-signoff-1: the derivative's first sign-off
-=====================================================
+===============================================
 
 ``javari_trb5`` was built by the flow of 0ebcdbf (``make DESIGN=javari_trb5 final gds``, its final
 DEF byte for byte that of trb5/h3 in trb5-route-1) and judged by the sign-off command with

@@ -1,6 +1,6 @@
-==============================================
+===============================================
 trb5-synth-1: first synthesis of the derivative
-==============================================
+===============================================
 
 The first synthesis of ``javari_trb5`` (``make DESIGN=javari_trb5 synth``, commit f6ad003, at SS
 with the LVT and RVT libraries and ``clk`` at 1,176.5 ps). It gave 50,795 cells, 11,789 of them
