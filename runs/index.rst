@@ -2,7 +2,7 @@
 Runs
 ====
 
-One row for each run that reached a stage, newest last. The derivative's runs are under ``build/trb5``. The CI script's own runs are in :doc:`ci-1`, :doc:`ci-2`, :doc:`ci-3`, :doc:`ci-4`, :doc:`ci-5`, :doc:`ci-6`, :doc:`ci-7`, :doc:`ci-8`, :doc:`ci-9`, :doc:`ci-10` and :doc:`ci-11`, the release runs in :doc:`release-1.0`, :doc:`release-1.1`, :doc:`release-2.0`, :doc:`release-3.0` and :doc:`release-4.0`, and the records of single fixes or measurements without a layout row are :doc:`reset-x-1`, :doc:`outline-1`, :doc:`scan-en-1`, :doc:`eco-dev`, :doc:`axil-mc-1` and :doc:`power-1`. Slack is at SS in ``func`` with OCV and
+One row for each run that reached a stage, newest last. The derivative's runs are under ``build/trb5``. The CI script's own runs are in :doc:`ci-1`, :doc:`ci-2`, :doc:`ci-3`, :doc:`ci-4`, :doc:`ci-5`, :doc:`ci-6`, :doc:`ci-7`, :doc:`ci-8`, :doc:`ci-9`, :doc:`ci-10` and :doc:`ci-11`, the release runs in :doc:`release-1.0`, :doc:`release-1.1`, :doc:`release-2.0`, :doc:`release-3.0`, :doc:`release-4.0` and :doc:`release-5.0`, and the records of single fixes or measurements without a layout row are :doc:`reset-x-1`, :doc:`outline-1`, :doc:`scan-en-1`, :doc:`eco-dev`, :doc:`axil-mc-1` and :doc:`power-1`. Slack is at SS in ``func`` with OCV and
 uncertainty; before the clock tree the clocks are ideal. The run name is the folder under
 ``build/`` and the commit is the one whose files made it.
 
@@ -379,3 +379,13 @@ uncertainty; before the clock tree the clocks are ideal. The run name is the fol
      - 0
      - 9,191.4 (57,713 cells), 54.2%
      - :doc:`trb5-signoff-1`
+   * - release-5.0
+     - 374ab45
+     - the four blocks to GDS and sign-off from a clean clone, SIGNOFF PASS on each with --release, the four-lane droop estimate open; the drill from the same checkout
+     - +56.9 (A0), +19.3 (B0), +16.6 (C0), +38.2 (javari_trb5)
+     - 0
+     - +10.1 (four-lane), +10.4 (javari_trb5), FF
+     - 0
+     - 0
+     - 8,849 and 9,191.4
+     - :doc:`release-5.0`

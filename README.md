@@ -33,16 +33,26 @@ gate taps count D pins under 20 ps as short, which took the hold buffers from 2,
 the droop estimate at 27.6 mV against its 154.4 mV target.
 
 The four-lane block is unchanged: its RTL netlist (freeze c15963d, synthesized byte for byte as
-before), the locked testbench and limits, and A0, B0 and C0, whose final DEF A0 rebuilds byte for
-byte from this release's flow. Its figures below are release 4.0's (signoff-7, release-4.0).
-The `javari_trb5` column comes from the sign-off run [trb5-signoff-1](runs/trb5-signoff-1.rst)
-(routed database of the flow of 0ebcdbf) and its own checks.
+before), the locked testbench and limits, and A0, B0 and C0. Its figures below are release 4.0's
+(signoff-7, release-4.0). The `javari_trb5` column comes from the sign-off run
+[trb5-signoff-1](runs/trb5-signoff-1.rst) (routed database of the flow of 0ebcdbf) and its own
+checks.
+
+The release run [release-5.0](runs/release-5.0.rst) (`make signoff SIGNOFF_FLAGS=--release` from a
+clean clone of 374ab45 with an empty build folder, 133 minutes) rebuilt the four databases byte for
+byte (A0, B0 and C0 as signoff-7, the derivative as trb5-signoff-1) and gave `SIGNOFF PASS` with
+`--release` on all four: `javari_trb` 29 passed, `javari_trb_b0` 30, `javari_trb_c0` 30 and
+`javari_trb5` 29, lock, goals and record included. Every own script passed on each block, the
+hand-off views of all four were built and read back, and the run ended `signoff: every step passed
+but those listed in signoff/pending`, exit 0, the four-lane droop estimate being the one open step.
+Its report figures equal those of the runs above, but the derivative's mutant score (93.3% with the
+bench's last case) and the simulation times. Memory peaked at 26.5 GB with two sign-off runs. The metal-only drill ran in the same checkout after C0's run (40 minutes, exit 0), its DEF byte for byte drill-2's and its sign-off run `SIGNOFF PARTIAL` with 24 passed, `frozen` among them.
 
 ![Javari-TRB5 layout by unit (routed database of trb5-signoff-1)](doc/images/javari_trb5_layout.png)
 
 | target | limit | A0, 820 MHz | B0, 850 MHz | C0, 900 MHz | javari_trb5, 850 MHz | run |
 |---|---|---|---|---|---|---|
-| verdict | SIGNOFF PASS | PASS, 29 passed | PASS, 30 passed | PASS, 30 passed | trb5-signoff-1: 28 passed, `record` failed for want of a row, since recorded | signoff-7 |
+| verdict | SIGNOFF PASS | PASS, 29 passed | PASS, 30 passed | PASS, 30 passed | PASS with `--release`, 29 passed (release-5.0); trb5-signoff-1 before it failed only `record`, for want of a row | signoff-7 |
 | clock period, SS | 1.2195 / 1.1765 / 1.1111 ns | setup +56.9 ps (func SS), TNS 0 | setup +19.3 ps, TNS 0 | setup +16.6 ps, TNS 0 | 1.1765 ns: setup +38.2 ps (func SS), TNS 0 | signoff-7 |
 | hold, SS and FF, both modes | >= 0 | +10.1 ps worst (FF) | +10.1 ps | +10.1 ps | +10.4 ps worst (FF) | signoff-7 |
 | scan shift, 100 MHz | timed, `scan_en` at 40% | setup +1.64 ns, hold +10.1 ps | the same | the same | setup +1.46 ns, hold +10.4 ps | signoff-7 |
@@ -66,7 +76,7 @@ The `javari_trb5` column comes from the sign-off run [trb5-signoff-1](runs/trb5-
 | DRC, LVS, routing | no error class beyond a stock block's | 0 judged markers, LVS and router clean | the same | the same | 0 judged markers, LVS and router clean | signoff-7 |
 | size | about 50,000 instances | 47,853 cells at synthesis; 54,798 standard cells (720 of them spares) and 11 macros placed | the same counts | the same counts | 50,795 cells at synthesis, 57,713 placed with 13 macros | signoff-7 |
 | coverage | 90% lines and branches | 99.8% lines, 99.8% branches | the same bench | the same bench | 99.8% lines, 99.8% branches (its own bench) | signoff-7 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% and 100% | the same | the same | 90.0% (27 of 30) and 100% in that run; 93.3% with the bench's fifo5 case | signoff-7 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% and 100% | the same | the same | 93.3% (28 of 30) and 100% (release-5.0; 90.0% in trb5-signoff-1, before the bench's fifo5 case) | signoff-7 |
 
 The own scripts that stand beside the sign-off pass on all four blocks: scan shift through all
 eight chains, four-state reset from power-on on the RTL and the routed netlists, clock-tree
@@ -107,7 +117,7 @@ step each runs), OpenROAD and KLayout for pictures and the GDS, Verilator, Pytho
 | `make b0` | the B0 timing ECO on the final A0 database, its GDS and the touched-cell check (about 1 minute) |
 | `make c0` | the C0 timing ECO on the final B0 database, its GDS and the touched-cell check counted from A0 (about 3 minutes) |
 | `make eco-paths` | setup slack by unit, path classes and the cells on the paths under the target, at the start and end of an ECO (`ECO_REVISION=B0` or `C0`) |
-| `make signoff` | all three revisions and the derivative rebuilt, the four sign-off configurations run at most two at a time (two side by side peaked at 31.5 GB in signoff-6, at 29.8 GB in release-3.0 and at 29.8 GB in release-4.0's run of b059694; its run of a5f7241 reached 39.4 GB with drill-2's sign-off run as a third beside them; three product runs at once ran out of the machine's 48 GB in signoff-6), every own script on each revision and the hand-off views; `SIGNOFF_FLAGS=--release` for the release bars |
+| `make signoff` | all three revisions and the derivative rebuilt, the four sign-off configurations run at most two at a time (two side by side peaked at 31.5 GB in signoff-6, at 29.8 GB in release-3.0 and at 29.8 GB in release-4.0's run of b059694; its run of a5f7241 reached 39.4 GB with drill-2's sign-off run as a third beside them; release-5.0's run of four peaked at 26.5 GB; three product runs at once ran out of the machine's 48 GB in signoff-6), every own script on each revision and the hand-off views; `SIGNOFF_FLAGS=--release` for the release bars |
 | `make handoff` | for A0, B0, C0 and the derivative, in `build/handoff/a0`, `b0`, `c0` and `trb5`: GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of both modes, the spare map, each read back |
 | `make scan-sim`, `make reset-x`, `make reset-x-netlist` | scan flush of all eight chains; four-state reset runs on the RTL and the routed netlist |
 | `make check-clock-tree`, `make check-slvt`, `make check-floorplan`, `make b0-check`, `make c0-check` | insertion delay and skew, SLVT share, floorplan and scan targets, B0's and C0's cells touched |
