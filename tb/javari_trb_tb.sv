@@ -23,7 +23,7 @@ module javari_trb_tb;
                                      "INPUT_STALL_CYCLES", "OUTPUT_STALL_CYCLES", "FRAMING_ERRORS"};
 
   // Allowed counter lag in clk edges
-  int counter_lag [COUNTERS] = '{40, 8, 8, 40, 8, 8, 40};
+  int counter_lag [COUNTERS] = '{8, 8, 8, 8, 8, 8, 8};
 
   // Vector files
   localparam int CASES = 8;
@@ -857,8 +857,8 @@ module javari_trb_tb;
     high = history_loose[index][newest % RING];
     low = (oldest > 0 && history_epoch[oldest % RING] == epoch) ? history_strict[index][oldest % RING] : 0;
     if (index == BUSY_CYCLES) begin
-      // The block starts and ends a busy period a few cycles away from the ports.
-      slack = (busy_starts == 0) ? 0 : 16 + 48 * busy_starts;
+      // A busy period starts when its treelet is counted in, within the counters' lag of the port.
+      slack = 8 * busy_starts;
       low = (low > slack) ? low - slack : 0;
       high = high + slack;
     end
