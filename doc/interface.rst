@@ -206,8 +206,9 @@ Framing errors
 
 A beat with ``trl_last`` high before the seventh beat, or a seventh beat with ``trl_last`` low,
 ends the treelet at that beat. The treelet is discarded, with no output, and
-``FRAMING_ERRORS`` counts one. The next beat starts a new treelet. Discarded beats are still
-taken (``trl_ready`` is not lowered for them).
+``FRAMING_ERRORS`` counts one. The next beat starts a new treelet. Discarded beats are taken under
+the same back-pressure as other beats: ``trl_ready`` is not lowered because of the error, but can be
+low for them while the leaf queue is full.
 
 Node output
 ===========
@@ -359,7 +360,7 @@ write to it or to a read-only register has no effect.
      - ``BUSY_CYCLES``
      - RO
      - 0
-     - ``clk`` cycles in which a treelet has been taken and its last beat not yet sent
+     - ``clk`` cycles in which a treelet that ``TREELETS_IN`` has counted has not had its last beat taken
    * - 0x050
      - ``INPUT_STALL_CYCLES``
      - RO
@@ -378,9 +379,9 @@ write to it or to a read-only register has no effect.
 
 The counters are 32 bits wide, count in the ``clk`` domain and wrap. A counter follows its event
 at the ports by at most 8 ``clk`` cycles: a treelet is counted in when the leaf queue commits it,
-a few cycles after its seventh beat. They are cleared only by
-the core reset. The collapse scales are cleared to their reset values only by the AXI reset, and
-a write changes the bytes whose ``s_axil_wstrb`` bit is high.
+a few cycles after its seventh beat. The counters are cleared only by the core reset. The collapse scales are cleared to their
+reset values only by the AXI reset, and a write changes the bytes whose ``s_axil_wstrb`` bit is
+high.
 
 Software tells the five-lane derivative ``javari_trb5`` from ``javari_trb`` by ``LANES`` alone (5
 on it, 4 on ``javari_trb``), since their ports, register map and ``VERSION`` are the same and they
@@ -390,7 +391,8 @@ AXI4-Lite behaviour
 -------------------
 
 The slave holds one write at a time. It takes the write address and the write data in either
-order, or in one cycle, and performs the write on the ``axil_clk`` edge at which it holds both.
+order, or in one cycle, and performs the write on the ``axil_clk`` edge that takes the later of
+the address and the data.
 ``s_axil_bvalid`` rises on the next edge. It takes no new write address or data until that
 response has been taken. Reads are handled one at a time as well: ``s_axil_rvalid`` rises on the
 edge after the read address is taken, and no new read address is taken until the data has been
@@ -410,7 +412,7 @@ value at the ``clk`` edge between two ``axil_clk`` edges, and an AXI output chan
    * - read and write of one register on the same ``axil_clk`` edge
      - the read returns the value from before the write
    * - write address before write data, or data before address
-     - the first is held until the second arrives; the write happens on the edge at which both are held
+     - the first is held until the second arrives; the write happens on the ``axil_clk`` edge that takes the later of the two
    * - read of a counter while it counts
      - the value that the counter held just before the ``axil_clk`` edge at which the read address was taken
    * - writes of several collapse scales while treelets are in flight
@@ -447,10 +449,10 @@ is low.
      - effect in its own domain
      - effect on the other domain
    * - ``rst_n`` alone
-     - treelets in flight are dropped, queues are emptied, counters are cleared. ``trl_ready`` and ``node_valid`` are low while the core is in reset
+     - treelets in flight are dropped, queues are emptied, counters are cleared. Counting ``clk`` edges from the first at which ``rst_n`` is seen low, the core is cleared from the third edge, and ``trl_ready`` and ``node_valid`` are low from the second, so no beat moves at an edge that clears the core. Counting from the first edge at which ``rst_n`` is seen high, the second edge is the last that clears the core, and ``trl_ready`` rises at the third
      - the register block keeps running and its collapse scales keep their values. A counter read during the core reset returns 0
    * - ``axil_rst_n`` alone
-     - collapse scales return to their reset values; a pending access is dropped. ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are low while the register block is in reset
+     - collapse scales return to their reset values; a pending access is dropped. ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` fall at the ``axil_clk`` edge at which the retiming register takes the reset, one ``axil_clk`` edge before the register block is first cleared. The ready outputs rise at the last clearing edge, so the next ``axil_clk`` edge can take a transfer
      - treelets in flight keep the scales that they sampled; a treelet that starts its search later samples the reset values
    * - both
      - as above for each domain

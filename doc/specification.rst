@@ -99,7 +99,8 @@ area, which only scales every cost. An infinite extent gives an infinite area, o
 meets a zero extent. NaN costs sort above every number, so a NaN subset is chosen only where every
 choice is NaN. A +NaN maximum or -NaN minimum wins the union and so zeroes that extent for every
 subset that holds the leaf, while a +NaN minimum or -NaN maximum affects only its own leaf. Every
-split of an infinite-area subset costs infinity, so the first split is chosen.
+split of an infinite-area subset costs infinity, and the split kept is still the one whose parts
+have the least sum.
 
 Cost
 ----
@@ -467,9 +468,12 @@ are known from the second edge, the divider from the fifth and ``axil_clk`` from
 register block is cleared by the seventh edge, within the minimum length. If the first port is seen
 high at edge p, ``axil_clk`` rises on every edge up to p + 2 and then on p + 4, p + 6 and so on.
 
-While its domain is in reset, a port takes no transfer: ``trl_ready`` is low during the core reset,
-and the AXI ready signals are low during the AXI reset. ``node_valid`` and the AXI valid signals
-are low. Counters read 0 once the core reset has acted.
+While its domain is in reset, a port takes no transfer. Counting as above, ``trl_ready`` and
+``node_valid`` are low from the second edge, so no beat moves at an edge that clears the core, and
+``trl_ready`` rises at the third edge of the release. The AXI ready and valid outputs fall at the
+``axil_clk`` edge at which the retiming register takes the reset, one ``axil_clk`` edge before the
+register block is first cleared, and the ready outputs rise at the last clearing edge, so the next
+``axil_clk`` edge can take a transfer. Counters read 0 once the core reset has acted.
 
 Port budgets
 ------------
