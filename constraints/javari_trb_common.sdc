@@ -17,9 +17,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Resets
-# rst_n and axil_rst_n are asserted asynchronously and only their release is synchronised, so they
-# get a bounded delay of half a clk period into the synchronisers instead of a port budget, and no
-# hold check. The zero input delay only makes them timed startpoints; the bound replaces the clock's
+# rst_n and axil_rst_n may change at any time and both their edges pass a two-flop synchroniser, so
+# they get a bounded delay of half a clk period into the synchronisers instead of a port budget, and
+# no hold check. The zero input delay only makes them timed startpoints; the bound replaces the clock's
 # setup check on every path from them.
 set reset_ports [get_ports {rst_n axil_rst_n}]
 set_input_delay -clock clk 0 $reset_ports

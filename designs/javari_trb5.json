@@ -59,7 +59,7 @@
    "+test=random +seed=1",
    "+test=random +seed=2",
    "+test=stall",
-   "+test=directed",
+   "+test=directed,counter_full,counter_late",
    "+test=axil",
    "+test=scale",
    "+test=reset_core",

@@ -378,8 +378,10 @@ write to it or to a read-only register has no effect.
      - treelets discarded for a framing error
 
 The counters are 32 bits wide, count in the ``clk`` domain and wrap. A counter follows its event
-at the ports by at most 8 ``clk`` cycles: a treelet is counted in when the leaf queue commits it,
-a few cycles after its seventh beat. The counters are cleared only by the core reset. The collapse scales are cleared to their
+at the ports by at most 8 ``clk`` cycles. ``TREELETS_IN`` and ``FRAMING_ERRORS`` count on the
+``clk`` edge after the one that takes the treelet's last beat (its seventh beat, or the beat that
+ends it in error), whatever the leaf queue is doing, and the treelet's busy period starts at that
+edge. The counters are cleared only by the core reset. The collapse scales are cleared to their
 reset values only by the AXI reset, and a write changes the bytes whose ``s_axil_wstrb`` bit is
 high.
 

@@ -316,8 +316,11 @@ Leaf queue
 
 The SRAM holds nine slots of seven words (address = 7 x slot + leaf), 63 of the 64 words. The input
 beat is registered at the north edge and goes through a two-entry skid buffer, so ``trl_ready``
-comes from a register. A slot is committed when its seventh beat arrives with ``trl_last``; a
-framing error rewinds the write to the start of the slot and counts an error. A slot is freed when
+comes from a register. The counters' events come from the framing of the beats as the input
+register takes them: a seventh beat with ``trl_last`` counts a treelet in, and a beat that ends a
+treelet early or late counts a framing error, one cycle after the beat, however long it then waits
+to be written. The writes follow the same framing: a slot is committed when its seventh beat is
+written, and a framing error rewinds the write to the start of the slot. A slot is freed when
 the emitter has read its seven leaves. The single port serves, by priority, emitter reads, bounds
 reads and input writes. Each read returns the 192 box bits of one leaf two cycles after it is
 granted.

@@ -23,8 +23,8 @@ module trb_counters (
   output logic [31:0] counter_framing_errors
 );
 
-  // Treelets held between commit and last beat: at most nine leaf slots and 64 node-queue beats,
-  // plus a few in the emitter.
+  // Treelets held between their seventh beat at the input and their last node beat: at most one
+  // in the input buffer, nine leaf slots and 64 node-queue beats, plus a few in the emitter.
   logic [7:0] in_flight;
   logic       node_take;
   logic       treelet_out;

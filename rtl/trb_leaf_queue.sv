@@ -1,7 +1,9 @@
 // Leaf queue: nine treelet slots of seven leaves in one 64x256 SRAM (address = 7 x slot + leaf).
 // Beats are registered at the input, wait in a two-entry skid buffer and are written when the
 // port has no read to serve. A slot is committed on a correctly framed seventh beat and stays
-// until the emitter releases it, the bounds unit reading it once in between.
+// until the emitter releases it, the bounds unit reading it once in between. The counters' events
+// come from the framing of the beats as the input takes them, since a beat can wait in the skid
+// buffer for hundreds of cycles while every slot is committed.
 module trb_leaf_queue (
   input  logic         clk,
   input  logic         scan_en,
@@ -48,6 +50,11 @@ module trb_leaf_queue (
   logic [191:0] input_box;
   logic         take;
   logic         input_move;
+
+  // framing at the input
+  logic [2:0]   port_leaf;
+  logic         port_commit;
+  logic         port_misframed;
 
   // skid buffer
   logic [1:0]   skid_count;
@@ -107,6 +114,8 @@ module trb_leaf_queue (
 
   // input stage
   assign take = trl_valid && trl_ready;
+  assign port_commit = take && trl_last && (port_leaf == 3'd6);
+  assign port_misframed = take && (trl_last != (port_leaf == 3'd6));
   assign input_move = input_valid && (skid_count != 2'd2);
   assign input_valid_next = take || (input_valid && !input_move);
   assign skid_count_next = skid_count + {1'b0, input_move} - {1'b0, skid_pop};
@@ -117,10 +126,21 @@ module trb_leaf_queue (
     if (rst) begin
       input_valid <= 1'b0;
       trl_ready <= 1'b0;
+      port_leaf <= 3'd0;
+      treelet_in <= 1'b0;
+      framing_error <= 1'b0;
     end
     else begin
       input_valid <= input_valid_next;
       trl_ready <= ({1'b0, skid_count_next} + {2'b0, input_valid_next} <= 3'd2) && (used_count_next != 4'(SLOTS));
+      if (port_commit || port_misframed) begin
+        port_leaf <= 3'd0;
+      end
+      else if (take) begin
+        port_leaf <= port_leaf + 3'd1;
+      end
+      treelet_in <= port_commit;
+      framing_error <= port_misframed;
     end
   end
 
@@ -188,8 +208,6 @@ module trb_leaf_queue (
       used_count <= 4'd0;
       bounds_count <= 4'd0;
       bounds_avail <= 1'b0;
-      treelet_in <= 1'b0;
-      framing_error <= 1'b0;
     end
     else begin
       if (commit) begin
@@ -210,8 +228,6 @@ module trb_leaf_queue (
       used_count <= used_count_next;
       bounds_count <= bounds_count_next;
       bounds_avail <= bounds_count_next != 4'd0;
-      treelet_in <= commit;
-      framing_error <= misframed;
     end
   end
 

@@ -27,10 +27,10 @@ module javari_trb5_tb;
                                      "INPUT_STALL_CYCLES", "OUTPUT_STALL_CYCLES", "FRAMING_ERRORS"};
 
   // Allowed counter lag in clk edges
-  int counter_lag [COUNTERS] = '{40, 8, 8, 40, 8, 8, 40};
+  int counter_lag [COUNTERS] = '{8, 8, 8, 8, 8, 8, 8};
 
   // Vector files
-  localparam int CASES = 10;
+  localparam int CASES = 11;
   localparam int CASE_WORKLOAD = 0;
   localparam int CASE_RANDOM1 = 1;
   localparam int CASE_RANDOM2 = 2;
@@ -41,8 +41,9 @@ module javari_trb5_tb;
   localparam int CASE_RANDOM3 = 7;
   localparam int CASE_TIES5 = 8;
   localparam int CASE_FIFO5 = 9;
+  localparam int CASE_FULL5 = 10;
   string case_name [CASES] = '{"workload", "random1", "random2", "stall", "directed",
-                               "directed_scale7", "scale", "random3", "ties5", "fifo5"};
+                               "directed_scale7", "scale", "random3", "ties5", "fifo5", "full5"};
 
   localparam int FILE_WORDS = 4096;
   localparam int IN_WORDS = 16384;
@@ -621,6 +622,9 @@ module javari_trb5_tb;
   bit sink_stall = 1'b0;
   int source_epoch = 0;
 
+  // Beats that the source may still offer, or -1 for no limit
+  int source_credit = -1;
+
   function automatic int burst_percent(bit output_side);
     int pick = rnd_range(0, 9);
     case (pick)
@@ -648,7 +652,7 @@ module javari_trb5_tb;
       if (trl_valid && !edge_trl_taken && source_epoch == core_epoch && source_queue.size() != 0) begin
         // hold until taken
       end
-      else if (source_run && source_queue.size() != 0 && int'(rnd() % 100) < source_percent) begin
+      else if (source_run && source_queue.size() != 0 && source_credit != 0 && int'(rnd() % 100) < source_percent) begin
         trl_valid = 1'b1;
         {trl_last, trl_data} = in_store[source_queue[0]];
       end
@@ -698,9 +702,11 @@ module javari_trb5_tb;
   int unsigned history_strict [COUNTERS][RING];
   int unsigned history_loose [COUNTERS][RING];
   int history_epoch [RING];
+  longint event_edge [COUNTERS];
   longint core_entry_cycle = 0;
   longint core_exit_cycle = -1000;
   longint last_trl_ready_cycle = 0;
+  longint trl_take_edge = 0;
 
   function automatic string beat_text(logic [256:0] beat);
     return $sformatf("last=%0d mask=%02h left=%02h right=%02h leaf=%0d%0d index=%0d children=%0d,%0d collapsed=%0d box=%08h %08h %08h %08h %08h %08h",
@@ -757,6 +763,7 @@ module javari_trb5_tb;
   endfunction
 
   function automatic void count_event(int index, bit strict);
+    event_edge[index] = cycle;
     count_loose[index]++;
     if (strict) count_strict[index]++;
   endfunction
@@ -792,10 +799,12 @@ module javari_trb5_tb;
 
     if (edge_trl_taken) begin
       last_progress = cycle;
+      trl_take_edge = cycle;
       if (source_queue.size() == 0) fail("a treelet beat was taken that the bench did not offer");
       beat = in_store[source_queue[0]];
       if ({s_trl_last, s_trl_data} !== beat) fail("bench error: offered beat differs from the queue");
       void'(source_queue.pop_front());
+      if (source_credit > 0) source_credit--;
       if (frame_beats < 7) frame_box[frame_beats] = beat[191:0];
       frame_beats++;
       if (s_trl_last || frame_beats == 7) begin
@@ -1400,8 +1409,8 @@ module javari_trb5_tb;
     high = history_loose[index][newest % RING];
     low = (oldest > 0 && history_epoch[oldest % RING] == epoch) ? history_strict[index][oldest % RING] : 0;
     if (index == BUSY_CYCLES) begin
-      // The block starts and ends a busy period a few cycles away from the ports.
-      slack = (busy_starts == 0) ? 0 : 16 + 48 * busy_starts;
+      // A busy period starts when its treelet is counted in, within the counters' lag of the port.
+      slack = 8 * busy_starts;
       low = (low > slack) ? low - slack : 0;
       high = high + slack;
     end
@@ -1412,6 +1421,30 @@ module javari_trb5_tb;
       fail($sformatf("%s went backwards: %0d after %0d", counter_name[index], value, last_counter_value[index]));
     last_counter_value[index] = value;
     last_counter_epoch[index] = epoch;
+  endfunction
+
+  // Where no event falls within the lag before the read address, the read must give every event
+  // before it exactly.
+  int exact_reads = 0;
+  int read_offsets [9:16];
+
+  function automatic bit check_counter_exact(int index, logic [31:0] value, longint ar_cycle);
+    longint newest = ar_cycle - 1;
+    longint oldest = ar_cycle - 1 - counter_lag[index];
+    int unsigned expected = history_loose[index][newest % RING];
+    bit exact = history_epoch[oldest % RING] == history_epoch[newest % RING] && history_strict[index][oldest % RING] == expected;
+    string message;
+    if (exact) begin
+      exact_reads++;
+      if (value !== expected) begin
+        message = $sformatf("%s read %0d with its address taken at clk edge %0d, %0d edges after its last event at the ports; expected %0d",
+                            counter_name[index], value, ar_cycle, ar_cycle - event_edge[index], expected);
+        $error("%s", message);
+        fail(message);
+      end
+    end
+    check_counter(index, value, ar_cycle);
+    return exact;
   endfunction
 
   // ---------------------------------------------------------------------------------------------
@@ -1991,6 +2024,41 @@ module javari_trb5_tb;
         fail($sformatf("%s read %0d, the vectors give %0d", counter_name[i], result.data, expected[i]));
     end
   endtask
+
+  // Back-to-back reads of one counter, which take a read address every third axil_clk edge. The
+  // first address is taken no earlier than first clk edges after the edge from.
+  task automatic read_counter_after(int index, longint from, int first, int count);
+    access_t result;
+    longint offset;
+    axil_align();
+    while (cycle + 2 < from + first) axil_step();
+    repeat (count) begin
+      axil_read(ADDR_COUNTERS + 12'(4 * index), -1, result);
+      if (!result.ok) fail("bench error: counter read aborted");
+      offset = result.ar_cycle - from;
+      if (check_counter_exact(index, result.data, result.ar_cycle) && offset >= 9 && offset <= 16) read_offsets[offset]++;
+    end
+  endtask
+
+  // A read address is taken only on an axil_clk edge, so the reads after one event see the offsets of
+  // one parity. This picks the first offset of that parity that no read has yet, and 9 or 10 when
+  // every one has a read; a read at 9 or 10 is followed by one at 15 or 16.
+  function automatic int open_offset(longint from);
+    int offset = ((from + 9 - cycle) % 2 == (edge_is_axil ? 0 : 1)) ? 9 : 10;
+    for (int next = offset; next <= 14; next += 2) if (read_offsets[next] == 0) return next;
+    return offset;
+  endfunction
+
+  function automatic void clear_read_offsets();
+    exact_reads = 0;
+    for (int offset = 9; offset <= 16; offset++) read_offsets[offset] = 0;
+  endfunction
+
+  function automatic string offsets_text();
+    string text = "";
+    for (int offset = 9; offset <= 16; offset++) text = {text, $sformatf(" %0d", read_offsets[offset])};
+    return text;
+  endfunction
 
   task automatic traffic_settings(int input_percent, bit input_bursts, int output_percent, bit output_bursts);
     source_percent = input_percent;
@@ -2688,11 +2756,135 @@ module javari_trb5_tb;
     $display("reset_async: %0d reads of TREELETS_IN", reads_done);
   endtask
 
+  // Framing errors behind a full leaf queue. The node output is stalled from the start, so the
+  // emitter frees one slot per search. Nine treelets fill the queue and an error follows each
+  // treelet from the ninth on; its beats wait in the input buffer until a slot is free.
+  task automatic test_counter_full();
+    int errors = 0;
+    int held = 0;
+    int round = 0;
+    longint error;
+    longint start;
+    power_on();
+    clear_read_offsets();
+    traffic_settings(100, 1'b0, 100, 1'b0);
+    sink_stall = 1'b1;
+    traffic_add(CASE_FULL5, 1'b0);
+    start = cycle;
+    while (source_queue.size() != 0 || errors != count_loose[FRAMING_ERRORS]) begin
+      clk_step();
+      if (cycle - start > 20000) fail("counter_full: the case was not taken within 20000 cycles");
+      if (errors == count_loose[FRAMING_ERRORS] || cycle < event_edge[FRAMING_ERRORS] + 2) continue;
+
+      // reads after the last erroneous beat of the round
+      errors = count_loose[FRAMING_ERRORS];
+      error = event_edge[FRAMING_ERRORS];
+      read_counter_after(FRAMING_ERRORS, error, open_offset(error), 2);
+      round++;
+
+      // the queue was full if the next beat is kept waiting
+      while (trl_take_edge <= error && cycle < error + 64) clk_step();
+      if (trl_take_edge <= error && trl_valid) held++;
+    end
+    sink_stall = 1'b0;
+    check_counters_quiet();
+    check_counters_equal(case_treelets[CASE_FULL5], case_out_count[CASE_FULL5], case_framing[CASE_FULL5]);
+    $display("counter_full: %0d framing errors in %0d rounds, %0d rounds held off the input after their last beat",
+             errors, round, held);
+    $display("counter_full: %0d exact reads, by edges after the error 9 to 16:%s", exact_reads, offsets_text());
+    if (held == 0) fail("counter_full: the input never held off behind a framing error, so no error was seen behind a full leaf queue");
+  endtask
+
+  // Seventh beats taken while the bounds unit reads the next treelet's leaves. Treelets A and B go
+  // back to back into an idle block, C's first five beats follow, and C's last two are held back so
+  // that its seventh is taken a set number of edges after A's. The offsets sweep the reads of B's
+  // leaves, which follow A's 127 areas. A core reset before each trial makes the block idle again.
+  localparam int LATE_FIRST = 120;
+  localparam int LATE_LAST = 160;
+  localparam int SLOW_TREELETS = 8;
+
+  task automatic test_counter_late();
+    longint start;
+    longint first_seventh;
+    int placed = 0;
+    int nodes = 0;
+    int seen = 0;
+    int late_reads;
+    power_on();
+    clear_read_offsets();
+    traffic_settings(100, 1'b0, 100, 1'b0);
+    for (int offset = LATE_FIRST; offset <= LATE_LAST; offset++) begin
+      if (offset != LATE_FIRST) begin
+        core_reset(8, 1'b0);
+        wait_core_out_of_reset();
+      end
+      source_credit = 19;
+      traffic_add_range(CASE_WORKLOAD, (3 * (offset - LATE_FIRST)) % (case_treelets[CASE_WORKLOAD] - 2), 3, 1'b0);
+      start = cycle;
+      while (good_in == 0) begin
+        clk_step();
+        if (cycle - start > 200) fail("counter_late: treelet A was not taken within 200 cycles of an idle block");
+      end
+      first_seventh = event_edge[TREELETS_IN];
+      while (cycle < first_seventh + offset - 2) clk_step();
+      if (source_credit != 0) fail("bench error: the first five beats of treelet C were not taken in time");
+      source_credit = 2;
+      while (good_in < 3) begin
+        clk_step();
+        if (cycle - first_seventh > offset + 200) fail("counter_late: treelet C's last two beats were not taken within 200 cycles");
+      end
+      if (event_edge[TREELETS_IN] == first_seventh + offset) placed++;
+      read_counter_after(TREELETS_IN, event_edge[TREELETS_IN], 9, 2);
+    end
+    late_reads = exact_reads;
+
+    // slow source
+    core_reset(8, 1'b0);
+    wait_core_out_of_reset();
+    source_credit = -1;
+    traffic_settings(rnd_range(15, 40), 1'b0, 100, 1'b0);
+    traffic_add_range(CASE_WORKLOAD, 0, SLOW_TREELETS, 1'b0);
+    for (int t = 0; t < SLOW_TREELETS; t++) nodes += tl_a_len[CASE_WORKLOAD][t];
+    start = cycle;
+    while (good_in < SLOW_TREELETS) begin
+      clk_step();
+      if (cycle - start > 20000) fail("counter_late: the slow source's treelets were not taken within 20000 cycles");
+      if (good_in == seen) continue;
+      seen = good_in;
+      source_percent = rnd_range(15, 40);
+      if (cycle + 2 <= event_edge[TREELETS_IN] + 10) read_counter_after(TREELETS_IN, event_edge[TREELETS_IN], 9, 2);
+    end
+    check_counters_quiet();
+    check_counters_equal(SLOW_TREELETS, nodes, 0);
+    $display("counter_late: C's seventh beat taken at its offset from A's in %0d of the %0d trials (%0d to %0d edges), %0d exact reads after it",
+             placed, LATE_LAST - LATE_FIRST + 1, LATE_FIRST, LATE_LAST, late_reads);
+    $display("counter_late: %0d exact reads in all, by edges after a seventh beat 9 to 16:%s", exact_reads, offsets_text());
+  endtask
+
   // ---------------------------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------------------------
 
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "random": test_random();
+      "stall": test_stall();
+      "directed": test_directed();
+      "axil": test_axil();
+      "scale": test_scale();
+      "reset_core": test_reset_core();
+      "reset_axil": test_reset_axil();
+      "reset_both": test_reset_both();
+      "reset_async": test_reset_async();
+      "counter_full": test_counter_full();
+      "counter_late": test_counter_late();
+      default: fail({"unknown test ", name});
+    endcase
+  endtask
+
   initial begin : main
+    int first;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     verbose = $test$plusargs("verbose");
@@ -2716,19 +2908,15 @@ module javari_trb5_tb;
     for (int i = 0; i < CASES; i++) case_loaded[i] = 1'b0;
     $display("test %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
     for (int i = 0; i < CASES; i++) load_case(i);
-    case (test_name)
-      "workload": test_workload();
-      "random": test_random();
-      "stall": test_stall();
-      "directed": test_directed();
-      "axil": test_axil();
-      "scale": test_scale();
-      "reset_core": test_reset_core();
-      "reset_axil": test_reset_axil();
-      "reset_both": test_reset_both();
-      "reset_async": test_reset_async();
-      default: fail({"unknown test ", test_name});
-    endcase
+
+    // Tests named in one run, separated by commas, follow one another, each from its own power-on.
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_test(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
     wait_cycles(20);
     if (expect_queue.size() != 0 || source_queue.size() != 0) fail("traffic left over at the end of the test");
     $display("axil: %0d input overlays at intermediate clk edges, %0d AXI transfers", overlays, axil_transfers);
