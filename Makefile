@@ -25,6 +25,7 @@ DESIGN_ENV := TOP=javari_trb5 DESIGN_SETTINGS=$(DESIGN_SETTINGS) CLK_PERIOD_PS=$
 DESIGN_PERIOD_PS := $(TRB5_PERIOD_PS)
 DESIGN_BUILD := build/trb5
 DESIGN_SUFFIX := _trb5
+DESIGN_LANES := 5
 DESIGN_SIGNOFF_DIR := build/signoff/javari_trb5
 SIM_TOP_DEFINE := +define+TOP_MODULE=javari_trb5
 else ifeq ($(DESIGN),javari_trb)
@@ -36,6 +37,7 @@ DESIGN_ENV :=
 DESIGN_PERIOD_PS := 1219.5
 DESIGN_BUILD := build
 DESIGN_SUFFIX :=
+DESIGN_LANES := 4
 DESIGN_SIGNOFF_DIR := build/signoff/javari_trb
 SIM_TOP_DEFINE :=
 else
@@ -987,7 +989,7 @@ HOLD_EXTRACT ?= 1
 
 hold-branches:
 	@for corner in FF SS; do \
-	  HOLD_DB=$(HOLD_DB) HOLD_CORNER=$$corner HOLD_EXTRACT=$(HOLD_EXTRACT) SDC_FILE=$(FUNC_SDC) \
+	  HOLD_DB=$(HOLD_DB) HOLD_CORNER=$$corner HOLD_EXTRACT=$(HOLD_EXTRACT) HOLD_LANES=$(DESIGN_LANES) SDC_FILE=$(FUNC_SDC) \
 	    HOLD_TABLE=$(RUN_DIR)/hold_branches_$(HOLD_NAME).tsv HOLD_ROWS=$(RUN_DIR)/hold_branches_$(HOLD_NAME)_rows.tsv \
 	    $(ROUTER) scripts/hold_branches > $(RUN_DIR)/hold_branches_$(HOLD_NAME)_$$corner.log 2>&1 \
 	    || { grep '^hold_branches:' $(RUN_DIR)/hold_branches_$(HOLD_NAME)_$$corner.log || tail -5 $(RUN_DIR)/hold_branches_$(HOLD_NAME)_$$corner.log; exit 1; }; \
