@@ -528,13 +528,16 @@ foreach {name short} $gate_order {
     connect_gate $gate $chosen
     puts [format "gate taps: %s refused %s, hold need %.0f ps (%d in, %d out), setup %.1f ps, SS %.1f ps,\
       other sinks %.1f to %.1f ps" $name [$net getName] $new_need $new_in $new_out $new_setup $own $before $after]
-    if {!$load_ok} {
-      break
-    }
 
-    # between the two levels, through one delay buffer beside the gate
+    # Between the two levels through one delay buffer beside the gate, or, where the gate's wire
+    # loads the tapped net too much, beside the net's driver, so that the net carries only the
+    # buffer's pin, as the macro plan does.
     set delay [odb::dbInst_create $block $buffer_master clkbuf_gate_delay_$gate_delay_count]
-    $delay setLocation {*}[$gate getLocation]
+    if {$load_ok} {
+      $delay setLocation {*}[$gate getLocation]
+    } else {
+      $delay setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+    }
     $delay setPlacementStatus PLACED
     set delay_net [odb::dbNet_create $block clknet_gate_delay_$gate_delay_count]
     $delay_net setSigType CLOCK

@@ -29,19 +29,3 @@ set clock_root_at_pin 1
 # In the middle it took the tree's first branch points, and at the west end the placer put the
 # loop's logic outside the box (run trb5-place-1).
 set band_tile_share 1
-
-# SRAM clock feeds
-# The area table stands in the west column among the bounds unit's gated registers, and the leaf
-# queue in the north-west corner among the treelet input registers, which are gated too. Their
-# nearest ungated register leaves stood 85 um and more away, so the area table arrived 50 ps after
-# the latest register, and the leaf queue could not climb the tree and took 580 hold buffers on its
-# inputs (run trb5-route-1). Both may also take the net into a nearby clock gate, with delay buffers
-# where that is too early for the skew budget.
-set macro_feed_gates {u_area_table.u_macro u_leaf_queue.u_sram.u_macro}
-
-# Clock-gate taps
-# The finalize shadow registers of one bank had over 10 ps of hold on the tree's estimates, so their
-# gate was not tapped, and they took about 600 hold buffers once repaired and routed (run
-# trb5-route-1). The estimates read up to about 10 ps more hold than extraction, so a gate's D pins
-# count as short under 20 ps here.
-set gate_tap_margin 20

@@ -86,7 +86,14 @@ set clock_wire_layer M5
 set clock_trunk_layers M5-M6
 set clock_gate_master ICGx2_ASAP7_75t_L
 set clock_root_at_pin 0
-set macro_feed_gates {}
+# The area table stands in the west column among the bounds unit's gated registers, and the leaf
+# queue in the north-west corner among the treelet input registers, which are gated too. Their
+# nearest ungated register leaves can stand 85 um and more away, so these macros may also take the
+# net into a nearby clock gate, with delay buffers where that is too early for the skew budget. In
+# the derivative that took the leaf queue's input hold buffers from 580 (run trb5-route-1); in the
+# four-lane block the leaf queue could not climb from its leaf on the new netlist of the counter
+# fix and took 1,136 buffers on SRAM inputs, 646 with this (run hold-3).
+set macro_feed_gates {u_area_table.u_macro u_leaf_queue.u_sram.u_macro}
 # Macro clocks are tapped higher up the tree until the hold into an SRAM has this slack at FF on
 # placement estimates, never so high that a macro arrives at SS more than the skew budget before the
 # latest register, and never where the tap delays the net's other sinks by more than the load limit
@@ -101,8 +108,10 @@ set tap_load_limit 10
 set clock_max_skew 30
 set gate_hold_target 15
 set gate_tap_min_pins 8
-# D pins count as short for a gate tap under this hold slack at FF (ps)
-set gate_tap_margin 10
+# D pins count as short for a gate tap under this hold slack at FF (ps). The estimates read up to
+# about 10 ps more hold than extraction, and a gate whose D pins all had over 10 ps on them was left
+# untapped and took about 600 hold buffers once repaired and routed (run trb5-route-1).
+set gate_tap_margin 20
 set gate_setup_floor 50
 set macro_gate_masters {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 
