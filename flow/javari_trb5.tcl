@@ -29,3 +29,10 @@ set clock_root_at_pin 1
 # In the middle it took the tree's first branch points, and at the west end the placer put the
 # loop's logic outside the box (run trb5-place-1).
 set band_tile_share 1
+
+# Skew bound of the tree builder (ps)
+# On the netlist of the counter fix the builder stood its root 54 um from the pin under the
+# four-lane 30 ps bound and clocked the latest register at 351.7 ps, over the 350 ps limit. At 35 ps
+# it stands the root at the pin and the latest register comes at 342.9 ps, with 76.7 ps of skew;
+# 40 ps gives the same tree (run hold-3).
+set clock_max_skew 35
