@@ -789,6 +789,12 @@ Release 3.0 changes neither the netlist nor the A0 and B0 databases: ``make`` re
 byte for byte as release 2.0 built them, and C0 is reached from B0 by the timing ECO alone.
 Release 2.0 stays buildable from commit 44fba8f, and its die is the one that the limits now fix.
 
+The counter fix moves the freeze of both blocks to commit 71b9050, for a failing test: the
+counters' events come from the input's framing of the beats (see Leaf queue). Synthesis draws the
+whole netlist anew for it, so A0 is laid out again from that commit with the clock-tree stage of
+9c81f29, whose gate taps and SRAM feeds were set for the new netlist (run hold-3), and B0 and C0
+are again reached from it by their timing ECOs. Release 5.0 stays buildable from commit d4a3ce2.
+
 B0 timing ECO
 -------------
 
@@ -1101,6 +1107,8 @@ RTL freeze
 The derivative's RTL is frozen at commit f6ad003, which adds its top to the four-lane RTL of the
 freeze c15963d: placed timing met 1,176.5 ps with 3.5% to 4.9% of it to spare in every floorplan
 tried, so no RTL change was needed. The outline above is fixed with it.
+The counter fix moves it to commit 71b9050 with the four-lane freeze, and the derivative's tree
+builder takes a skew bound of 35 ps from then on (run hold-3).
 
 Sizes and margins
 =================

@@ -389,3 +389,73 @@ uncertainty; before the clock tree the clocks are ideal. The run name is the fol
      - 0
      - 8,849 and 9,191.4
      - :doc:`release-5.0`
+   * - place (counter fix)
+     - 71b9050 with the flow of d4a3ce2
+     - final and B0, C0; hold buffers over both limits
+     - +41.9 (router)
+     - 0
+     - +10.1 (router, FF)
+     - 0
+     - 0 (router)
+     - 3,160 hold buffers, 1,136 on SRAM inputs
+     - :doc:`hold-3`
+   * - x1 (x1t)
+     - 9c81f29
+     - final, both blocks
+     - +39.1 (router); the derivative's ``clk`` 351.7 ps, over 350
+     - 0
+     - +10.4 (router, FF)
+     - 0
+     - 0 (router)
+     - 2,287 and 646 (2,759 and 794)
+     - :doc:`hold-3`
+   * - x2, x3, x4 (x2t, x3t, x6t, x7t, x10t)
+     - 9c81f29 with one change each
+     - final or detailed route
+     - +27.9 to +39.1 (router)
+     - 0
+     - +10.3 to +10.6 (router, FF)
+     - 0
+     - 0 (router)
+     - 2,287 to 2,823 (2,389 to 3,290)
+     - :doc:`hold-3`
+   * - x8
+     - d4a3ce2's netlist with eight buffers added
+     - final
+     - not read
+     - 0
+     - not read
+     - 0
+     - 0 (router)
+     - 2,278 and 650
+     - :doc:`hold-3`
+   * - x5t, x9t
+     - 9c81f29 with a 40 and a 35 ps skew bound in the derivative
+     - final, the same tree
+     - +37.3 (router)
+     - 0
+     - +10.3 (router, FF)
+     - 0
+     - 0 (router)
+     - 2,710 and 979; ``clk`` 342.9 ps, skew 76.7 ps
+     - :doc:`hold-3`
+   * - signoff-8
+     - 9c81f29
+     - sign-off of A0, B0 and C0 with ``--record``: SIGNOFF PASS 28, 29 and 29; hold buffers over, B0's droop estimate over (both now listed)
+     - +53.5 (A0), +19.1 (B0), +16.2 (C0)
+     - 0
+     - +10.1 (FF, both modes)
+     - 0
+     - 0
+     - 8,834 (54,554 cells), 54.5%
+     - :doc:`signoff-8`
+   * - trb5/place (trb5-signoff-2)
+     - 6571b94
+     - sign-off of ``javari_trb5`` with ``--record``: SIGNOFF PASS 28; hold buffers and power over (listed)
+     - +49.3 (func SS)
+     - 0
+     - +10.1 (FF, both modes)
+     - 0
+     - 0
+     - 9,265.8 (58,357 cells), 54.5%
+     - :doc:`trb5-signoff-2`
