@@ -13,6 +13,12 @@ Every figure names the run that made it. Release 2.0's figures come from signoff
 databases byte for byte and adds C0 at 900 MHz, whose figures came from signoff-6. Release 4.0 adds
 spare and decap cells to the layout of all three revisions, which were closed again; their figures
 come from signoff-7, and where a figure below is still release 3.0's, it names signoff-6.
+Release 5.1 mends two counters in the RTL of both blocks, and every level was laid out again; the
+pins, outline, macros, grid and port budgets are unchanged. Its figures are in the README's table,
+signoff-8 (A0, B0, C0) and trb5-signoff-2 (the derivative). Against release 4.0 the mean ``clk``
+arrival at the registers moved from 299.1 to 294.1 ps at SS, the latest ``clk`` pin from 333.5 to
+335.0 ps, and the workload power and IR drop by at most 0.05 mW and 0.03 points; figures below that
+name an earlier run describe that run's database.
 
 Views
 =====
@@ -576,8 +582,8 @@ routed again. The sessions that wrote the models timed the block at the C0 perio
      - same file
      - differ only in the register chosen as the reference pin for the mean clock arrival
 
-The sign-off figures of C0 are in the README's table and in signoff-7: setup +16.6 ps at SS, hold
-+10.1 ps at FF, static drop 2.56% on VDD and 1.54% on VSS (estimates), and 54.0 mW on the workload
+The sign-off figures of C0 are in the README's table and in signoff-8: setup +16.2 ps at SS, hold
++10.1 ps at FF, static drop 2.56% on VDD and 1.57% on VSS (estimates), and 54.0 mW on the workload
 at TT (estimate), of which the SRAMs take 46.1 mW.
 
 Spare cells and metal fixes
@@ -679,7 +685,7 @@ What a cluster changes to take it:
 Below M7 the grid has the M1 and M2 rails, M5 stripes (0.120 um wide) and M6 stripes (0.288 um) at
 5.4 um pitch, half the four-lane pitch, and the M5 straps over the SRAMs.
 
-.. list-table:: Javari-TRB5 figures (trb5-signoff-1)
+.. list-table:: Javari-TRB5 figures (trb5-signoff-2)
    :header-rows: 1
 
    * - figure
@@ -687,21 +693,21 @@ Below M7 the grid has the M1 and M2 rails, M5 stripes (0.120 um wide) and M6 str
      - TT
      - FF
    * - setup slack, functional mode (ps)
-     - +38.2
-     - +193.2
-     - +275.4
+     - +49.3
+     - +223.8
+     - +300.5
    * - hold slack, both modes (ps)
      - +31.2
-     - +17.2
-     - +10.4
+     - +17.3
+     - +10.1
    * - mean clock arrival at the registers, ``clk`` / ``axil_clk`` (ps)
-     - 299.1 / 293.7
-     - 221.0 / 216.4
-     - 176.7 / 172.4
+     - 292.4 / 295.4
+     - 217.6 / 219.0
+     - 175.0 / 175.5
 
-The latest clock pin at SS is 342.7 ps on ``clk`` and 321.6 ps on ``axil_clk``, with 64.0 and 8.1 ps
+The latest clock pin at SS is 342.9 ps on ``clk`` and 328.8 ps on ``axil_clk``, with 76.7 and 16.0 ps
 of skew (``make DESIGN=javari_trb5 check-clock-tree``). On the workload at TT the block draws
-60.4 mW (estimate), 52.0 mW of it the SRAMs and 8.45 mW the standard cells (0.054 mW of that
+60.7 mW (estimate), 52.0 mW of it the SRAMs and 8.68 mW the standard cells (0.056 mW of that
 leakage).
-The static drop is 1.27% (8.9 mV) on VDD and 0.67% (4.7 mV) on VSS (estimates, supplies ideal at
+The static drop is 1.27% (8.9 mV) on VDD and 0.65% on VSS (estimates, supplies ideal at
 the M7 straps). The SRAM figures are estimates, as for the four-lane block.

@@ -744,8 +744,8 @@ R22). The chosen taps are logged by the stage (``macro arrival:``).
 After the taps the registers arrive at SS from 301 to 362 ps on placement estimates and the macros
 from 295 ps, a spread of 68 ps. The remaining hold at the SRAM pins is repaired with buffers, 647 of
 them on the A0 database of release 2.0 against 596 in release 1.1 and 1,372 in release 1.0. On
-extracted wires ``clk`` reaches its latest register at 333 ps, with 65 ps of skew over registers
-and macros.
+extracted wires ``clk`` reaches its latest register at 335 ps, with 66 ps of skew over registers
+and macros (signoff-8).
 
 RTL and netlist freeze
 ----------------------
@@ -896,7 +896,7 @@ a fix that keeps one is unscanned unless it also joins SI and SE to a chain. The
 and C0 hold every register and leave dont_touch cells alone, so no round uses, sizes or moves a
 spare, and ``scripts/check_spares`` checks that on every revision against the map that the repair
 stage writes (``10_repair_spares.txt``). Spares, tie cells and decaps are left out of the standard
-cells that the 5% of the ECOs is counted against, as fill and taps are (54,078 in this release).
+cells that the 5% of the ECOs is counted against, as fill and taps are (54,554 since the counter fix).
 
 Decap cells
 -----------
@@ -1014,7 +1014,7 @@ of ``flow/settings.tcl`` overridden by ``flow/javari_trb5.tcl``.
 Size
 ----
 
-Synthesis gives 50,795 cells, 11,789 of them registers, against an estimate of 50,652 formed from
+Synthesis gave 50,795 cells, 11,789 of them registers (50,661 on the counter fix's RTL), against an estimate of 50,652 formed from
 the four-lane netlist: a fifth lane of about 1,360 cells, a min-cost tree 1.5 times as large (ten
 pair compares and five against the running minimum, against six and four) and an enumerator a
 quarter larger (run trb5-synth-1). The lanes come to 1,375 to 1,408 cells each, the min tree to
@@ -1047,7 +1047,7 @@ of each tile in the transport cycle, and the min tree reads five lane sums regis
 Clock plan
 ----------
 
-The clock plan is the four-lane one with three settings of the derivative's own. With lane 4 in
+The clock plan is the four-lane one with two settings of the derivative's own. With lane 4 in
 the middle of the band the tree builder stood its root buffer 68 um from the pin, on the port
 driver's wire, and moving the root beside the pin after the tree is built (``clock_root_at_pin``)
 took 9.5 ps off the mean arrival. In the floorplan taken the builder stands it 5.4 um away, so the
@@ -1059,11 +1059,16 @@ queue then arrives at 311 ps instead of 358 ps on placement estimates, and its i
 hold buffers at the final stage instead of 586. Clock-gate taps count a D pin as short under 20 ps of hold at FF instead of
 10 ps (``gate_tap_margin``), since the estimates read up to about 10 ps more hold than extraction;
 both banks of finalize's shadow registers then move up, against one at 10 ps (run trb5-route-1).
+The four-lane block took these two settings with the counter fix. The tree builder's skew bound is
+35 ps instead of 30: on the counter fix's netlist the 30 ps bound stood the tree's root 54 um from
+the pin and put every sink about 20 ps later, over the insertion limit, while 35 ps (or 40, the
+same tree) builds from the pin (run hold-3).
 
 The die is 7.7 um wider and 5.1 um taller than the four-lane one, so the east macros stand farther
 from the clock pin: the node queue's clock pin about 8 um more. On the routed database the latest
-``clk`` pin at SS arrives at 342.7 ps (limit 350) with 64.0 ps of skew, and ``axil_clk`` at
-321.6 ps with 8.1 ps (run trb5-signoff-1), against 333.5 and 330.1 ps on A0.
+``clk`` pin at SS arrives at 342.9 ps (limit 350) with 76.7 ps of skew, and ``axil_clk`` at
+328.8 ps with 16.0 ps (run trb5-signoff-2), against 335.0 and 327.0 ps on A0. The register spread
+then leaves the SRAM taps no skew budget, so the SRAM inputs take 979 hold buffers.
 
 Grid and droop
 --------------
@@ -1072,7 +1077,7 @@ The grid is the four-lane grid with the M5 and M6 stripes at 5.4 um instead of 1
 halves the grid's resistance to a tile. The droop target is derived from this block's own smallest
 setup margin at sign-off, as the four-lane one is from C0's (Decap cells). Decaps go in by the
 four-lane plan: beside every clock buffer and gate, then in the quarter of the tiles with the most
-flops (5,613 in all). The register density is left at the four-lane placement's, since the grid
+flops (5,836 in all). The register density is left at the four-lane placement's, since the grid
 alone brings the estimate far under its target: the fitted resistance is 3.32 ohm against A0's
 7.1 ohm, the target 154.4 mV from the derivative's +38.2 ps, and the worst tile 27.6 mV, with
 248 fC at the edge (run trb5-signoff-1). The stripes take twice the four-lane share of the M5 and
@@ -1085,7 +1090,7 @@ Beside the four-lane targets, which it keeps, the derivative has these, held by 
 (``make trb5-checks``):
 
 * Hold buffers at most 4.0% of the standard cells, with spares, their ties, decaps, fill and taps
-  left out, as A0's 2,163 are of its 54,078, and at most 67 per macro on SRAM inputs, 871 for
+  left out, as A0's 2,163 were of its 54,078 in release 4.0, and at most 67 per macro on SRAM inputs, 871 for
   thirteen macros (A0's 740 for eleven).
 * Standard-cell energy per treelet on the workload at TT no more than B0's in release 4.0. The
   energy is the standard-cell power of the sign-off's power report times the treelet interval, N
