@@ -2,7 +2,7 @@
 Runs
 ====
 
-One row for each run that reached a stage, newest last. The derivative's runs are under ``build/trb5``. The CI script's own runs are in :doc:`ci-1`, :doc:`ci-2`, :doc:`ci-3`, :doc:`ci-4`, :doc:`ci-5`, :doc:`ci-6`, :doc:`ci-7`, :doc:`ci-8`, :doc:`ci-9`, :doc:`ci-10`, :doc:`ci-11` and :doc:`ci-12`, the release runs in :doc:`release-1.0`, :doc:`release-1.1`, :doc:`release-2.0`, :doc:`release-3.0`, :doc:`release-4.0` and :doc:`release-5.0`, and the records of single fixes or measurements without a layout row are :doc:`reset-x-1`, :doc:`outline-1`, :doc:`scan-en-1`, :doc:`eco-dev`, :doc:`axil-mc-1` and :doc:`power-1`. Slack is at SS in ``func`` with OCV and
+One row for each run that reached a stage, newest last. The derivative's runs are under ``build/trb5``. The CI script's own runs are in :doc:`ci-1`, :doc:`ci-2`, :doc:`ci-3`, :doc:`ci-4`, :doc:`ci-5`, :doc:`ci-6`, :doc:`ci-7`, :doc:`ci-8`, :doc:`ci-9`, :doc:`ci-10`, :doc:`ci-11` and :doc:`ci-12`, the release runs in :doc:`release-1.0`, :doc:`release-1.1`, :doc:`release-2.0`, :doc:`release-3.0`, :doc:`release-4.0`, :doc:`release-5.0` and :doc:`release-5.1`, and the records of single fixes or measurements without a layout row are :doc:`reset-x-1`, :doc:`outline-1`, :doc:`scan-en-1`, :doc:`eco-dev`, :doc:`axil-mc-1` and :doc:`power-1`. Slack is at SS in ``func`` with OCV and
 uncertainty; before the clock tree the clocks are ideal. The run name is the folder under
 ``build/`` and the commit is the one whose files made it.
 
@@ -459,3 +459,13 @@ uncertainty; before the clock tree the clocks are ideal. The run name is the fol
      - 0
      - 9,265.8 (58,357 cells), 54.5%
      - :doc:`trb5-signoff-2`
+   * - release-5.1
+     - 7796a68
+     - the four blocks to GDS and sign-off from a clean clone, SIGNOFF PASS on each with --release, six own steps open as listed
+     - +53.5 (A0), +19.1 (B0), +16.2 (C0), +49.3 (javari_trb5)
+     - 0
+     - +10.1, FF
+     - 0
+     - 0
+     - 8,834 and 9,265.8
+     - :doc:`release-5.1`
