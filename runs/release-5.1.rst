@@ -14,6 +14,12 @@ standard-cell power, and B0's droop estimate.
 The rebuilt final DEFs of A0, B0, C0 and the derivative are byte for byte those of signoff-8 and
 trb5-signoff-2.
 
+Once the sign-off had ended, ``make drill`` ran in the same checkout on the new A0 (18 minutes 32
+seconds, exit 0, ``drill: every step passed``): the drill's change mapped onto 5 spares of cluster 9
+with 8 nets routed again in 5.8 s, its own checks, the proof of the patched netlist against the
+changed RTL, the four refusals and the directed simulation passed, and its sign-off run, judged
+with the groups that the drill takes, gave ``SIGNOFF PARTIAL javari_trb_drill`` with 24 passed.
+
 Verdicts
 ========
 

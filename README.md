@@ -103,8 +103,9 @@ keep their old die, so their lock check and outline goal fail.
 The metal-only drill (`make drill`) is judged by the sign-off command in its own configuration
 (`signoff/javari_trb_drill.toml`, `build/signoff-drill`); its verdicts are in
 [drill-1](runs/drill-1.rst), [drill-2](runs/drill-2.rst) and [release-4.0](runs/release-4.0.rst).
-Its change still maps onto the spares of the counter fix's A0 (5 spares, 8 nets), and its own
-checks, refusals and directed simulation pass there. The droop attempts' flow change (`runs/droop-1.patch`) is
+Its change still maps onto the spares of the counter fix's A0 (5 spares, 8 nets); in release-5.1's
+checkout its own checks, refusals and directed simulation passed and its sign-off run gave
+`SIGNOFF PARTIAL` with 24 passed, as before. The droop attempts' flow change (`runs/droop-1.patch`) is
 kept outside the build and CI, and applies to the flow of b059694.
 
 ## Building
