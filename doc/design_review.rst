@@ -291,7 +291,7 @@ Its eight rows are faults of the checks, the documents and the configuration.
      - minor
      - ``make signoff`` took any droop miss of the derivative as open under the pending row ``decap_estimate``, which describes A0's two tiles only: a forced miss printed ``signoff: OPEN TRB5 decap-estimate``.
      - A miss is open only under its block's own row: ``decap_estimate`` for the four-lane revisions, ``trb5_decap_estimate`` for the derivative, which has none.
-     - by reading: ``signoff/pending`` has no ``trb5_decap_estimate`` row, so a miss of the derivative fails ``make signoff``; the derivative's estimate passes (27.6 mV against 154.4 mV)
+     - by reading: ``signoff/pending`` has no ``trb5_decap_estimate`` row, so a miss of the derivative fails ``make signoff``; the derivative's estimate passes (31.0 mV against 199.2 mV in trb5-signoff-2)
    * - R50
      - minor
      - The reason given for ``clock_root_at_pin`` (root 68 um from the pin, about 35 ps) was that of floorplan p1, which was not taken; in the floorplan built the root stood 5.4 um from the pin, and in p1 the move took 9.4 ps off, not 35.

@@ -627,7 +627,7 @@ Javari-TRB5
 node beats, thirteen macros instead of eleven, and one treelet per 375 cycles instead of 421. It
 is closed at 850 MHz (``clk`` 1,176.5 ps) with no ECO, and a cluster takes it in place of B0 where
 it needs the throughput. Software tells the two apart by the ``LANES`` register. Its figures come
-from the sign-off run trb5-signoff-1 (routed database of the flow of 0ebcdbf).
+from the sign-off run trb5-signoff-2 (routed database of the flow of 6571b94).
 
 ``make handoff`` writes its views to ``build/handoff/trb5`` under the top's name
 (``javari_trb5.gds``, ``javari_trb5.lef``, ``javari_trb5_ss.lib`` and so on, and

@@ -901,49 +901,51 @@ cells that the 5% of the ECOs is counted against, as fill and taps are (54,554 s
 Decap cells
 -----------
 
-At each ``clk`` edge the tree's buffers and the flops of a tile draw their charge within the
-edge, while the grid reaches the tile through the rails and straps. ``scripts/decap_estimate``
-gives a first-order figure by 10.8 um tile (the M5 and M6 strap pitch): the edge charge Q is the
-TT sign-off power of the tile's clock cells and flops over V f, drawn as a square pulse as long as
-the clock edge at the registers (t, from the TT sign-off report); the tile holds up with the
-capacitance C of its decaps and of the other cells' input pins, and the grid feeds it through R,
-the slope of each tile's drop spread (mean less least node drop, VDD and VSS together) against its
-current over 229 tiles of the IR report (7.1 ohm, correlation 0.73). The droop is then
-dV = R Q / t (1 - exp(-t / R C)). The kit's Liberty has no decap cells, so their capacitance and
-leakage come from ngspice runs of the kit's netlists: 5.36 fF and 16 pW for a DECAPx10 in RVT at
-TT, and 1.13 fF for a DECAPx2.
+At each ``clk`` edge the tree's buffers and the flops of a tile draw their charge within the edge,
+while the grid reaches the tile through the rails and straps. ``scripts/decap_estimate`` gives a
+first-order figure by 10.8 um tile (the M5 and M6 strap pitch): the edge charge Q is the TT sign-off
+power of the tile's clock cells and flops over V f, drawn as a square pulse as long as the clock
+edge at the registers (t, from the TT sign-off report); the tile holds up with the capacitance C of
+its decaps and of the other cells' input pins, and the grid feeds it through R, the slope of each
+tile's drop spread (mean less least node drop, VDD and VSS together) against its current over 229
+tiles of the IR report (7.73 ohm, correlation 0.74 on A0 in signoff-8). The droop is then dV = R Q /
+t (1 - exp(-t / R C)). The kit's Liberty has no decap cells, so their capacitance and leakage come
+from ngspice runs of the kit's netlists: 5.36 fF and 16 pW for a DECAPx10 in RVT at TT, and 1.13 fF
+for a DECAPx2.
 
 The target is derived from the setup margin. A droop lasts about one edge, so it slows only what
 switches within it: the launching register's leaf buffer and its clock-to-output, 87.8 ps at SS on
 C0's worst register path. A kit inverter at SS is 0.28% slower per mV of supply, so a droop of dV
 adds 0.25 ps per mV to such a path, and the smallest setup margin of the three revisions (C0,
-+16.6 ps in signoff-7) allows 67.3 mV. ``make decap-estimate`` takes that margin from the three
++16.2 ps in signoff-8) allows 65.5 mV. ``make decap-estimate`` takes that margin from the three
 sign-off reports each time.
 
 Decaps are placed by ``flow/decaps.tcl`` at the end of the global-route stage, before detailed
 routing, so the router draws its wires around them: first beside every clock buffer and clock gate
-(up to one DECAPx10 on either side, 1,047 decaps), then in the quarter of the tiles with the most
-flops, in up to half of each tile's free sites (4,414 decaps), in the flavour of the cell beside
-them or RVT. The fillers of the final stage take the rest. In all 5,461 decaps add 20.3 pF and
-65 nW of leakage at TT, which the sign-off's power leaves out and which is given apart. The ECO
+(up to one DECAPx10 on either side, 1,125 decaps), then in the quarter of the tiles with the most
+flops, in up to half of each tile's free sites (4,295 decaps), in the flavour of the cell beside
+them or RVT. The fillers of the final stage take the rest. In all 5,420 decaps add 19.7 pF and
+63 nW of leakage at TT, which the sign-off's power leaves out and which is given apart. The ECO
 rounds take out only the plain fillers, so the decaps stay FIRM where they are and the edits are
 legalized around them; ``scripts/check_eco`` fails if a decap is missing or moved.
 
-The estimate shows what decaps can and cannot do here. A tile's R C is 4 to 7 ps, well inside the
-25 ps edge, so the grid supplies most of the edge and a decap buys little per fF. Two tiles of
-dense flops at the loop band's east end reach 84.6 and 77.5 mV on A0, above the 67.3 mV target.
-By the same model tile 14,6 would need 1.35 pF more and tile 13,7 0.92 pF more, more than all their
-free sites hold as decaps (about 0.7 and 0.9 pF with what they have), so what limits them is their
-edge charge: about 110 flops each and the leaf buffers of the cost loop's gated clock, against 7.1
-ohm of grid. Run droop-1 tried two other fixes. A fill ranked by edge charge, with the hottest tiles
-filled to 95% of their free sites, takes 2 to 3 mV off (82.4 and 74.3 mV). A clock-cell density
-limit that moves leaf buffers out of the hottest tiles brings those two under the target, but puts
-the next tile at 73.8 mV and costs 119 hold buffers, over their limit. Neither is taken; the plan
-above is the release's. The levers left are a lower register density in that region or more
-straps over it, both outside this release's fixed outline and grid. The estimate is pessimistic: it
-takes the flops' whole internal power at the rising edge, only the input pins as the capacitance
-that does not switch, and the edge from 10 register clock pins of the TT report. The item stays open
-in ``signoff/pending``.
+The estimate shows what decaps can and cannot do here. The hot tiles' R C is 3 to 8 ps, inside the
+24 to 30 ps edge, so the grid supplies most of the edge and a decap buys little per fF. The four
+hottest tiles, dense flops at the loop band's east end (x 130 to 162 um, y 32 to 65 um), draw 213 to
+255 fC at the edge. On A0 and C0, whose TT reports give a 29.9 ps edge, the worst of them reaches
+64.6 mV, under the 65.5 mV target. B0 has the same layout, but the register clock pins of its own TT
+report give a 24.0 ps edge, and four tiles reach 78.6, 78.4, 69.0 and 68.7 mV (signoff-8). Tile 13,5
+holds 444 fF of decaps, which take 3.1 mV off it; by the same model it would need about 0.97 pF more
+to meet the target at a 24.0 ps edge. Run droop-1 tried two other fixes on release 4.0's layout,
+where two tiles in the same region missed on A0 at 84.6 and 77.5 mV. A fill ranked by edge charge,
+with the hottest tiles filled to 95% of their free sites, took 2 to 3 mV off (82.4 and 74.3 mV). A
+clock-cell density limit that moved leaf buffers out of the hottest tiles brought those two under
+the target, but put the next tile at 73.8 mV and cost 119 hold buffers, over their limit. Neither is
+taken; the plan above is the release's. The levers left are a lower register density in that region
+or more straps over it, both outside this release's fixed outline and grid. The estimate is
+pessimistic: it takes the flops' whole internal power at the rising edge, only the input pins as the
+capacitance that does not switch, and the edge from 11 register clock pins of each revision's TT
+report, which is why one layout gives three figures. B0's miss stays open in ``signoff/pending``.
 
 Metal-only ECO
 --------------
@@ -1078,10 +1080,10 @@ halves the grid's resistance to a tile. The droop target is derived from this bl
 setup margin at sign-off, as the four-lane one is from C0's (Decap cells). Decaps go in by the
 four-lane plan: beside every clock buffer and gate, then in the quarter of the tiles with the most
 flops (5,836 in all). The register density is left at the four-lane placement's, since the grid
-alone brings the estimate far under its target: the fitted resistance is 3.32 ohm against A0's
-7.1 ohm, the target 154.4 mV from the derivative's +38.2 ps, and the worst tile 27.6 mV, with
-248 fC at the edge (run trb5-signoff-1). The stripes take twice the four-lane share of the M5 and
-M6 tracks, and global routing left no overflow. The static drop is 1.27% on VDD and 0.67% on VSS.
+alone brings the estimate far under its target: the fitted resistance is 2.44 ohm against A0's
+7.73 ohm, the target 199.2 mV from the derivative's +49.3 ps, and the worst tile 31.0 mV, with
+296 fC at the edge (run trb5-signoff-2). The stripes take twice the four-lane share of the M5 and
+M6 tracks, and global routing left no overflow. The static drop is 1.27% on VDD and 0.65% on VSS.
 
 Targets of the derivative's own
 -------------------------------
